@@ -1,0 +1,378 @@
+.. ============================================================================
+.. interface.rst  Ports, registers and behaviour at the boundary
+.. ============================================================================
+
+=====================================
+Tuxford-ACQ interface specification
+=====================================
+
+1 Overview
+==========
+
+Tuxford-ACQ finds the training symbol of each of eight digital subcarriers and measures its polarization
+mixing and fine timing. Each subcarrier enters its own partition (``acq_part``) as a stream of eight
+dual-polarization symbols per ``clk_dsp`` cycle. The partition finds the coarse position of the training
+symbol and streams the samples to the top level (``acq_top``), which keeps the last 64 words of every
+subcarrier in a capture SRAM. The SRAM freezes on a detection, a shared fine correlator searches the frozen
+window and the result leaves on the result port and in the APB result registers.
+
+This document states what is seen at the ports and registers of both levels. The implementation is in the
+plan (``plan.rst``).
+
+2 Sample format
+===============
+
+A word on ``rx<k>_data``, ``rx_data`` or ``cap_data`` carries eight symbols of each polarization. Symbol
+``s`` (0 to 7, ``s`` = 0 first in time) of polarization ``p`` (X = 0, Y = 1) lies at bits
+``[32*s + 16*p +: 16]``, with I in the upper byte and Q in the lower byte, both two's complement.
+
+Symbols are numbered in order of arrival. Only words with the valid bit high carry symbols, so every count
+of symbols or words in this document counts valid words only. A word in a cycle with the valid bit low is
+ignored and is never streamed or stored.
+
+3 Clocks and resets
+===================
+
+The clocks and resets at the top ports are listed below.
+
+================  =========  ============================================================================
+Port              Direction  Function
+================  =========  ============================================================================
+``clk_dsp``       in         Core clock, 1.0 GHz. Every partition and the capture path run on it
+``pclk``          in         APB clock, 100 MHz, asynchronous to ``clk_dsp``
+``rst_dsp_n``     in         Reset of the ``clk_dsp`` and ``clk_div2`` domains and of every partition, active low
+``presetn``       in         Reset of the ``pclk`` domain, active low
+``scan_mode``     in         Test mode select. Low in functional operation
+================  =========  ============================================================================
+
+``clk_div2`` is ``clk_dsp`` divided by two inside the top. It runs the fine correlator and the result port.
+``res_phase`` is high in every ``clk_dsp`` cycle that begins with a rising edge of ``clk_div2``, so a
+device on ``clk_dsp`` can sample the result port in that cycle. The divider is never stopped. A reset sets its
+phase when the synchronized ``rst_dsp_n`` is released, which can stretch one low phase of ``clk_div2`` to two
+``clk_dsp`` cycles.
+
+Each reset pin is sampled by a two-register synchronizer in its own domain, and every register uses a
+synchronous reset, because the kit's scan flip-flops have no asynchronous one. The outcome of each reset
+alone is listed below.
+
+============  ===============================================================================================
+Reset         Outcome
+============  ===============================================================================================
+rst_dsp_n     Clears the ``clk_dsp`` and ``clk_div2`` domains and every partition. Words arriving on ``rx<k>``
+              while it is asserted, and words in flight inside the partitions, are dropped. Every window is
+              released. A search in progress is abandoned. ``res_valid`` is low and ``res_ready`` is ignored.
+              The APB registers keep their values. A result whose request the ``pclk`` side has already
+              seen still lands complete in the result registers, because the held result is not reset.
+presetn       Returns the control and status registers (``CTRL``, ``STATUS``, ``RES_COUNT``, ``THRESH0``
+              to ``THRESH7``, ``RES0`` to ``RES4``) to their reset values, which disables the block. The
+              reference registers keep their values. ``PREADY`` is low while ``presetn`` is asserted. The core
+              sees the enable fall and abandons the current search as section 7.4 states. A result already
+              offered on the result port stays there until it is accepted.
+============  ===============================================================================================
+
+No port accepts a transfer while the logic behind it is in reset, and the first transfer after a reset
+ends is accepted normally. Counted from the first clock edge that samples the pin high (edge 0):
+
+- ``rx<k>`` words sampled up to edge 3 are dropped, and the word sampled at edge 4 is the first one
+  accepted (two synchronizer stages, the distribution register at the top and the partition's own
+  ``rst_n`` register);
+- the APB slave leaves reset at edge 1 of ``pclk``, so a transfer whose setup phase is sampled at edge 2
+  is accepted. A transfer that meets the reset is held in its access phase by ``apb_pready`` low and
+  completes once the reset ends.
+
+Assertion takes the same path, so a reset takes effect within four clock edges of the pin falling.
+
+4 Partition ports
+=================
+
+The partition ports are listed below. Every port is synchronous to ``clk_dsp``.
+
+==================  =========  =====  =====================================================================
+Port                Direction  Width  Function
+==================  =========  =====  =====================================================================
+``clk_dsp``         in         1      Clock
+``rst_n``           in         1      Synchronous reset, active low
+``rx_valid``        in         1      ``rx_data`` carries a word
+``rx_data``         in         256    Eight symbols of X and Y (section 2)
+``cfg_enable``      in         1      Detection enable
+``cfg_thresh``      in         8      Threshold ``T`` = ``cfg_thresh`` / 256
+``cap_valid``       out        1      ``cap_data`` carries a word
+``cap_data``        out        256    The ``rx_data`` word, delayed by ``D_s`` = 12 cycles
+``det_valid``       out        1      Detection, asserted only together with ``cap_valid``
+``det_pos``         out        9      Plateau centre, in symbols before the first symbol of ``cap_data``
+``scan_en``         in         1      Scan shift enable
+``scan_in``         in         4      Scan chain inputs
+``scan_out``        out        4      Scan chain outputs
+==================  =========  =====  =====================================================================
+
+4.1 Sample stream
+-----------------
+
+Every word accepted at ``rx_data`` leaves on ``cap_data`` exactly ``D_s`` = 12 cycles later, with
+``cap_valid`` high, whatever the state of ``cfg_enable``. Words are accepted in every cycle with
+``rx_valid`` high and ``rst_n`` high. The partition never stalls.
+
+4.2 Detection metric
+--------------------
+
+The detection works on samples truncated to 4 bits. For each symbol the truncated values are
+``a_I = I[7:4]`` and ``a_Q = Q[7:4]`` (two's complement, range -8 to 7). With ``t_p(n)`` the truncated
+symbol ``n`` of polarization ``p``, the delayed-conjugate sum and the energy at position ``d`` are
+
+.. code-block:: text
+
+   P(d) = sum over k = 0..31 and p = X, Y of  conj(t_p(d+k)) * t_p(d+k+32)
+   R(d) = sum over k = 0..31 and p = X, Y of  |t_p(d+k+32)|^2
+
+Both are exact integers (``Re P`` and ``Im P`` fit in 15 bits signed, ``R`` in 14 bits unsigned). Position
+``d`` is above the threshold when
+
+.. code-block:: text
+
+   256 * (Re(P)^2 + Im(P)^2)  >=  cfg_thresh * R(d)^2
+
+Symbols are numbered for detection from the first word that enters while ``cfg_enable`` is high, after
+``rst_n`` is released or ``cfg_enable`` has risen (``cfg_enable`` and ``rx_valid`` are sampled at the same
+clock edge). That word holds symbols 0 to 7. Positions are evaluated at ``d`` = 0, ``S``, 2\ ``S`` and so on,
+with the step ``S`` = 8/``M`` symbols and ``M`` = ``METRIC_POS`` = 2, so ``S`` = 4. Position ``d`` is
+evaluated once symbol ``d`` + 63 has entered. No position needs a symbol from before the enable, so no
+detection can be made before 64 symbols have entered.
+
+4.3 Plateau and detection
+-------------------------
+
+A run is a sequence of consecutive evaluated positions that are above the threshold, from its first
+position ``F`` to its last ``L``. It ends when position ``L`` + ``S`` is evaluated and is not above the
+threshold. A run of ``n`` = (``L`` - ``F``)/``S`` + 1 positions with ``n`` at most 64/``S`` (16) gives a
+detection with the centre ``c`` = (``F`` + ``L``)/2, which is always a whole symbol. A run of more than 16
+positions is discarded without a detection, however long it lasts, so a threshold set too low gives no
+detection rather than a false one.
+
+A detection is reported on ``det_valid`` together with the first ``cap_data`` word whose first symbol
+``W`` satisfies ``W`` - ``c`` >= 63, and ``det_pos`` = ``W`` - ``c``. That word contains symbol ``c`` + 70,
+the last one that the fine search needs, so the top has the whole search range once it has written that
+word. ``det_pos`` lies between 63 and 127. While a detection waits for its word, a second detection is
+discarded. When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped.
+
+4.4 Usable threshold range
+--------------------------
+
+For a clean training symbol the metric is 1 at ``c`` and falls to about ((32 - x)/32)^2 at ``x`` symbols
+from it. On random data one position passes with a probability of about exp(-64 ``T``). Thresholds
+between 64 (``T`` = 0.25) and 224 (``T`` = 0.875) give exactly one detection per header at moderate
+noise. Below about 16 the run grows past 16 positions and is discarded. Threshold 0 never detects, since
+every position passes and every run is discarded. Threshold 255 detects only a header with almost no noise.
+
+5 Top ports
+===========
+
+The top ports are grouped by edge below. ``k`` is the subcarrier, 0 to 7, west to east.
+
+=========================  =========  =====  =====  ==============================================
+Port                       Direction  Width  Edge   Clock, function
+=========================  =========  =====  =====  ==============================================
+``rx<k>_valid``            in         1      north  ``clk_dsp``, word valid, subcarrier ``k``
+``rx<k>_data``             in         256    north  ``clk_dsp``, samples, subcarrier ``k``
+``res_valid``              out        1      south  ``clk_div2``, result valid
+``res_ready``              in         1      south  ``clk_div2``, result accepted
+``res_data``               out        160    south  ``clk_div2``, result (section 7.3)
+``res_phase``              out        1      south  ``clk_dsp``, phase of ``clk_div2``
+``clk_dsp``                in         1      south  Core clock
+``rst_dsp_n``              in         1      south  Core reset
+``scan_mode``              in         1      south  Test mode
+``scan_en``                in         1      south  Scan shift enable
+``scan_in``                in         32     south  Scan chain inputs
+``scan_out``               out        32     south  Scan chain outputs
+``pclk``                   in         1      east   APB clock
+``presetn``                in         1      east   APB reset
+``apb_psel``               in         1      east   APB3
+``apb_penable``            in         1      east   APB3
+``apb_pwrite``             in         1      east   APB3
+``apb_paddr``              in         12     east   APB3, byte address
+``apb_pwdata``             in         32     east   APB3
+``apb_prdata``             out        32     east   APB3
+``apb_pready``             out        1      east   APB3
+``apb_pslverr``            out        1      east   APB3
+=========================  =========  =====  =====  ==============================================
+
+6 Capture
+=========
+
+6.1 Windows
+-----------
+
+Each subcarrier has a window of 64 words in its own SRAM. While the window is not frozen, every word that
+leaves the partition is written at the next address, so the window holds the last 64 words. A detection
+freezes the window only when all of the following hold:
+
+- the block is enabled and the subcarrier's enable bit is set;
+- the window is not frozen;
+- the word that comes with the detection is at least the 64th word written since the window was last
+  released, or since the enable rose, or since reset.
+
+The word that comes with the detection is written, and the window then stays unchanged until it is
+released. It is released when its result has been accepted on the result port and has landed in the APB
+result registers, when the synchronized enable is low, or by ``rst_dsp_n``. A detection that does not
+freeze a window is ignored.
+
+The time from the last training symbol at ``rx<k>`` to the frozen window is at most 20 ``clk_dsp`` cycles
+when the stream is continuous. The window is frozen 3 cycles after the detection word leaves the
+partition: one for the port register, one for the capture control and one for the SRAM write. With the
+12-cycle stream and ``det_pos`` of 63 to 70, that is 15 to 16 cycles after the last training symbol
+entered.
+
+6.2 Simultaneous detections
+---------------------------
+
+Detections on several subcarriers in one cycle freeze all the windows concerned. Frozen windows are
+searched one at a time in round-robin order. The search after the one for subcarrier ``j`` goes to the
+first frozen window among ``j`` + 1, ``j`` + 2 and so on (modulo 8). After reset or an enable the order
+starts at subcarrier 0. A window that freezes during a search waits for its turn in the same order, so
+every frozen window is searched within eight searches.
+
+7 Fine search and results
+=========================
+
+7.1 Search
+----------
+
+The search reads the received symbols at full precision from the frozen window. With ``r_X(n)`` and
+``r_Y(n)`` the received symbols, ``c`` the coarse centre, and ``a_X(k)``, ``a_Y(k)`` the references of
+section 8 (``k`` modulo 32, because the two halves of the training symbol are equal), the search forms
+for each offset ``o`` from -8 to +7 and for ``i``, ``j`` in {X, Y}
+
+.. code-block:: text
+
+   H_ij(o) = sum over k = 0..63 of  r_i(c+o+k) * conj(a_j(k mod 32))
+   G_ij(o) = sum over k = 0..63 of  r_i(c+o+k) * a_j(k mod 32)
+
+as exact integers. Each reported entry is the sum shifted right arithmetically by 6 and saturated to 16 bits
+signed. The energy of an offset is the sum of I^2 + Q^2 over the eight reported entries of ``H`` and ``G``.
+The offset of greatest energy is chosen, the lowest offset winning a tie. At that offset:
+
+- the conjugation flag is set when the energy of the four ``G`` entries exceeds that of the four ``H``
+  entries, and the reported matrix is then ``G``, else ``H``;
+- the swap flag is set when |M_XY|^2 + |M_YX|^2 exceeds |M_XX|^2 + |M_YY|^2 for the reported matrix ``M``.
+
+A search takes 1,024 position cycles and at most 1,099 ``clk_div2`` cycles from its start to
+``res_valid``.
+
+7.2 Result port
+---------------
+
+The result port is a valid and ready interface on ``clk_div2``. ``res_valid`` rises with a new result and
+``res_data`` then holds until the first ``clk_div2`` cycle with ``res_ready`` high, which transfers it. A
+result is offered only once. While the port holds a result the next search can run, and it waits at its
+end if the port is still busy. During ``rst_dsp_n`` ``res_valid`` is low and ``res_ready`` is ignored.
+
+7.3 Result format
+-----------------
+
+The fields of ``res_data`` and of the registers ``RES0`` to ``RES4`` are listed below.
+
+==========  ==========  ======================================================================
+Bits        Field       Meaning
+==========  ==========  ======================================================================
+[31:0]      M_XX        I in [31:16], Q in [15:0]
+[63:32]     M_XY        received X against reference Y
+[95:64]     M_YX        received Y against reference X
+[127:96]    M_YY
+[131:128]   FINE        fine offset ``o``, -8 to +7, two's complement
+[132]       CONJ        conjugation flag
+[133]       SWAP        swap flag
+[136:134]   SUBCARRIER  subcarrier ``k``
+[152:137]   COARSE      symbols from the coarse centre to the first symbol of the ``rx<k>`` word
+                        in the ``clk_dsp`` cycle in which ``res_valid`` rises, modulo 65,536
+[159:153]   NEWEST      ``det_pos`` - 63 of the detection that froze the window
+==========  ==========  ======================================================================
+
+COARSE counts every valid symbol on ``rx<k>`` in between, so the equalizer controller can find the
+training symbol in its own stream. The header start lies COARSE - FINE symbols before the first symbol of
+the word on ``rx<k>`` in that cycle. NEWEST places the newest stored word: its first symbol lies
+NEWEST + 63 symbols after the coarse centre.
+
+7.4 Enable and abandoned searches
+---------------------------------
+
+While the synchronized enable is low no search starts, a running search is abandoned and gives no result,
+every window is released and detections are ignored. A result already offered on ``res_valid`` stays until
+it is accepted. When the enable rises each window starts a new count of 64 words.
+
+8 APB registers
+===============
+
+The APB3 slave decodes ``apb_paddr[11:2]``, and ignores ``apb_paddr[1:0]``. Every transfer has one wait
+state, so ``apb_pready`` is high in the second cycle of the access phase, with ``apb_prdata`` and
+``apb_pslverr``. The registers are listed below.
+
+==============  ======  ======  ===========  ==========================================================
+Address         Name    Access  Reset        Fields
+==============  ======  ======  ===========  ==========================================================
+0x000           CTRL    RW      0x0000_0000  [0] ENABLE, [15:8] SC_EN, one bit a subcarrier
+0x004           STATUS  RO/W1C  0x0000_0000  [0] RES_NEW, [1] RES_LOST (W1C), [2] BUSY
+0x008           RES_CNT RO      0x0000_0000  [15:0] results landed since ``presetn``, wrapping
+0x010 to 0x020  RES0-4  RO      0x0000_0000  ``res_data[32*i+31:32*i]`` of the latest result
+0x040 to 0x05C  THRESH  RW      0x0000_0080  [7:0] threshold of subcarrier ``(address-0x40)/4``
+0x100 to 0x17C  REF     RW      none         [31:24] Y I, [23:16] Y Q, [15:8] X I, [7:0] X Q of
+                                             reference symbol ``(address-0x100)/4``, 0 to 31
+==============  ======  ======  ===========  ==========================================================
+
+Reserved bits read 0 and ignore writes.
+
+8.1 Errors
+----------
+
+A transfer ends with ``apb_pslverr`` high, and changes nothing, in the cases below. A read that fails
+returns 0.
+
+- Any access to an address that is not listed.
+- A write to ``RES_CNT`` or ``RES0`` to ``RES4``.
+- A write to ``THRESH`` or ``REF`` while ``CTRL.ENABLE`` is set or ``STATUS.BUSY`` is high.
+
+A write to ``STATUS`` clears RES_LOST where bit 1 is written as 1 and is otherwise ignored. Writes to
+``CTRL`` are always accepted.
+
+8.2 Enable and configuration
+----------------------------
+
+The thresholds and ``SC_EN`` are copied into the core while the synchronized enable is low, and the copy
+is held while it is high. A change of ``SC_EN`` while enabled therefore takes effect at the next enable.
+``BUSY`` is high while the fine correlator sees the block enabled or runs a search, and falls a few
+``pclk`` cycles after ``ENABLE`` is cleared. The correlator reads the references only while ``BUSY`` is high,
+and the write rule of section 8.1 keeps them unchanged during that time.
+
+8.3 Result landing
+------------------
+
+A result that has been accepted on the result port crosses to ``pclk`` by a four-phase request and
+acknowledge handshake on held data, and lands in ``RES0`` to ``RES4`` in one ``pclk`` cycle. Landing
+increments ``RES_CNT`` and sets RES_NEW. If RES_NEW was already set, RES_LOST is set as well. The window
+is released once the handshake has completed.
+
+Reading ``RES0`` returns its value, clears RES_NEW and copies ``RES1`` to ``RES4`` into a shadow
+register. Reads of ``RES1`` to ``RES4`` return the shadow, so the five words always come from one result.
+When a landing and a read of ``RES0`` fall in the same ``pclk`` cycle, the read returns and shadows the
+earlier result, and RES_NEW stays set for the new one. Reads of ``RES1`` to ``RES4`` before any read of
+``RES0`` return the shadow's reset value, 0.
+
+A reset of either side clears only the handshake state of that side and never creates a request edge on the
+other side. After ``presetn`` alone, a request that is still high lands again, once.
+
+9 Timing at the ports
+=====================
+
+The port budgets are listed below. Delays are from the mean clock arrival at the registers.
+
+==================================  ==========  ==============  ==============
+Ports                               Clock       Input delay     Output delay
+==================================  ==========  ==============  ==============
+``rx<k>_valid``, ``rx<k>_data``     clk_dsp     450 ps          none
+``res_valid``, ``res_data``         clk_div2    none            800 ps
+``res_ready``                       clk_div2    800 ps          none
+``res_phase``                       clk_dsp     none            800 ps
+``apb_*`` inputs, ``presetn``       pclk        4 ns            none
+``apb_*`` outputs                   pclk        none            5 ns
+==================================  ==========  ==============  ==============
+
+``rst_dsp_n``, ``presetn`` and ``scan_mode`` are asynchronous (section 3). ``scan_mode``, ``scan_en``,
+``scan_in`` and ``scan_out`` are timed only in the scan shift mode, at 100 MHz on ``clk_dsp``.
