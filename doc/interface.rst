@@ -16,8 +16,8 @@ symbol and streams the samples to the top level (``acq_top``), which keeps the l
 subcarrier in a capture SRAM. The SRAM freezes on a detection, a shared fine correlator searches the frozen
 window and the result leaves on the result port and in the APB result registers.
 
-This document states what is seen at the ports and registers of both levels. The implementation is in the
-plan (``plan.rst``).
+This document states what is seen at the ports and registers of both levels. The implementation is
+described in the design specification.
 
 2 Sample format
 ===============
@@ -46,8 +46,9 @@ Port              Direction  Function
 ================  =========  ============================================================================
 
 ``clk_div2`` is ``clk_dsp`` divided by two inside the top. It runs the fine correlator and the result port.
-``res_phase`` is high in every ``clk_dsp`` cycle that begins with a rising edge of ``clk_div2``, so a
-device on ``clk_dsp`` can sample the result port in that cycle. The divider is never stopped. A reset sets its
+``res_phase`` is high in every ``clk_dsp`` cycle that begins with a rising edge of ``clk_div2``. A device on
+``clk_dsp`` that sees ``res_phase`` high at a rising edge of ``clk_dsp`` knows that the next rising edge is
+also one of ``clk_div2``, and samples the result port there and drives ``res_ready`` for it. The divider is never stopped. A reset sets its
 phase when the synchronized ``rst_dsp_n`` is released, which can stretch one low phase of ``clk_div2`` to two
 ``clk_dsp`` cycles.
 
@@ -148,10 +149,11 @@ detection with the centre ``c`` = (``F`` + ``L``)/2, which is always a whole sym
 positions is discarded without a detection, however long it lasts, so a threshold set too low gives no
 detection rather than a false one.
 
-A detection is reported on ``det_valid`` together with the first ``cap_data`` word whose first symbol
-``W`` satisfies ``W`` - ``c`` >= 63, and ``det_pos`` = ``W`` - ``c``. That word contains symbol ``c`` + 70,
-the last one that the fine search needs, so the top has the whole search range once it has written that
-word. ``det_pos`` lies between 63 and 127. While a detection waits for its word, a second detection is
+A detection is reported on ``det_valid`` together with the first ``cap_data`` word that leaves the
+partition after the run has ended and whose first symbol ``W`` satisfies ``W`` - ``c`` >= 63, and
+``det_pos`` = ``W`` - ``c``. That word contains symbol ``c`` + 70 or a later one, and ``c`` + 70 is the
+last symbol that the fine search needs, so the top has the whole search range once it has written that
+word. ``det_pos`` is even, because ``c`` is a multiple of 2 and ``W`` of 8, and it lies between 64 and 126. While a detection waits for its word, a second detection is
 discarded. When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped.
 
 4.4 Usable threshold range
@@ -215,11 +217,16 @@ released. It is released when its result has been accepted on the result port an
 result registers, when the synchronized enable is low, or by ``rst_dsp_n``. A detection that does not
 freeze a window is ignored.
 
+The capture bus has no register at the top. ``cap_data`` runs from the partition's port registers straight
+to the SRAM data pins, and the word is written at the clock edge that ends the cycle in which it leaves the
+partition. The write enable and the freeze are decided in that same cycle from ``cap_valid`` and
+``det_valid``, so the window is frozen from the cycle after the detection word leaves the partition.
+
 The time from the last training symbol at ``rx<k>`` to the frozen window is at most 20 ``clk_dsp`` cycles
-when the stream is continuous. The window is frozen 3 cycles after the detection word leaves the
-partition: one for the port register, one for the capture control and one for the SRAM write. With the
-12-cycle stream and ``det_pos`` of 63 to 70, that is 15 to 16 cycles after the last training symbol
-entered.
+when the stream is continuous. It is counted from the cycle in which the word holding the last training
+symbol is on ``rx<k>_data`` to the first cycle in which the window is frozen. With the 12-cycle stream, that
+is 13 or 14 cycles for a clean header at thresholds of 64 and above, and at most 17 for any run that gives a
+detection. Gaps in the stream after the header add their own length.
 
 6.2 Simultaneous detections
 ---------------------------
@@ -252,10 +259,13 @@ The offset of greatest energy is chosen, the lowest offset winning a tie. At tha
 
 - the conjugation flag is set when the energy of the four ``G`` entries exceeds that of the four ``H``
   entries, and the reported matrix is then ``G``, else ``H``;
-- the swap flag is set when |M_XY|^2 + |M_YX|^2 exceeds |M_XX|^2 + |M_YY|^2 for the reported matrix ``M``.
+- the swap flag is set when ``|M_XY|^2 + |M_YX|^2`` exceeds ``|M_XX|^2 + |M_YY|^2`` for the reported
+  matrix ``M``.
 
-A search takes 1,024 position cycles and at most 1,099 ``clk_div2`` cycles from its start to
-``res_valid``.
+A search takes 1,024 position cycles, and at most 1,099 ``clk_div2`` cycles from its start to the cycle in
+which its result is ready for the result port. With the port free, ``res_valid`` rises in that cycle, so
+back-to-back searches with ``res_ready`` held high give one result every 1,099 cycles at most. Time spent
+waiting for a busy port is not part of the search.
 
 7.2 Result port
 ---------------
@@ -281,15 +291,18 @@ Bits        Field       Meaning
 [132]       CONJ        conjugation flag
 [133]       SWAP        swap flag
 [136:134]   SUBCARRIER  subcarrier ``k``
-[152:137]   COARSE      symbols from the coarse centre to the first symbol of the ``rx<k>`` word
-                        in the ``clk_dsp`` cycle in which ``res_valid`` rises, modulo 65,536
-[159:153]   NEWEST      ``det_pos`` - 63 of the detection that froze the window
+[154:137]   COARSE      symbols from the coarse centre to the next symbol received on ``rx<k>``
+                        from the ``clk_dsp`` cycle in which ``res_valid`` rises, modulo 2^18
+[159:155]   NEWEST      (``det_pos`` - 64)/2 of the detection that froze the window
 ==========  ==========  ======================================================================
 
 COARSE counts every valid symbol on ``rx<k>`` in between, so the equalizer controller can find the
-training symbol in its own stream. The header start lies COARSE - FINE symbols before the first symbol of
-the word on ``rx<k>`` in that cycle. NEWEST places the newest stored word: its first symbol lies
-NEWEST + 63 symbols after the coarse centre.
+training symbol in its own stream. If ``rx<k>`` carries a valid word in the cycle in which ``res_valid``
+rises, the header start lies COARSE - FINE symbols before the first symbol of that word, otherwise before
+the first symbol of the next valid word. The count wraps after 2^18 symbols (about 33 us of continuous
+stream), which is longer than a window can wait behind seven searches and a result port held for
+15 us. NEWEST places the newest stored word: its first symbol lies 2 NEWEST + 64 symbols after the coarse
+centre.
 
 7.4 Enable and abandoned searches
 ---------------------------------
@@ -305,17 +318,17 @@ The APB3 slave decodes ``apb_paddr[11:2]``, and ignores ``apb_paddr[1:0]``. Ever
 state, so ``apb_pready`` is high in the second cycle of the access phase, with ``apb_prdata`` and
 ``apb_pslverr``. The registers are listed below.
 
-==============  ======  ======  ===========  ==========================================================
-Address         Name    Access  Reset        Fields
-==============  ======  ======  ===========  ==========================================================
-0x000           CTRL    RW      0x0000_0000  [0] ENABLE, [15:8] SC_EN, one bit a subcarrier
-0x004           STATUS  RO/W1C  0x0000_0000  [0] RES_NEW, [1] RES_LOST (W1C), [2] BUSY
-0x008           RES_CNT RO      0x0000_0000  [15:0] results landed since ``presetn``, wrapping
-0x010 to 0x020  RES0-4  RO      0x0000_0000  ``res_data[32*i+31:32*i]`` of the latest result
-0x040 to 0x05C  THRESH  RW      0x0000_0080  [7:0] threshold of subcarrier ``(address-0x40)/4``
-0x100 to 0x17C  REF     RW      none         [31:24] Y I, [23:16] Y Q, [15:8] X I, [7:0] X Q of
-                                             reference symbol ``(address-0x100)/4``, 0 to 31
-==============  ======  ======  ===========  ==========================================================
+==============  ========  ======  ===========  ==========================================================
+Address         Name      Access  Reset        Fields
+==============  ========  ======  ===========  ==========================================================
+0x000           CTRL      RW      0x0000_0000  [0] ENABLE, [15:8] SC_EN, one bit a subcarrier
+0x004           STATUS    RO/W1C  0x0000_0000  [0] RES_NEW, [1] RES_LOST (W1C), [2] BUSY
+0x008           RES_CNT   RO      0x0000_0000  [15:0] results landed since ``presetn``, wrapping
+0x010 to 0x020  RES0-4    RO      0x0000_0000  ``res_data[32*i+31:32*i]`` of the latest result
+0x040 to 0x05C  THRESH    RW      0x0000_0080  [7:0] threshold of subcarrier ``(address-0x40)/4``
+0x100 to 0x17C  REF       RW      none         [31:24] Y I, [23:16] Y Q, [15:8] X I, [7:0] X Q of
+                                               reference symbol ``(address-0x100)/4``, 0 to 31
+==============  ========  ======  ===========  ==========================================================
 
 Reserved bits read 0 and ignore writes.
 
@@ -370,9 +383,9 @@ Ports                               Clock       Input delay     Output delay
 ``res_valid``, ``res_data``         clk_div2    none            800 ps
 ``res_ready``                       clk_div2    800 ps          none
 ``res_phase``                       clk_dsp     none            800 ps
-``apb_*`` inputs, ``presetn``       pclk        4 ns            none
+``apb_*`` inputs                    pclk        4 ns            none
 ``apb_*`` outputs                   pclk        none            5 ns
 ==================================  ==========  ==============  ==============
 
-``rst_dsp_n``, ``presetn`` and ``scan_mode`` are asynchronous (section 3). ``scan_mode``, ``scan_en``,
+``rst_dsp_n`` and ``presetn`` are asynchronous (section 3). ``scan_mode`` is static in each mode. ``scan_en``,
 ``scan_in`` and ``scan_out`` are timed only in the scan shift mode, at 100 MHz on ``clk_dsp``.

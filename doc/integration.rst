@@ -1,0 +1,123 @@
+.. ============================================================================
+.. integration.rst  Notes for chip integration
+.. ============================================================================
+
+=================================
+Tuxford-ACQ integration notes
+=================================
+
+1 Block
+=======
+
+Tuxford-ACQ (``acq_top``) is a hard block in ASAP7 that finds the training symbol of each of the eight
+subcarriers of one wavelength and reports its polarization mixing and fine timing. The chip carries two
+instances, one per wavelength. They share only ``clk_dsp``, ``pclk`` and the supplies, and each has its own
+sample streams, result port, APB select, resets and scan ports.
+
+Each instance takes the eight subcarrier streams of its wavelength at the north edge, with ``rx<k>``
+directly above partition ``k`` (``k`` = 0 at the west). The result port, ``res_phase``, ``clk_dsp``,
+``rst_dsp_n`` and the scan ports are on the south edge, towards the equalizer controller, and the APB3
+port with ``pclk`` and ``presetn`` is on the east edge. Ports, registers and their behaviour are given in
+the interface specification, and the floorplan in the design specification, section 6.
+
+2 Hand-off views
+================
+
+The Makefile builds every view from a clean checkout through the flow's views stage. The views are listed
+below.
+
+==================  ==========================================================  ====================
+View                Content                                                     Corners and modes
+==================  ==========================================================  ====================
+GDS                 merged layout of ``acq_top`` with its partitions and SRAMs  none
+LEF                 abstract with pins, obstructions and the keep-out           none
+                    blockage on M1 to M7
+Liberty             timing model of ``acq_top``, each corner written in a       SS (0.63 V, 100 C),
+                    session of its own                                          FF
+Netlist             final Verilog netlist of both levels                        none
+SPEF                extracted parasitics of each level                          SS, FF
+SDC                 ``acq_top.func.sdc`` and ``acq_top.shift.sdc``, in ps       func, shift
+Hold-fix report     hold-fix cell area of each level, by class (domain          both modes
+                    crossings, macro pins, scan, other)
+==================  ==========================================================  ====================
+
+3 Clocks and resets
+===================
+
+The clock and reset pins are listed below. ``clk_div2`` is made inside the block and does not cross its
+boundary.
+
+=============  =====  ==========  =============================================================================
+Pin            Edge   Frequency   Use at the boundary
+=============  =====  ==========  =============================================================================
+``clk_dsp``    south  1.0 GHz     West of the keep-out. The insertion to any flop or SRAM pin is under the
+                                  specification's 600 ps (planned 520 ps), and the Liberty model carries it
+``pclk``       east   100 MHz     Asynchronous to ``clk_dsp``
+``rst_dsp_n``  south  none        Active low, asynchronous at the pin, synchronized inside. Takes effect within
+                                  four ``clk_dsp`` edges
+``presetn``    east   none        Active low, asynchronous at the pin, synchronized inside
+``scan_mode``  south  none        Static. Low in functional operation, high for the whole scan test
+=============  =====  ==========  =============================================================================
+
+The port budgets are counted from the mean clock arrival at the block's registers. The chip's clock tree
+must therefore align the registers that drive and receive the block's ports with that arrival, which is the
+block's insertion as given in its Liberty model.
+
+4 Placement, keep-out and power
+===============================
+
+The outline of one instance is about 403 x 221 um. This is the first figure and will be replaced from the
+first synthesis. The block uses M1 to M7, so the chip routes across it on M8 and above only.
+
+A keep-out of 30 x 25 um sits at the middle of the south edge (x = 186.5 to 216.5 um, y = 0 to 25 um in
+the block's coordinates, first figure) for the DSP's thermal diode and process monitor, placed where the
+DSP runs hottest. The block has no cells and no M1 to M7 shapes inside it, and its power grid stops at its
+edge. The chip places the diode and the monitor there and reaches them from the south edge or from above
+M7.
+
+The top grid has M7 straps over the partitions and the strip. Its feed points are given in the power grid
+script. Their coordinates and currents come later, with the first routed top. The specification's static
+IR-drop limit of 2% per rail applies inside the block, from the feed points down (0.8% in a partition and
+1.2% at the top, at SS with 6 mW per SRAM), so the chip must deliver the nominal supply at the feed
+points.
+
+5 Result port
+=============
+
+The result port runs on ``clk_div2`` (2 ns). The block leaves the budgets below to the path outside it,
+counted from the mean clock arrival at its registers (interface specification, section 9).
+
+===================================  ==========  ======================================
+Ports                                Clock       Budget outside the block
+===================================  ==========  ======================================
+``res_valid``, ``res_data[159:0]``   clk_div2    800 ps output delay
+``res_ready``                        clk_div2    800 ps input delay
+``res_phase``                        clk_dsp     800 ps output delay
+===================================  ==========  ======================================
+
+``res_phase`` is high in every ``clk_dsp`` cycle that starts with a rising edge of ``clk_div2``. A
+receiver on ``clk_dsp`` that registers ``res_phase`` sees it high one cycle after a ``clk_div2`` edge, so
+its next ``clk_dsp`` edge is the next ``clk_div2`` edge. The receiver samples ``res_valid`` and
+``res_data`` and changes ``res_ready`` only at those edges, which gives every transfer the full 2 ns.
+A release of ``rst_dsp_n`` can stretch one low phase of ``clk_div2`` to two ``clk_dsp`` cycles
+(interface specification, section 3), so the receiver must follow ``res_phase`` in every cycle and never
+count cycles from an earlier phase. The result format is in the interface specification, section 7.3.
+
+6 Scan
+======
+
+Each instance has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` at the south edge. Shift runs
+at 100 MHz on ``clk_dsp`` with ``scan_mode`` and ``scan_en`` high. In that mode the divider is bypassed and
+every flop, those of ``clk_div2`` and ``pclk`` included, is clocked from ``clk_dsp``, so ``pclk`` need not
+run. Every chain passes through top flops of all three domains and one chain of one partition, with a
+lockup latch at each change of clock branch. The ASAP7 scan flop has only an inverted output, so each
+chain inverts. Chain lengths and the polarity of each chain are taken from the stitched netlist and are
+handed over with it. The constraints cover the functional mode and scan shift only.
+
+7 Status
+========
+
+The design is not signed off. At this revision none of the hand-off views of section 2 has been built: no
+GDS, LEF, Liberty, netlist, SPEF or hold-fix report exists yet, and the SDC of both modes has not been
+used in a routed run. The die size, the keep-out coordinates, the clock insertion and the feed points are
+planned figures until the first routed top replaces them.
