@@ -42,7 +42,7 @@
   "model": "model/acq_fine_model.sv",
   "macros": ["fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/acq_top.func.sdc", "constraints/acq_top.shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/acq_top.func.sdc"]},
   "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
 }

@@ -25,7 +25,7 @@
   "model": "model/acq_detect_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/acq_part.func.sdc", "constraints/acq_part.shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/acq_part.func.sdc"]},
   "goal": {"figure": "bench_detect_latency_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
 }

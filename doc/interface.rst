@@ -110,8 +110,10 @@ Port                Direction  Width  Function
 -----------------
 
 Every word accepted at ``rx_data`` leaves on ``cap_data`` exactly ``D_s`` = 12 cycles later, with
-``cap_valid`` high, whatever the state of ``cfg_enable``. Words are accepted in every cycle with
-``rx_valid`` high and ``rst_n`` high. The partition never stalls.
+``cap_valid`` high, whatever the state of ``cfg_enable``. The partition registers ``rst_n`` once, so the word
+sampled at the clock edge that first samples ``rst_n`` high is still dropped and the word sampled at the
+next edge is the first one accepted. From then on a word is accepted at every edge with ``rx_valid`` high.
+The partition never stalls. ``det_pos`` is 0 in every cycle with ``det_valid`` low.
 
 4.2 Detection metric
 --------------------
@@ -147,22 +149,29 @@ position ``F`` to its last ``L``. It ends when position ``L`` + ``S`` is evaluat
 threshold. A run of ``n`` = (``L`` - ``F``)/``S`` + 1 positions with ``n`` at most 64/``S`` (16) gives a
 detection with the centre ``c`` = (``F`` + ``L``)/2, which is always a whole symbol. A run of more than 16
 positions is discarded without a detection, however long it lasts, so a threshold set too low gives no
-detection rather than a false one.
+detection rather than a false one. The run counter saturates and never wraps.
 
-A detection is reported on ``det_valid`` together with the first ``cap_data`` word that leaves the
-partition after the run has ended and whose first symbol ``W`` satisfies ``W`` - ``c`` >= 63, and
-``det_pos`` = ``W`` - ``c``. That word contains symbol ``c`` + 70 or a later one, and ``c`` + 70 is the
+The run is known to have ended once the word holding symbol ``L`` + ``S`` + 63 has entered. With
+``t_e`` the cycle in which that word is on ``rx_data``, the detection is reported on ``det_valid``
+together with the first ``cap_data`` word that leaves the partition in cycle ``t_e`` + 11 or later and whose
+first symbol ``W`` satisfies ``W`` - ``c`` >= 63, and ``det_pos`` = ``W`` - ``c``. The 11 cycles are the
+decision pipeline (input register, products, moving sums, metric, plateau and port register). That word contains symbol ``c`` + 70 or a later one, and ``c`` + 70 is the
 last symbol that the fine search needs, so the top has the whole search range once it has written that
-word. ``det_pos`` is even, because ``c`` is a multiple of 2 and ``W`` of 8, and it lies between 64 and 126. While a detection waits for its word, a second detection is
-discarded. When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped.
+word. ``det_pos`` is even, because ``c`` is a multiple of 2 and ``W`` of 8, and it lies between 64 and 126.
+On a continuous stream it is at most 70 for runs of up to 8 positions, and grows by about 2 symbols for every
+further position. While a detection waits for its word, a second detection is
+discarded, and so is one decided in the cycle in which the waiting one is reported. When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped. A detection can
+still be reported in the cycle that follows the edge that first samples ``cfg_enable`` low, and never
+later.
 
 4.4 Usable threshold range
 --------------------------
 
 For a clean training symbol the metric is 1 at ``c`` and falls to about ((32 - x)/32)^2 at ``x`` symbols
 from it. On random data one position passes with a probability of about exp(-64 ``T``). Thresholds
-between 64 (``T`` = 0.25) and 224 (``T`` = 0.875) give exactly one detection per header at moderate
-noise. Below about 16 the run grows past 16 positions and is discarded. Threshold 0 never detects, since
+between 64 (``T`` = 0.25) and 192 (``T`` = 0.75) give exactly one detection per header at moderate
+noise. Above about 224 a header that starts halfway between two positions can be missed, because its best
+position reaches only (30/32)^2 of the peak. Below about 16 the run grows past 16 positions and is discarded. Threshold 0 never detects, since
 every position passes and every run is discarded. Threshold 255 detects only a header with almost no noise.
 
 5 Top ports
@@ -224,9 +233,9 @@ partition. The write enable and the freeze are decided in that same cycle from `
 
 The time from the last training symbol at ``rx<k>`` to the frozen window is at most 20 ``clk_dsp`` cycles
 when the stream is continuous. It is counted from the cycle in which the word holding the last training
-symbol is on ``rx<k>_data`` to the first cycle in which the window is frozen. With the 12-cycle stream, that
-is 13 or 14 cycles for a clean header at thresholds of 64 and above, and at most 17 for any run that gives a
-detection. Gaps in the stream after the header add their own length.
+symbol is on ``rx<k>_data`` to the first cycle in which the window is frozen. With the 12-cycle stream and
+the 11-cycle decision, that is 13 or 14 cycles for runs of up to 8 positions and at most 17 for any run that
+gives a detection. Gaps in the stream after the header add their own length.
 
 6.2 Simultaneous detections
 ---------------------------
