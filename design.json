@@ -17,6 +17,9 @@
     "rtl/acq_reset.sv",
     "rtl/acq_capture.sv",
     "rtl/acq_readout.sv",
+    "rtl/acq_fine_fetch.sv",
+    "rtl/acq_fine_mac.sv",
+    "rtl/acq_fine_select.sv",
     "rtl/acq_fine.sv",
     "rtl/acq_sched.sv",
     "rtl/acq_result.sv",
@@ -25,24 +28,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dsp", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_dsp",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "acq_top_tb",
-    "files": ["model/fakeram7_64x256.sv", "model/acq_frame_gen.sv", "model/acq_detect_model.sv", "model/acq_fine_model.sv", "tb/acq_top_tb.sv"],
+    "files": [
+      "model/fakeram7_64x256.sv",
+      "model/acq_frame_gen.sv",
+      "model/acq_detect_model.sv",
+      "model/acq_fine_model.sv",
+      "tb/acq_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 25,
-    "plusargs": ["+test=workload", "+test=swapconj", "+test=thresholds", "+test=gaps", "+test=simultaneous", "+test=backpressure", "+test=apb", "+test=rst_dsp", "+test=presetn", "+test=rearm", "+test=coarse"]
+    "plusargs": [
+      "+test=workload",
+      "+test=swapconj",
+      "+test=thresholds",
+      "+test=gaps",
+      "+test=simultaneous",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=rst_dsp",
+      "+test=presetn",
+      "+test=rearm",
+      "+test=coarse"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/acq_fine_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/acq_top.func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/plan.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/acq_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/plan.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

@@ -137,7 +137,7 @@ Both are exact integers (``Re P`` and ``Im P`` fit in 15 bits signed, ``R`` in 1
 Symbols are numbered for detection from the first word that enters while ``cfg_enable`` is high, after
 ``rst_n`` is released or ``cfg_enable`` has risen (``cfg_enable`` and ``rx_valid`` are sampled at the same
 clock edge). That word holds symbols 0 to 7. Positions are evaluated at ``d`` = 0, ``S``, 2\ ``S`` and so on,
-with the step ``S`` = 8/``M`` symbols and ``M`` = ``METRIC_POS`` = 2, so ``S`` = 4. Position ``d`` is
+with the step ``S`` = 8/``M`` symbols and ``M`` = ``METRIC_POS`` = 4, so ``S`` = 2. Position ``d`` is
 evaluated once symbol ``d`` + 63 has entered. No position needs a symbol from before the enable, so no
 detection can be made before 64 symbols have entered.
 
@@ -146,8 +146,8 @@ detection can be made before 64 symbols have entered.
 
 A run is a sequence of consecutive evaluated positions that are above the threshold, from its first
 position ``F`` to its last ``L``. It ends when position ``L`` + ``S`` is evaluated and is not above the
-threshold. A run of ``n`` = (``L`` - ``F``)/``S`` + 1 positions with ``n`` at most 64/``S`` (16) gives a
-detection with the centre ``c`` = (``F`` + ``L``)/2, which is always a whole symbol. A run of more than 16
+threshold. A run of ``n`` = (``L`` - ``F``)/``S`` + 1 positions with ``n`` at most 64/``S`` (32) gives a
+detection with the centre ``c`` = (``F`` + ``L``)/2, which is always a whole symbol. A run of more than 32
 positions is discarded without a detection, however long it lasts, so a threshold set too low gives no
 detection rather than a false one. The run counter saturates and never wraps.
 
@@ -157,9 +157,9 @@ together with the first ``cap_data`` word that leaves the partition in cycle ``t
 first symbol ``W`` satisfies ``W`` - ``c`` >= 63, and ``det_pos`` = ``W`` - ``c``. The 11 cycles are the
 decision pipeline (input register, products, moving sums, metric, plateau and port register). That word contains symbol ``c`` + 70 or a later one, and ``c`` + 70 is the
 last symbol that the fine search needs, so the top has the whole search range once it has written that
-word. ``det_pos`` is even, because ``c`` is a multiple of 2 and ``W`` of 8, and it lies between 64 and 126.
-On a continuous stream it is at most 70 for runs of up to 8 positions, and grows by about 2 symbols for every
-further position. While a detection waits for its word, a second detection is
+word. ``det_pos`` lies between 63 and 96, because the word that ends the run holds a symbol at most 96
+after the centre. On a continuous stream it is at most 70 when the run spans at most 28 symbols
+(``L`` - ``F`` <= 28), and grows with longer runs. While a detection waits for its word, a second detection is
 discarded, and so is one decided in the cycle in which the waiting one is reported. When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped. A detection can
 still be reported in the cycle that follows the edge that first samples ``cfg_enable`` low, and never
 later.
@@ -170,8 +170,8 @@ later.
 For a clean training symbol the metric is 1 at ``c`` and falls to about ((32 - x)/32)^2 at ``x`` symbols
 from it. On random data one position passes with a probability of about exp(-64 ``T``). Thresholds
 between 64 (``T`` = 0.25) and 192 (``T`` = 0.75) give exactly one detection per header at moderate
-noise. Above about 224 a header that starts halfway between two positions can be missed, because its best
-position reaches only (30/32)^2 of the peak. Below about 16 the run grows past 16 positions and is discarded. Threshold 0 never detects, since
+noise. Above about 240 a header that starts between two positions can be missed, because its best position
+reaches only (31/32)^2 of the peak. Below about 16 the run grows past 32 positions and is discarded. Threshold 0 never detects, since
 every position passes and every run is discarded. Threshold 255 detects only a header with almost no noise.
 
 5 Top ports
@@ -234,7 +234,7 @@ partition. The write enable and the freeze are decided in that same cycle from `
 The time from the last training symbol at ``rx<k>`` to the frozen window is at most 20 ``clk_dsp`` cycles
 when the stream is continuous. It is counted from the cycle in which the word holding the last training
 symbol is on ``rx<k>_data`` to the first cycle in which the window is frozen. With the 12-cycle stream and
-the 11-cycle decision, that is 13 or 14 cycles for runs of up to 8 positions and at most 17 for any run that
+the 11-cycle decision, that is 13 or 14 cycles for runs that span at most 28 symbols and at most 17 for any run that
 gives a detection. Gaps in the stream after the header add their own length.
 
 6.2 Simultaneous detections
@@ -300,18 +300,18 @@ Bits        Field       Meaning
 [132]       CONJ        conjugation flag
 [133]       SWAP        swap flag
 [136:134]   SUBCARRIER  subcarrier ``k``
-[154:137]   COARSE      symbols from the coarse centre to the next symbol received on ``rx<k>``
-                        from the ``clk_dsp`` cycle in which ``res_valid`` rises, modulo 2^18
-[159:155]   NEWEST      (``det_pos`` - 64)/2 of the detection that froze the window
+[153:137]   COARSE      symbols from the coarse centre to the next symbol received on ``rx<k>``
+                        from the ``clk_dsp`` cycle that ends with the edge at which ``res_valid``
+                        rises, modulo 2^17
+[159:154]   NEWEST      ``det_pos`` - 63 of the detection that froze the window
 ==========  ==========  ======================================================================
 
 COARSE counts every valid symbol on ``rx<k>`` in between, so the equalizer controller can find the
-training symbol in its own stream. If ``rx<k>`` carries a valid word in the cycle in which ``res_valid``
-rises, the header start lies COARSE - FINE symbols before the first symbol of that word, otherwise before
-the first symbol of the next valid word. The count wraps after 2^18 symbols (about 33 us of continuous
-stream), which is longer than a window can wait behind seven searches and a result port held for
-15 us. NEWEST places the newest stored word: its first symbol lies 2 NEWEST + 64 symbols after the coarse
-centre.
+training symbol in its own stream. If ``rx<k>`` carries a valid word in the cycle that ends with the edge
+at which ``res_valid`` rises, the header start lies COARSE - FINE symbols before the first symbol of that word, otherwise before
+the first symbol of the next valid word. The count wraps after 2^17 symbols (about 16 us of continuous
+stream), which is longer than a window waits behind seven searches (about 15 us) with the result port
+accepting every result within 100 ns. A result held longer on the port can wrap it. NEWEST places the newest stored word: its first symbol lies NEWEST + 63 symbols after the coarse centre.
 
 7.4 Enable and abandoned searches
 ---------------------------------

@@ -5,14 +5,17 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 823 sites by 596 rows inside a 1.08 um inset (20 sites, 4 rows), so the
-# core sits on the site and M2 track grids. The core of 7,152 um2 holds
-# about 4,150 um2 of cells and taps at the end of the flow (58%).
+# 941 sites by 678 rows inside a 1.08 um inset (20 sites, 4 rows), so the
+# core sits on the site and M2 track grids. The core of 9,302 um2 holds
+# about 5,400 um2 of cells and taps at the end of the flow (58%): 4,238
+# synthesized at METRIC_POS 4, 436 for the scan swap, 282 for placement
+# repair, 65 for the tree, 146 for repair after it, 180 for hold and 55
+# for taps.
 set site_width  0.054
 set row_height  0.27
 set core_inset  1.08
-set core_width  [expr {823 * $site_width}]
-set core_height [expr {596 * $row_height}]
+set core_width  [expr {941 * $site_width}]
+set core_height [expr {678 * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_inset}]
 set die_height  [expr {$core_height + 2 * $core_inset}]
 

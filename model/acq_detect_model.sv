@@ -4,7 +4,7 @@
 
 package acq_detect_model;
 
-  localparam int METRIC_POS       = 2;
+  localparam int METRIC_POS       = 4;
   localparam int STEP             = 8 / METRIC_POS;
   localparam int HALF             = 32;
   localparam int WINDOW           = 2 * HALF;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module acq_part #(
-  parameter int METRIC_POS = 2
+  parameter int METRIC_POS = 4
 ) (
   input  logic         clk_dsp,
   input  logic         rst_n,

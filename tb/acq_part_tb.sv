@@ -166,12 +166,12 @@ module acq_part_tb;
   // Output checks
   // ==========================================================================
 
-  // Runs of up to 8 positions must leave with det_pos of at most 70 on a
+  // Runs that span at most 28 symbols must leave with det_pos of at most 70 on a
   // continuous stream, as the models report them.
   function automatic bit short_run_reported();
     foreach (candidate[i])
       if (alive[i] && candidate[i].out_det_valid)
-        return (candidate[i].out_detection.last - candidate[i].out_detection.first) / 4 + 1 <= 8;
+        return candidate[i].out_detection.last - candidate[i].out_detection.first <= 28;
     return 0;
   endfunction
 
@@ -240,7 +240,7 @@ module acq_part_tb;
       fail($sformatf("header %0d: detection word %0d to %0d does not hold symbol c + 70 = %0d",
                      best, symbol, symbol + WORD_SYMBOLS - 1, centre + 70));
     if (header_short[best] && short_run_reported() && det_pos > 70)
-      fail($sformatf("header %0d at %0d: det_pos %0d above 70 for a run of at most 8 positions at threshold %0d",
+      fail($sformatf("header %0d at %0d: det_pos %0d above 70 for a run spanning at most 28 symbols at threshold %0d",
                      best, position, det_pos, cfg_thresh));
 
     // The window freezes in the cycle after the detection word leaves, and

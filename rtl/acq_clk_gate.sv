@@ -1,0 +1,19 @@
+// ============================================================================
+// acq_clk_gate.sv  Integrated clock gate
+// ============================================================================
+
+module acq_clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
