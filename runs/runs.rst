@@ -1,0 +1,31 @@
+.. ============================================================================
+.. runs.rst  Table of flow and sign-off runs
+.. ============================================================================
+
+======================
+Tuxford-ACQ run table
+======================
+
+1 Runs
+======
+
+Every run that decided something is listed below, failed ones too. Timing is at the SS corner in the
+``func`` mode with 5% derates and the specification's uncertainties. Before the clock tree the clocks are
+ideal. Area is standard-cell area with taps, without fill. A record of each run stands in the file named
+in the last column.
+
+====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
+Run   Commit    Level     Stage reached   WNS ps    TNS ps     Hold ps    Ovfl.   DRC         Area um2     Record
+====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
+R1    8dd6bdc   acq_part  synthesis       n/a       n/a        n/a        n/a     n/a         2,645.5 /    r01_first_synthesis.rst
+                          (M = 1, 2, 4)                                                     3,185.3 /
+                                                                                            4,238.3
+R2    f986253   acq_part  placement       -11.7     -116.6     +10.1      n/a     n/a         3,880        r02_partition_placement.rst
+                          (M = 2)
+R3    3ddc348   acq_part  placement       -15.3     -118.8     n/a        n/a     n/a         5,087.7      r02_partition_placement.rst
+                          (M = 4)
+R4    3ddc348   acq_top   synthesis       n/a       n/a        n/a        n/a     n/a         4,083.2      r01_first_synthesis.rst
+====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
+
+Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
+The R2 area is the placed cell area of that run's report, rounded.
