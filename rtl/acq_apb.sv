@@ -34,6 +34,7 @@ module acq_apb (
   // ==========================================================================
   logic [9:0] word_addr;
   logic       access;
+  logic       complete;
   logic       hit_ctrl;
   logic       hit_status;
   logic       hit_count;
@@ -45,13 +46,18 @@ module acq_apb (
   logic       write_ok;
   logic       read_ok;
   logic       pready_q;
+  logic       pslverr_q;
   logic       busy_pclk;
   logic       enable_q;
 
   assign word_addr = apb_paddr[11:2];
 
-  // The first access-phase cycle acts; pready_q marks the second.
-  assign access = apb_psel & apb_penable & ~pready_q;
+  // The first access-phase cycle decodes and reads, and pready_q marks the
+  // second. Writes take effect only at the edge that completes the transfer,
+  // and PREADY is masked while the synchronized reset is high, so a transfer
+  // that meets the reset is held and acts once, after the reset ends.
+  assign access   = apb_psel & apb_penable & ~pready_q;
+  assign complete = apb_psel & apb_penable & pready_q & ~rst;
 
   assign hit_ctrl   = word_addr == 10'd0;
   assign hit_status = word_addr == 10'd1;
@@ -75,7 +81,7 @@ module acq_apb (
     end
   end
 
-  assign write_ok = access & apb_pwrite & ~error;
+  assign write_ok = complete & apb_pwrite & ~pslverr_q;
   assign read_ok  = access & ~apb_pwrite & ~error;
 
   // ==========================================================================
@@ -230,7 +236,6 @@ module acq_apb (
   // ==========================================================================
   logic [31:0] read_value;
   logic [31:0] prdata_q;
-  logic        pslverr_q;
 
   always_comb begin
     read_value = '0;
@@ -270,7 +275,7 @@ module acq_apb (
   end
 
   assign apb_prdata  = prdata_q;
-  assign apb_pready  = pready_q;
+  assign apb_pready  = pready_q & ~rst;
   assign apb_pslverr = pslverr_q;
 
 endmodule

@@ -1946,8 +1946,10 @@ module acq_top_tb;
         if (error)
           fail("the write that met presetn ended with PSLVERR");
       end
+      // presetn falls with the setup phase, so its synchronized copy reaches
+      // the slave before the transfer's wait state ends
       begin
-        repeat (2) @(negedge pclk);
+        repeat (1) @(negedge pclk);
         presetn = 0;
         repeat (6) @(negedge pclk);
         presetn = 1;
