@@ -80,7 +80,8 @@
   "spec": "doc/interface.rst",
   "model": "model/acq_fine_model.sv",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "acq_part"
   ],
   "platform": "asap7",
   "flow": {

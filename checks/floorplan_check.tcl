@@ -377,108 +377,112 @@ verdict supply_pins [expr {$supply_faults == 0}] "VDD and VSS pins on $supply_la
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Follow a net back through buffers that the repair may have added, to the
-# instance pin or port that drives it.
-proc source_of {net} {
-  for {set depth 0} {$depth < 50} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
+# The top's chains pass lockup latches and partitions, which the top's own
+# check follows, so this model of plain chains covers the partition alone.
+if {$level eq "acq_part"} {
+  # Follow a net back through buffers that the repair may have added, to the
+  # instance pin or port that drives it.
+  proc source_of {net} {
+    for {set depth 0} {$depth < 50} {incr depth} {
+      if {$net eq "NULL"} {
+        return ""
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return "port [$bterm getName]"
+        }
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        return "pin [string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]"
+      }
+      set net [[$inst findITerm A] getNet]
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "port [$bterm getName]"
+    return ""
+  }
+
+  set listed {}
+  set handle [open $chains_file]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign [regexp -all -inline {\S+} $line] chain position name cell inverts
+    dict lappend listed $chain $name
+  }
+  close $handle
+
+  set scan_flops {}
+  set plain_flops 0
+  set by_name {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    dict set by_name $name $inst
+    if {[string match SDFH* $master]} {
+      dict set scan_flops $name 0
+    } elseif {[string match DFF* $master]} {
+      incr plain_flops
+    }
+  }
+
+  set chain_faults {}
+  set lengths {}
+  dict for {chain names} $listed {
+    set expected "port scan_in\[$chain\]"
+    set flops [lrange $names 0 end-1]
+    lappend lengths [llength $flops]
+    foreach name $flops {
+      if {![dict exists $by_name $name]} {
+        lappend chain_faults "$name of chain $chain is not in the design"
+        break
+      }
+      set inst [dict get $by_name $name]
+      dict incr scan_flops $name
+      set source [source_of [[$inst findITerm SI] getNet]]
+      if {$source ne $expected} {
+        lappend chain_faults "$name/SI of chain $chain comes from '$source', not '$expected'"
+        break
+      }
+      set enable [source_of [[$inst findITerm SE] getNet]]
+      if {$enable ne "port scan_en"} {
+        lappend chain_faults "$name/SE comes from '$enable'"
+      }
+      set expected "pin $name/QN"
+      if {[string match *sync* $name] && $name eq [lindex $flops end]} {
+        lappend chain_faults "chain $chain ends on a synchronizer stage $name"
       }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return "pin [string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-set listed {}
-set handle [open $chains_file]
-while {[gets $handle line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} {
-    continue
-  }
-  lassign [regexp -all -inline {\S+} $line] chain position name cell inverts
-  dict lappend listed $chain $name
-}
-close $handle
-
-set scan_flops {}
-set plain_flops 0
-set by_name {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set name [string map {\\ {}} [$inst getName]]
-  dict set by_name $name $inst
-  if {[string match SDFH* $master]} {
-    dict set scan_flops $name 0
-  } elseif {[string match DFF* $master]} {
-    incr plain_flops
-  }
-}
-
-set chain_faults {}
-set lengths {}
-dict for {chain names} $listed {
-  set expected "port scan_in\[$chain\]"
-  set flops [lrange $names 0 end-1]
-  lappend lengths [llength $flops]
-  foreach name $flops {
-    if {![dict exists $by_name $name]} {
-      lappend chain_faults "$name of chain $chain is not in the design"
-      break
-    }
-    set inst [dict get $by_name $name]
-    dict incr scan_flops $name
-    set source [source_of [[$inst findITerm SI] getNet]]
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set source [expr {$out eq "NULL" ? "" : [source_of [$out getNet]]}]
     if {$source ne $expected} {
-      lappend chain_faults "$name/SI of chain $chain comes from '$source', not '$expected'"
-      break
-    }
-    set enable [source_of [[$inst findITerm SE] getNet]]
-    if {$enable ne "port scan_en"} {
-      lappend chain_faults "$name/SE comes from '$enable'"
-    }
-    set expected "pin $name/QN"
-    if {[string match *sync* $name] && $name eq [lindex $flops end]} {
-      lappend chain_faults "chain $chain ends on a synchronizer stage $name"
+      lappend chain_faults "scan_out\[$chain\] comes from '$source', not '$expected'"
     }
   }
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  set source [expr {$out eq "NULL" ? "" : [source_of [$out getNet]]}]
-  if {$source ne $expected} {
-    lappend chain_faults "scan_out\[$chain\] comes from '$source', not '$expected'"
+  set unchained 0
+  dict for {name count} $scan_flops {
+    if {$count != 1} {
+      incr unchained
+    }
   }
+  set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+  verdict chain_count [expr {[dict size $listed] == [dict get $target chains] && $scan_chain_count == [dict get $target chains]}] \
+    "[dict size $listed] chains written, $scan_chain_count set, target [dict get $target chains]"
+  verdict chain_links [expr {![llength $chain_faults]}] \
+    "[llength $chain_faults] faults [lrange $chain_faults 0 2]"
+  verdict chain_cover [expr {$unchained == 0 && $plain_flops == 0}] \
+    "[dict size $scan_flops] scan flops, $unchained not on exactly one chain, $plain_flops without scan"
+  verdict chain_balance [expr {$spread <= [dict get $target chains]}] "lengths $lengths"
 }
-set unchained 0
-dict for {name count} $scan_flops {
-  if {$count != 1} {
-    incr unchained
-  }
-}
-set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
-verdict chain_count [expr {[dict size $listed] == [dict get $target chains] && $scan_chain_count == [dict get $target chains]}] \
-  "[dict size $listed] chains written, $scan_chain_count set, target [dict get $target chains]"
-verdict chain_links [expr {![llength $chain_faults]}] \
-  "[llength $chain_faults] faults [lrange $chain_faults 0 2]"
-verdict chain_cover [expr {$unchained == 0 && $plain_flops == 0}] \
-  "[dict size $scan_flops] scan flops, $unchained not on exactly one chain, $plain_flops without scan"
-verdict chain_balance [expr {$spread <= [dict get $target chains]}] "lengths $lengths"
 
 # ----------------------------------------------------------------------------
 # Verdict

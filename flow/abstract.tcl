@@ -2,7 +2,8 @@
 # abstract.tcl  Partition LEF abstract and Liberty view of one corner
 # ============================================================================
 # One corner a session: with several corners loaded, the fast view takes the
-# slow corner's clock-to-output and hides hold misses at the top.
+# slow corner's clock-to-output and hides hold misses at the top. Sign-off
+# also wants the typical view of a hardened block.
 set corner    [string toupper $::env(CORNER)]
 set view_dir  $::env(VIEW_DIR)
 set lib_dir   $::env(LIB_DIR)
@@ -10,20 +11,31 @@ set platform  $::env(FLOW_HOME)/platforms/asap7
 file mkdir $view_dir
 set_thread_count $::env(THREADS)
 
-if {$corner ni {SS FF}} {
-  error "abstract: CORNER must be SS or FF, not $corner"
+if {$corner ni {SS TT FF}} {
+  error "abstract: CORNER must be SS, TT or FF, not $corner"
 }
 
 # ----------------------------------------------------------------------------
 # Database and views
 # ----------------------------------------------------------------------------
 read_db $::env(PART_DB)
+# The flow unpacks the slow and fast libraries. The typical ones are read
+# from the kit as they are shipped.
+proc read_kit_liberty {name} {
+  foreach path [list $::lib_dir/$name $::platform/lib/NLDM/$name $::platform/lib/NLDM/$name.gz] {
+    if {[file exists $path]} {
+      read_liberty $path
+      return
+    }
+  }
+  error "abstract: no Liberty file $name"
+}
 foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_kit_liberty asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib
+  read_kit_liberty asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib
+  read_kit_liberty asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib
+  read_kit_liberty asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib
+  read_kit_liberty asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 
 # ----------------------------------------------------------------------------

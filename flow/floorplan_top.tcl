@@ -250,7 +250,7 @@ foreach row [$block getRows] {
 # Taps
 # ----------------------------------------------------------------------------
 # The halo keeps a row clear beside each block. Row pieces shorter than
-# 6 um (the channels and the margins beside the partitions) are dropped.
+# 6 um, such as the gap between SRAM 3 and the keep-out, are dropped.
 tapcell \
   -distance        25 \
   -tapcell_master  TAPCELL_ASAP7_75t_R \

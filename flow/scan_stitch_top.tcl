@@ -1,11 +1,9 @@
 # ============================================================================
 # scan_stitch_top.tcl  Top scan chains through the partitions, with lockups
 # ============================================================================
-# Chain j starts at scan_in[j] with top flops of pclk, then clk_div2, then
-# clk_dsp, and goes on through chain j mod 4 of partition j div 4 to
-# scan_out[j]. A lockup latch, open while its clock is low and clocked like
-# the element before it, sits at each change of domain and at the partition
-# entry and exit, because those clock branches differ in latency.
+# A lockup latch, open while its clock is low and clocked like the element
+# before it, goes wherever a chain passes between clock branches of
+# different latency: each change of domain and the partition entry and exit.
 set block [ord::get_db_block]
 set lockup [[ord::get_db] findMaster $lockup_master]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]

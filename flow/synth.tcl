@@ -46,9 +46,15 @@ foreach param $::env(SYNTH_PARAMS) {
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
-read_slang {*}$slang_args {*}$::env(RTL_FILES)
+read_slang {*}$slang_args {*}$::env(SYNTH_STUBS) {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
+
+# The partition keeps its own METRIC_POS. The top's netlist names it with no
+# parameter, which OpenSTA can link against the partition's views.
+foreach module $::env(SYNTH_BLACKBOXES) {
+  setparam -unset METRIC_POS t:$module
+}
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
