@@ -11,7 +11,8 @@ Tuxford-ACQ design review
 
 The plan was reviewed by reading it against the requirements in three directions (ordinary operation,
 then limits, errors and mode changes, then the budgets), and every case below was shown to fail, was fixed
-in the design or interface specification, and is listed with the test or run that covers it.
+in the design or interface specification, and is listed with the test or run that covers it. Testbench
+results are those of commit 55d73c0, and flow figures name their run in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -31,26 +32,29 @@ in the design or interface specification, and is listed with the test or run tha
      - A detection freezes a window only with at least the 64th word written since its release (interface
        specification, section 6.1).
      - ``acq_top_tb +test=rearm``
-     - not run yet
+     - pass
    * - DR-2
      - With a 68 um strip the SRAM bottoms lay at y = 19.2 um, below the top of the keep-out. SRAMs 3
        and 4 reached into it and their pins faced its routing blockage.
      - high
-     - SRAMs placed by coordinate, 0 to 3 facing west from x = 4 um and 4 to 7 mirrored, SRAM 3 at least
-       1.5 um from the keep-out, die widened to 403 um (design specification, section 6.2).
-     - CI floorplan check on the placed top (keep-out, macro orientation, pin sides)
-     - not run yet
+     - SRAMs placed by coordinate, 0 to 3 facing west from x = 4 um and 4 to 7 mirrored, SRAMs 3 and 4
+       1.871 um clear of the keep-out, die 459.918 um wide (design specification, section 6.3).
+     - Top floorplan check on the placed top (keep-out, macro orientation, pin sides), seen to fail on
+       three planted faults
+     - pass
    * - DR-3
      - Column driver ``k`` is the last shared tree cell. At FF the SRAM clock leads the port registers
        by only 33 ps, and the capture-bus hold slack is about -7.5 ps before any delay cell. Padding the
-       2,048 bits at the top would cost about 149 um² and bring the top to 9.7% of its 10%.
+       2,048 bits at the top would cost about 149 um² and bring the top to 9.7% of its 10% on the
+       planned 2,700 um² (about 5.1% of the built top).
      - medium-high
-     - Hold requirement on the partition's capture ports, derived from the top's clock plan, so the delay
-       cells (about 37 um², 0.9%) land in the partition. Offset stated at SS and FF (design
+     - Hold requirement on the partition's capture ports in its functional SDC, derived from the top's
+       clock plan, so any delay cells land in the partition. Offset stated at SS and FF (design
        specification, section 8).
-     - Flat hold timing at FF of the capture bus in both modes, and the hold-fix report by class at both
-       levels (not built yet)
-     - not run yet
+     - Flat hold timing at FF of the capture bus in both modes (not built yet), and the hold-fix report
+       by class at both levels. After the partition's clock tree the capture bus needed no hold cell at
+       SS or FF in the partition's own timing (R5)
+     - open
    * - DR-4
      - ``presetn`` falls mid-search and resets every reference register at one ``pclk`` edge, while the
        correlator's copy of the enable reads high for up to 4 ns more. The multipliers take bits that
@@ -59,7 +63,7 @@ in the design or interface specification, and is listed with the test or run tha
      - The reference registers have no reset, and ``presetn`` clears only control, status and handshake
        state (interface specification, section 3).
      - ``acq_top_tb +test=presetn``
-     - not run yet
+     - pass
    * - DR-5
      - ``rst_dsp_n`` clears the result request and the held result after the ``pclk`` side has sampled
        the request, and the APB registers receive zeros or a mix of two results.
@@ -67,17 +71,17 @@ in the design or interface specification, and is listed with the test or run tha
      - The held result has no reset, the handshake is four-phase, and a reset clears only its own side's
        state (interface specification, section 8.3).
      - ``acq_top_tb +test=rst_dsp``
-     - not run yet
+     - pass
    * - DR-6
      - At threshold 0 every position passes, and at 4 a random position passes with a probability of
        about 0.37. The run never ends, so there is no detection, or a wrapped counter gives one at an
        arbitrary centre.
      - medium
-     - A run of more than 16 positions is discarded, and the usable threshold range is stated (interface
-       specification, sections 4.3 and 4.4).
+     - A run of more than 64 symbols (32 positions at ``METRIC_POS`` = 4) is discarded, and the usable
+       threshold range is stated (interface specification, sections 4.3 and 4.4).
      - ``acq_part_tb +test=thresholds`` (0, 1 and 255, with and without header), ``acq_top_tb
        +test=thresholds``
-     - not run yet
+     - pass
    * - DR-7
      - ``det_pos`` was counted from the word on ``cap_data`` in the detection cycle, which a gap cycle does
        not have. One word of disagreement moves the coarse position by 8 symbols and the search misses
@@ -86,23 +90,26 @@ in the design or interface specification, and is listed with the test or run tha
      - ``det_valid`` only with ``cap_valid``, ``det_pos`` counted from the first symbol of that word, and
        ``D_s`` fixed at 12 (interface specification, sections 4.1 and 4.3).
      - ``acq_part_tb +test=gaps``, ``acq_top_tb +test=gaps``
-     - not run yet
+     - pass
    * - DR-8
      - An offset spans up to 9 words. Re-reading them for each offset adds 144 cycles and gives 1,168
        against the limit of 1,099.
      - medium
      - Reads overlap the position cycles, with the current and next word held and the next offset's first
        word fetched ahead (design specification, section 3.3).
-     - ``FIGURE fine_search_cycles`` of every ``acq_top_tb`` run, at most 1,099
-     - not run yet
+     - ``FIGURE fine_search_cycles`` of every ``acq_top_tb`` run, at most 1,099 (1,072 in
+       ``+test=workload``)
+     - pass
    * - DR-9
      - The partition outline of 44.3 x 155 um gave 59% with taps and 62.6% with a 1 um core inset, and
        the top came to 50.2% instead of 52%.
      - low
-     - Partition 46 x 161 um with a 1 um inset (57.9%), die 403 x 221 um (52.1%), both replaced from the
-       first synthesis (design specification, section 6.1).
-     - Utilization script at both levels after placement and after routing
-     - not run yet
+     - Both outlines derived from the first synthesis by the utilization definitions. Partition 52.974 x
+       185.22 um with a 1.08 um inset (58.1% with every allowance), die 459.918 x 248.940 um (52.0%
+       expected) (design specification, sections 6.1 and 6.2).
+     - Utilization script at both levels. Partition 54.7% placed (R3) and 55.8% after global route
+       (R5), top 51.3% placed. Not run after routing
+     - open (routing)
    * - DR-10
      - A window freezes while the block is enabled. Software disables the block, writes new references
        and enables it again, and the old window is searched against the new references and reported as
@@ -111,7 +118,7 @@ in the design or interface specification, and is listed with the test or run tha
      - While the synchronized enable is low every window is released and a running search is abandoned,
        and each window counts 64 new words after the enable (interface specification, section 7.4).
      - ``acq_top_tb +test=presetn``
-     - not run yet
+     - pass
    * - DR-11
      - The top's IR-drop run sees the partitions without current, so the top grid above them carries none
        of their load and the top's drop is understated.
@@ -119,7 +126,7 @@ in the design or interface specification, and is listed with the test or run tha
      - Each ``acq_part`` instance is loaded with its own SS workload power in the top's IR analysis, and
        the run fails on zero current (design specification, section 7).
      - Top IR-drop run (not built yet)
-     - not run yet
+     - open
    * - DR-12
      - With a fixed search order, low subcarriers that freeze again within one search keep winning, and a
        high subcarrier's window can wait without bound.
@@ -127,7 +134,7 @@ in the design or interface specification, and is listed with the test or run tha
      - Round-robin order from the subcarrier after the last one searched (interface specification,
        section 6.2).
      - ``acq_top_tb +test=simultaneous``
-     - not run yet
+     - pass
    * - DR-13
      - The coarse position was counted inside the partition from the enable, which the user's own stream
        does not show, so the controller could not place the header.
@@ -135,7 +142,7 @@ in the design or interface specification, and is listed with the test or run tha
      - COARSE counts the valid ``rx<k>`` symbols up to the word in the cycle in which ``res_valid`` rises
        (interface specification, section 7.3).
      - ``acq_top_tb +test=coarse``
-     - not run yet
+     - pass
    * - DR-14
      - Software reads ``RES0`` to ``RES4`` in five transfers, and a result that lands in between gives a
        matrix made of two results.
@@ -143,13 +150,16 @@ in the design or interface specification, and is listed with the test or run tha
      - Reading ``RES0`` copies ``RES1`` to ``RES4`` into a shadow that later reads return (interface
        specification, section 8.3).
      - ``acq_top_tb +test=apb``
-     - not run yet
+     - pass
    * - DR-15
-     - At a high threshold a one-position run is decided 10 cycles after symbol ``c`` + 67 enters. The
-       word then on ``cap_data`` had entered two cycles before that symbol, so the window froze before
-       symbol ``c`` + 70, the last one the search needs, was written.
+     - At a high threshold a one-position run at ``S`` = 4 is decided 10 cycles after symbol ``c`` + 67
+       enters. The word then on ``cap_data`` had entered two cycles before that symbol, so the window
+       froze before symbol ``c`` + 70, the last one the search needs, was written.
      - high
      - ``det_valid`` waits for the first word whose first symbol ``W`` satisfies ``W`` - ``c`` >= 63
        (interface specification, section 4.3).
      - ``acq_part_tb +test=highthresh`` and ``+test=gaps``, ``acq_top_tb +test=gaps``
-     - not run yet
+     - pass
+
+Three cases are open. DR-3 waits for the flat FF hold run across both levels, DR-9 for the routed
+utilization of both levels and DR-11 for the top's IR-drop run. Every other case passes its test.

@@ -17,8 +17,9 @@ sample streams, result port, APB select, resets and scan ports.
 Each instance takes the eight subcarrier streams of its wavelength at the north edge, with ``rx<k>``
 directly above partition ``k`` (``k`` = 0 at the west). The result port, ``res_phase``, ``clk_dsp``,
 ``rst_dsp_n`` and the scan ports are on the south edge, towards the equalizer controller, and the APB3
-port with ``pclk`` and ``presetn`` is on the east edge. Ports, registers and their behaviour are given in
-the interface specification, and the floorplan in the design specification, section 6.
+port with ``pclk`` and ``presetn`` is on the east edge beside the strip. ``clk_dsp`` lies about 3 um west
+of the keep-out. Ports, registers and their behaviour are given in the interface specification, and the
+floorplan in the design specification, section 6.
 
 2 Hand-off views
 ================
@@ -50,8 +51,8 @@ boundary.
 =============  =====  ==========  =============================================================================
 Pin            Edge   Frequency   Use at the boundary
 =============  =====  ==========  =============================================================================
-``clk_dsp``    south  1.0 GHz     West of the keep-out. The insertion to any flop or SRAM pin is under the
-                                  specification's 600 ps (planned 520 ps), and the Liberty model carries it
+``clk_dsp``    south  1.0 GHz     West of the keep-out. The insertion to any flop or SRAM pin must stay under
+                                  the specification's 600 ps (planned 520 ps). The Liberty model will carry it
 ``pclk``       east   100 MHz     Asynchronous to ``clk_dsp``
 ``rst_dsp_n``  south  none        Active low, asynchronous at the pin, synchronized inside. Takes effect within
                                   four ``clk_dsp`` edges
@@ -59,27 +60,30 @@ Pin            Edge   Frequency   Use at the boundary
 ``scan_mode``  south  none        Static. Low in functional operation, high for the whole scan test
 =============  =====  ==========  =============================================================================
 
-The port budgets are counted from the mean clock arrival at the block's registers. The chip's clock tree
-must therefore align the registers that drive and receive the block's ports with that arrival, which is the
-block's insertion as given in its Liberty model.
+``clk_div2`` is gated from ``clk_dsp`` inside the block and is high for 500 ps of every 2 ns. The port
+budgets are counted from the mean clock arrival at the block's registers. The chip's clock tree must
+therefore align the registers that drive and receive the block's ports with that arrival, which is the
+block's insertion as given in its Liberty model. The top clock tree has not been built, so no measured
+insertion can be handed over yet. Inside each partition the tree measures 221 to 240 ps at SS from the
+partition pin (R5).
 
 4 Placement, keep-out and power
 ===============================
 
-The outline of one instance is about 403 x 221 um. This is the first figure and will be replaced from the
-first synthesis. The block uses M1 to M7, so the chip routes across it on M8 and above only.
+The outline of one instance is 459.918 x 248.940 um, derived from the first synthesis of both levels. The
+block uses M1 to M7, so the chip routes across it on M8 and above only.
 
-A keep-out of 30 x 25 um sits at the middle of the south edge (x = 186.5 to 216.5 um, y = 0 to 25 um in
-the block's coordinates, first figure) for the DSP's thermal diode and process monitor, placed where the
-DSP runs hottest. The block has no cells and no M1 to M7 shapes inside it, and its power grid stops at its
+A keep-out of 30 x 25 um sits at the middle of the south edge (x = 214.959 to 244.959 um, y = 0 to 25 um
+in the block's coordinates) for the DSP's thermal diode and process monitor, placed where the DSP runs
+hottest. The block has no cells and no M1 to M7 shapes inside it, and its power grid stops at its
 edge. The chip places the diode and the monitor there and reaches them from the south edge or from above
 M7.
 
-The top grid has M7 straps over the partitions and the strip. Its feed points are given in the power grid
-script. Their coordinates and currents come later, with the first routed top. The specification's static
-IR-drop limit of 2% per rail applies inside the block, from the feed points down (0.8% in a partition and
-1.2% at the top, at SS with 6 mW per SRAM), so the chip must deliver the nominal supply at the feed
-points.
+The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um over the whole core, and the chip
+connects to them from M8. The specification's static IR-drop limit of 2% per rail applies inside the
+block, from the M7 straps down (0.8% in a partition and 1.2% at the top, at SS with 6 mW per SRAM), so the
+chip must deliver the nominal supply at the straps. No IR-drop run has been made yet, so the block's
+currents are not available.
 
 5 Result port
 =============
@@ -99,9 +103,9 @@ Ports                                Clock       Budget outside the block
 receiver on ``clk_dsp`` that registers ``res_phase`` sees it high one cycle after a ``clk_div2`` edge, so
 its next ``clk_dsp`` edge is the next ``clk_div2`` edge. The receiver samples ``res_valid`` and
 ``res_data`` and changes ``res_ready`` only at those edges, which gives every transfer the full 2 ns.
-A release of ``rst_dsp_n`` can stretch one low phase of ``clk_div2`` to two ``clk_dsp`` cycles
-(interface specification, section 3), so the receiver must follow ``res_phase`` in every cycle and never
-count cycles from an earlier phase. The result format is in the interface specification, section 7.3.
+A release of ``rst_dsp_n`` can lengthen one ``clk_div2`` period to three ``clk_dsp`` cycles (interface
+specification, section 3), so the receiver must follow ``res_phase`` in every cycle and never count cycles
+from an earlier phase. The result format is in the interface specification, section 7.3.
 
 6 Scan
 ======
@@ -109,15 +113,32 @@ count cycles from an earlier phase. The result format is in the interface specif
 Each instance has 32 scan chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` at the south edge. Shift runs
 at 100 MHz on ``clk_dsp`` with ``scan_mode`` and ``scan_en`` high. In that mode the divider is bypassed and
 every flop, those of ``clk_div2`` and ``pclk`` included, is clocked from ``clk_dsp``, so ``pclk`` need not
-run. Every chain passes through top flops of all three domains and one chain of one partition, with a
-lockup latch at each change of clock branch. The ASAP7 scan flop has only an inverted output, so each
-chain inverts. Chain lengths and the polarity of each chain are taken from the stitched netlist and are
-handed over with it. The constraints cover the functional mode and scan shift only.
+run. Chain ``j`` passes through top flops of ``pclk``, ``clk_div2`` and ``clk_dsp`` in that order and then
+through chain ``j`` mod 4 of partition ``j`` div 4, with a lockup latch at each of the four changes of clock
+branch. Each chain holds 153 to 156 top flops and about 1,500 partition flops. The ASAP7 scan flop has only
+an inverted output, so each chain inverts. Chain lengths and the polarity of each chain are taken from the
+stitched netlist and are handed over with it. The constraints cover the functional mode and scan shift only.
 
 7 Status
 ========
 
-The design is not signed off. At this revision none of the hand-off views of section 2 has been built: no
-GDS, LEF, Liberty, netlist, SPEF or hold-fix report exists yet, and the SDC of both modes has not been
-used in a routed run. The die size, the keep-out coordinates, the clock insertion and the feed points are
-planned figures until the first routed top replaces them.
+The design is not signed off. The partition has been built through global route (R5) and its LEF and
+Liberty are used by the top. The top has been floorplanned and placed. Its clock tree, the routing of
+both levels and the GDS have not been built, so none of the hand-off views of section 2 exists yet for
+``acq_top``, and the SDC of both modes has not been used in a routed run. Flat timing, IR drop, the
+top's hold-fix shares and coverage have not been run, and RTL freeze has not been declared.
+
+The figures that can be handed over now are listed below.
+
+==========================  ====================================  ==========================================
+Item                        Figure                                Status
+==========================  ====================================  ==========================================
+Outline                     459.918 x 248.940 um                  placed top
+Keep-out                    x = 214.959 to 244.959 um,            placed top, top floorplan check passes
+                            y = 0 to 25 um
+Supply pins                 M7, 0.544 um every 10.8 um            placed top, IR drop not run
+Throughput                  64 symbols per cycle                  top testbench at commit 55d73c0
+Detection latency           14 measured, 13 to 17 derived         top testbench at commit 55d73c0
+Fine search                 1,072 ``clk_div2`` cycles             top testbench at commit 55d73c0
+``clk_dsp`` insertion       planned 520 ps                        top clock tree not built
+==========================  ====================================  ==========================================

@@ -45,11 +45,12 @@ Port              Direction  Function
 ``scan_mode``     in         Test mode select. Low in functional operation
 ================  =========  ============================================================================
 
-``clk_div2`` is ``clk_dsp`` divided by two inside the top. It runs the fine correlator and the result port.
-``res_phase`` is high in every ``clk_dsp`` cycle that begins with a rising edge of ``clk_div2``. A device on
-``clk_dsp`` that sees ``res_phase`` high at a rising edge of ``clk_dsp`` knows that the next rising edge is
-also one of ``clk_div2``, and samples the result port there and drives ``res_ready`` for it. The divider is never stopped. A reset sets its
-phase when the synchronized ``rst_dsp_n`` is released, which can stretch one low phase of ``clk_div2`` to two
+``clk_div2`` is ``clk_dsp`` divided by two inside the top, by a clock gate that passes every second pulse of
+``clk_dsp``. It runs the fine correlator and the result port. ``res_phase`` is high in every ``clk_dsp``
+cycle that begins with a rising edge of ``clk_div2``. A device on ``clk_dsp`` that sees ``res_phase`` high at
+a rising edge of ``clk_dsp`` knows that the next rising edge is also one of ``clk_div2``, and samples the
+result port there and drives ``res_ready`` for it. The divider is never stopped. A reset sets its phase when
+the synchronized ``rst_dsp_n`` is released, which can lengthen one period of ``clk_div2`` to three
 ``clk_dsp`` cycles.
 
 Each reset pin is sampled by a two-register synchronizer in its own domain, and every register uses a
@@ -158,8 +159,8 @@ first symbol ``W`` satisfies ``W`` - ``c`` >= 63, and ``det_pos`` = ``W`` - ``c`
 decision pipeline (input register, products, moving sums, metric, plateau and port register). That word contains symbol ``c`` + 70 or a later one, and ``c`` + 70 is the
 last symbol that the fine search needs, so the top has the whole search range once it has written that
 word. ``det_pos`` lies between 63 and 96, because the word that ends the run holds a symbol at most 96
-after the centre. On a continuous stream it is at most 70 when the run spans at most 28 symbols
-(``L`` - ``F`` <= 28), and grows with longer runs. While a detection waits for its word, a second detection is
+after the centre. On a continuous stream it is at most 70 when the run spans at most 26 symbols
+(``L`` - ``F`` <= 26), and grows with longer runs. While a detection waits for its word, a second detection is
 discarded, and so is one decided in the cycle in which the waiting one is reported. When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped. A detection can
 still be reported in the cycle that follows the edge that first samples ``cfg_enable`` low, and never
 later.
@@ -234,7 +235,7 @@ partition. The write enable and the freeze are decided in that same cycle from `
 The time from the last training symbol at ``rx<k>`` to the frozen window is at most 20 ``clk_dsp`` cycles
 when the stream is continuous. It is counted from the cycle in which the word holding the last training
 symbol is on ``rx<k>_data`` to the first cycle in which the window is frozen. With the 12-cycle stream and
-the 11-cycle decision, that is 13 or 14 cycles for runs that span at most 28 symbols and at most 17 for any run that
+the 11-cycle decision, that is 13 or 14 cycles for runs that span at most 26 symbols and at most 17 for any run that
 gives a detection. Gaps in the stream after the header add their own length.
 
 6.2 Simultaneous detections

@@ -21,10 +21,13 @@ the clock divider and the APB3 register file. Each partition takes the 256-bit s
 subcarrier at its own north edge, detects the coarse position of the training symbol and streams its
 samples south on the capture bus. The top writes each stream into its SRAM, freezes the SRAM on a
 detection, searches the frozen windows one at a time and delivers each result on the result port and in
-the APB result registers. As placed, the design holds about 217,000 cells and eight SRAM macros.
+the APB result registers. The first synthesis gives 27,550 cells per partition (R1) and 30,655 cells at
+the top (R4), about 251,000 cells and eight SRAM macros before scan, clock tree and repair, against the
+requirements' estimate of about 217,000 cells as placed.
 
 What is seen at the ports and registers is stated in the interface specification. This document states
-how it is built.
+how it is built. Figures from the flow name their run in the run table (R1 to R5). Section 13 lists where
+the build departs from the first version of this plan.
 
 The names below are fixed, because the locked limits and the scripts find objects by them.
 
@@ -34,15 +37,18 @@ Item                Names
 Levels              ``acq_part`` (instances ``u_part0`` to ``u_part7``, west to east, written out), ``acq_top``
 Partition units     ``acq_part_input``, ``acq_part_delay``, ``acq_part_products``, ``acq_part_msum``,
                     ``acq_part_metric``, ``acq_part_plateau``, ``acq_part_stream``
-Top units           ``acq_clock``, ``acq_reset``, ``acq_capture``, ``acq_readout``, ``acq_fine``, ``acq_sched``,
-                    ``acq_result``, ``acq_apb``
+Top units           ``acq_clock``, ``acq_reset``, ``acq_capture``, ``acq_readout``, ``acq_fine`` (with
+                    ``acq_fine_fetch``, ``acq_fine_mac``, ``acq_fine_select``), ``acq_sched``, ``acq_result``,
+                    ``acq_apb``
 Wrappers            ``acq_sram`` (instances ``u_sram0`` to ``u_sram7``), ``acq_clk_gate``, ``acq_clk_mux``,
                     ``acq_sync``
-Clocks              ``clk_dsp`` (port), ``clk_div2`` (generated, at the output of the divider bypass mux),
+Clocks              ``clk_dsp`` (port), ``clk_div2`` (generated, at the output of ``u_clock.u_div2_mux``),
                     ``pclk`` (port)
+Clock cells         ``u_clock.div2_q`` (divider register), ``u_clock.u_div2_gate`` (ICG),
+                    ``u_clock.u_div2_mux`` (bypass mux), ``u_clock.u_pclk_mux`` (pclk test mux)
 Modes               ``func``, ``shift``
 Resets              ``rst_dsp_n``, ``presetn`` (top ports), ``rst_n`` (partition port)
-Parameter           ``METRIC_POS`` = 2, set in the partition's RTL and never overridden by the top
+Parameter           ``METRIC_POS`` = 4, set in the partition's RTL and never overridden by the top
 ==================  ========================================================================================
 
 2 Partition
@@ -51,9 +57,9 @@ Parameter           ``METRIC_POS`` = 2, set in the partition's RTL and never ove
 2.1 Units and pipeline
 ----------------------
 
-Every partition unit runs on ``clk_dsp``. ``M`` = ``METRIC_POS`` = 2 metric positions are evaluated per
-cycle, so positions are spaced by ``S`` = 8/``M`` = 4 symbols, which is the coarse resolution. The units and
-their pipeline depths are listed below.
+Every partition unit runs on ``clk_dsp``. ``M`` = ``METRIC_POS`` = 4 metric positions are evaluated per
+cycle, so positions are spaced by ``S`` = 8/``M`` = 2 symbols, which is the coarse resolution. The value
+was chosen from the first synthesis (section 6.1). The units and their pipeline depths are listed below.
 
 ======================  =====================================================================  ======
 Unit                    Function                                                               Cycles
@@ -61,16 +67,19 @@ Unit                    Function                                                
 ``acq_part_input``      rx port registers, truncation of each I and Q to bits [7:4]            1
 ``acq_part_delay``      32-symbol delay of the truncated samples (4 words of 128 bits)         0
 ``acq_part_products``   conj(t(n))·t(n+32) and abs(t(n+32))² per symbol, summed over X and Y,  2
-                        then lane sums over the first 4 and the first 8 symbols of the word
+                        then lane sums over the first 2, 4, 6 and 8 symbols of the word
 ``acq_part_msum``       moving sums ``P`` and ``R`` over 32 symbols at ``M`` positions, each   1
                         the last total plus the new lane sum less the lane sum 4 words back
 ``acq_part_metric``     256·abs(P)² against ``cfg_thresh``·R², pipelined multipliers            4
-``acq_part_plateau``    run tracking, run limit, centre, ``det_valid`` and ``det_pos``         2
+``acq_part_plateau``    run tracking, run limit of 32 positions, centre, ``det_valid`` and     2
+                        ``det_pos``
 ``acq_part_stream``     sample delay to the capture-bus port registers                         12
 ======================  =====================================================================  ======
 
-The detection path (input to plateau) is 10 cycles deep and the sample path is ``D_s`` = 12 cycles. The
-metric, run, centre and detection rules are those of the interface specification, sections 4.2 to 4.4.
+The detection path from the input to the plateau is 10 cycles deep. With the port register it forms the
+11-cycle decision of the interface specification, section 4.3. The sample path is ``D_s`` = 12 cycles.
+The metric, run, centre and detection rules are those of the interface specification, sections 4.2 to
+4.4.
 
 2.2 Word widths
 ---------------
@@ -110,27 +119,25 @@ the latency of a continuous stream is
 
    latency = 12 + (W - f)/8 + 1   clk_dsp cycles
 
-``W`` is the first word start with ``W`` - ``c`` >= 63 (interface specification, section 4.3), so ``W`` -
-``c`` is 63 to 70 when the detection is decided in time. The decision needs the symbol ``L`` + ``S`` + 63,
-with ``L`` the last position of the run. For a clean header at thresholds of 64 and above the run spans at
-most 16 symbols on each side of ``c``, so that symbol is ``c`` + 83 at the latest. It enters 1 or 2 cycles
-after the word ``W``, and the 10-cycle detection path then meets ``W`` at the port registers exactly, with
-no cycle to spare. A decision that misses ``W`` rides a later word, which adds 8 to ``det_pos`` and one
-cycle to the latency. The cases are listed below, against the specification's limit of 20 cycles.
+For a clean header the centre ``c`` is the first training symbol, so the last one is ``c`` + 63. The first
+word start ``W0`` with ``W0`` - ``c`` >= 63 is then ``f`` itself or the word after it. The decision needs
+symbol ``L`` + 65, with ``L`` the last position of the run, and after the 11-cycle decision it still
+meets ``W0`` when that symbol lies in the word ``W0`` or the next one, which holds while ``L`` - ``c`` <=
+``W0`` - ``c`` - 50. A later decision rides the next word, which adds 8 to ``det_pos`` and one cycle to
+the latency. The cases are listed below, against the specification's limit of 20 cycles.
 
 ==========================================================  ===============  ========
 Case                                                        (W - f)/8        Latency
 ==========================================================  ===============  ========
-Clean header, threshold 64 or more, ``c`` within one        0 or 1           13 or 14
-symbol of the header start
-Coarse centre 2 to 8 symbols after the header start         up to 2          15
-Any threshold, run of up to 16 positions (decision up to    up to 4          17
-two words late)
+Run spanning at most 28 symbols (clean header at a          0 or 1           13 or 14
+threshold of about 73 or more)
+Clean header at a threshold of 64 to 72 (run up to 32       up to 2          15
+symbols)
+Any threshold, run of up to 32 positions                    up to 4          17
 ==========================================================  ===============  ========
 
-A gap in ``rx<k>_valid`` after the header adds its cycles to the latency, because positions count valid
-symbols only. The first version of this plan counted a separate top register on the capture bus and came to
-16 cycles. This implementation has no such register.
+The top testbench measures 14 cycles in its workload run (section 10). A gap in ``rx<k>_valid`` after the
+header adds its cycles to the latency, because positions count valid symbols only.
 
 3 Top level
 ===========
@@ -145,17 +152,22 @@ listed below.
 ================  ==========  ========================================================================
 Unit              Clock       Function
 ================  ==========  ========================================================================
-``acq_clock``     clk_dsp     divide-by-2 register, bypass mux (``clk_div2`` root), pclk test mux,
-                              ``res_phase`` register
+``acq_clock``     clk_dsp     divider register and ICG, bypass mux (``clk_div2`` root), pclk test mux,
+                              ``res_phase`` registers
 ``acq_reset``     all         one reset synchronizer per domain, reset distribution registers
 ``acq_capture``   clk_dsp     per subcarrier: write pointer, freeze, count of 64 words, COARSE count
 ``acq_readout``   clk_dsp     read address, one 4:1 read mux on each side of the keep-out, one 256-bit
                               read register
-``acq_fine``      clk_div2    fine correlator
+``acq_fine``      clk_div2    fine correlator (window reads, products and sums, offset selection)
 ``acq_sched``     clk_div2    round-robin choice of the next frozen window
 ``acq_result``    clk_div2    result port, held result and its handshake to ``pclk``
 ``acq_apb``       pclk        APB3 slave, register file, result landing and ``RES0`` shadow
 ================  ==========  ========================================================================
+
+The top's own logic comes to 30,655 cells, 4,960 of them flops, and about 4,080 um² (R4, ``acq_part``
+as a black box). This is 80% over the specification's estimate of about 17,000 cells. Most of it is the
+fine correlator (about 15,400 cells) and the APB register file with its 1,024 reference bits. Nothing was
+padded or cut to approach the estimate.
 
 3.2 Capture
 -----------
@@ -166,11 +178,11 @@ specification, section 6.1). SRAM ``k`` and the capture control of subcarrier ``
 driver ``k`` (section 5). The capture bus thus has one hold-critical segment of 2,048 bits, and its repair
 is placed inside the partitions (section 8).
 
-A window is read only while it is frozen, and a capture write always takes precedence at the SRAM's
-single port. A release while a read is under way comes only with an abandoned search (interface
-specification, section 7.4) or with ``rst_dsp_n``, so the read that it overrides is never used.
+A window is read only while it is frozen, and a frozen window takes no write, so reads and writes never
+meet at the SRAM's single port. A release while a read is under way comes only with an abandoned search
+(interface specification, section 7.4) or with ``rst_dsp_n``, so the read that it overrides is never used.
 ``acq_capture`` also counts the valid ``rx<k>`` symbols after the detection word, including the words still
-inside the partition, to form COARSE (interface specification, section 7.3).
+inside the partition, to form the 17-bit COARSE field (interface specification, section 7.3).
 
 3.3 Fine correlator
 -------------------
@@ -189,18 +201,20 @@ bits.
 
 The cycle budget of one search is listed below.
 
-==============================================================  ==============
-Item                                                            clk_div2 cycles
-==============================================================  ==============
-16 offsets x 64 positions                                       1,024
-SRAM reads of the first words, pipeline fill, result forming    75 at most
-Total, against the specification's limit (under 1,100)          1,099 at most
-==============================================================  ==============
+==============================================================  ===============  ===============
+Item                                                            Budget           Measured
+==============================================================  ===============  ===============
+16 offsets x 64 positions                                       1,024            1,024
+SRAM reads of the first words, pipeline fill, result forming    75 at most       48
+Total, against the specification's limit (under 1,100)          1,099 at most    1,072
+==============================================================  ===============  ===============
 
-An offset's 64 symbols span at most 9 words, so re-reading them per offset without overlap would add 144
-cycles and give 1,168. The correlator therefore holds the current and the next word and fetches the first
-word of the next offset during the last positions of the current one. One word serves 8 positions, so the
-read path has 8 ``clk_div2`` cycles per word and the 144 reads of a search hide behind the position cycles.
+The measured figure is the top testbench's ``fine_search_cycles`` between back-to-back results (section
+10). An offset's 64 symbols span at most 9 words, so re-reading them per offset without overlap would add
+144 cycles and give 1,168. The correlator therefore holds the current and the next word and fetches the
+first word of the next offset during the last positions of the current one. One word serves 8 positions,
+so the read path has 8 ``clk_div2`` cycles per word and the 144 reads of a search hide behind the position
+cycles.
 
 3.4 Scheduling, results and configuration
 -----------------------------------------
@@ -213,50 +227,64 @@ acknowledge handshake on a held result register that has no reset. ``acq_apb`` l
 The thresholds and ``SC_EN`` are copied into ``clk_dsp`` registers while the synchronized enable is low
 and drive the partitions' ``cfg_`` ports from there. The fine correlator reads the reference registers
 directly, only while ``BUSY`` is high, and the write rule of the interface specification, section 8.1,
-keeps them constant over that time. The testbench asserts that no reference bit changes while the
-correlator's copy of the enable is high, which is the proof that this crossing is static.
+keeps them constant over that time, so this crossing is static. The top testbench (``+test=apb``) checks
+that a reference write is refused while ``BUSY`` is high. An assertion on the correlator's own copy of the
+enable is not in the testbench yet.
 
 4 Resets
 ========
 
 Every flop has a synchronous reset, because the ASAP7 scan flops have no asynchronous one. ``acq_reset``
 holds one two-stage ``acq_sync`` per domain and the registers that distribute each reset, including
-``rst_n`` to every partition. The divider is never held in reset, so ``clk_div2`` runs while its domain is
-in reset, and every clock gate is open during reset. The reference registers and the held result have no
-reset. The outcome of each reset alone is given in the interface specification, section 3.
+``rst_n`` to every partition. The divider register is never held in reset. The release of ``rst_dsp_n``
+only clears it, which can lengthen one ``clk_div2`` period to three ``clk_dsp`` cycles but never shortens
+one, so ``clk_div2`` runs while its domain is in reset. Every clock gate is open during reset. The
+reference registers and the held result have no reset. The outcome of each reset alone is given in the
+interface specification, section 3.
 
 5 Clocking
 ==========
 
-``clk_dsp`` enters at the south edge, west of the keep-out. The root buffer drives a trunk north around the
-keep-out to the centre of the strip's north side. From there an H-tree of equal delay reaches eight column
-drivers, one under each partition. Column driver ``k`` drives partition ``k``'s ``clk_dsp`` pin, the clock
-pin of SRAM ``k`` and the capture control of subcarrier ``k``. A separate branch from the centre drives the
-other top ``clk_dsp`` flops, balanced to the arrival at the partition flops.
+``clk_dsp`` enters at the south edge, 3 um west of the keep-out. The root buffer drives a trunk north
+around the keep-out to the centre of the strip's north side. From there an H-tree of equal delay reaches
+eight column drivers, one under each partition. Column driver ``k`` drives partition ``k``'s ``clk_dsp``
+pin, the clock pin of SRAM ``k`` and the capture control of subcarrier ``k``. A separate branch from the
+centre drives the other top ``clk_dsp`` flops, balanced to the arrival at the partition flops. The top
+clock tree has not been built yet.
 
-The divider register is clocked from an early point of the tree, so that the ``clk_div2`` leaves arrive
-within 20 ps before the read register's ``clk_dsp`` arrival and never after it. The read register then
-launches into ``clk_div2`` flops whose clock is no later than its own. The paths back from ``clk_div2`` to
-``clk_dsp`` (read requests) see a capture clock up to 20 ps late, and their few hold buffers are counted as
-domain crossings. In ``shift`` the bypass mux gives the
-``clk_div2`` flops ``clk_dsp`` directly and the test mux gives the ``pclk`` flops ``clk_dsp``.
+``clk_div2`` is a gated branch of ``clk_dsp``. The divider register ``u_clock.div2_q`` toggles at every
+``clk_dsp`` edge and opens the ICG ``u_clock.u_div2_gate`` for every second ``clk_dsp`` pulse. The bypass
+mux ``u_clock.u_div2_mux`` (a kit AO22 cell with an inverter on its select) follows, and ``clk_div2`` is
+defined at its output with ``-edges {1 2 5}``, so it is high for 500 ps of every 2,000 ps. The first plan
+took ``clk_div2`` from the register output. With that clock a zero-delay simulation lets ``clk_div2``
+registers see values launched by ``clk_dsp`` at the same edge, while the gated clock has its edges exactly
+on ``clk_dsp`` edges.
 
-The insertion budget at SS is listed below.
+The gate and the bypass mux are placed at an early point of the tree, so that the ``clk_div2`` leaves
+arrive within 20 ps before the read register's ``clk_dsp`` arrival and never after it. The read register
+then launches into ``clk_div2`` flops whose clock is no later than its own. The paths back from
+``clk_div2`` to ``clk_dsp`` (read requests) see a capture clock up to 20 ps late, and their few hold
+buffers are counted as domain crossings. In ``shift`` the bypass mux gives the ``clk_div2`` flops
+``clk_dsp`` directly and the test mux ``u_clock.u_pclk_mux`` gives the ``pclk`` flops ``clk_dsp``.
 
-=======================================================  =========  ==========
-Segment                                                  clk_dsp    clk_div2
-=======================================================  =========  ==========
-Pin to the centre of the H-tree                          120 ps     120 ps
-H-tree to column driver                                  150 ps     none
-Divider register and bypass mux                          none       80 ps
-Partition pin to flop, top branch or clk_div2 tree       250 ps     320 ps
+The insertion budget at SS is listed below. Only the partition segment has been measured, after the
+partition's clock tree (R5), where it is 221 to 240 ps (mean 230 ps) at SS and 130 to 144 ps at FF.
+
+=======================================================  =========  ==========  ===============
+Segment                                                  clk_dsp    clk_div2    Measured
+=======================================================  =========  ==========  ===============
+Pin to the centre of the H-tree                          120 ps     120 ps      not built
+H-tree to column driver                                  150 ps     none        not built
+Clock gate and bypass mux                                none       80 ps       not built
+Partition pin to flop, top branch or clk_div2 tree       250 ps     320 ps      240 ps (R5)
 Total                                                    520 ps     520 ps
 Specification's limit                                    600 ps     720 ps
 Margin                                                   80 ps      200 ps
-=======================================================  =========  ==========
+=======================================================  =========  ==========  ===============
 
 The skew target is 100 ps within each domain across all partitions. It includes the deliberate offset of
-the SRAM clocks (section 8).
+the SRAM clocks (section 8). The partition's own tree has a skew of 18.5 ps at SS and 13.7 ps at FF, with
+367 tree cells (67.6 um², R5).
 
 The constraints are one SDC per level and mode, in ps. They hold the uncertainties of the requirements,
 5% early and late derates on cells and nets, and 10% on the SRAM, whose Liberty is typical only. Port
@@ -268,86 +296,125 @@ exception.
 6 Floorplan
 ===========
 
-6.1 Sizes
----------
+6.1 Partition
+-------------
 
-The first floorplan is sized from an average cell area of 0.16 um². Every figure in this section is a
-first figure and will be replaced from the first synthesis by the same derivations. Utilization is
-measured by the project's own script. In the partition it is the standard-cell area (taps included, fill
-and decap excluded) over the core. At the top it is the top's standard cells plus the SRAMs over the core
-less the partition outlines and the keep-out.
+The first floorplan was sized from 25,000 cells of 0.16 um² at ``METRIC_POS`` = 2 (46 x 161 um). The
+first synthesis (R1) gave 16,027 cells and 2,645.5 um² at 1 position a cycle, 19,977 cells and 3,185.3 um²
+at 2, and 27,550 cells and 4,238.3 um² (5,982 flops, SLVT 6.6%) at 4. ``METRIC_POS`` = 4 is the nearest to
+the specification's estimate of 25,000 cells, so it was set to 4 and the coarse resolution is 2 symbols.
+The outline was then sized from the synthesized area with the allowances listed below (R3).
 
-The partition holds 25,000 cells × 0.16 um² = 4,000 um² after scan, tree and repair, plus about 50 um² of
-taps. At the specification's 58% that needs a core of 4,050 / 0.58 = 6,983 um². A core of 44 x 159 um
-(6,996 um², 57.9%) with a 1 um inset gives the outline of 46 x 161 um, at the specification's aspect of
-1:3.5.
+==================================  ================  ================================
+Item                                Allowance         Measured
+==================================  ================  ================================
+Synthesized cells                   4,238 um²         4,238.3 um² (R1)
+Scan swap                           436 um²
+Placement repair                    282 um²
+Clock tree                          65 um²            67.6 um² (R5)
+Repair after the tree               146 um²
+Hold repair                         180 um²           20.05 um² (R5)
+Taps                                55 um²
+Total                               about 5,400 um²
+==================================  ================  ================================
 
-The top's own cells come to 17,000 × 0.16 ≈ 2,700 um², and the eight SRAMs to 8 × 33.25 × 46.8 =
-12,450 um². At the specification's 52% they need (2,700 + 12,450) / 0.52 ≈ 29,100 um². The die is the
-partition row plus the strip and a band of top rows above the row. Its width is 7 + 8 × 46 + 7 × 3 + 7 =
-403 um and its height 57 + 161 + 3 = 221 um. The area left to the top is 89,063 - 8 × 7,406 - 750 =
-29,065 um², which gives 52.1%.
+At the specification's 58% that needs a core of about 9,310 um². The core is 941 sites by 678 rows, 50.814 x
+183.06 um (9,302 um², 58.1% with every allowance). With a core inset of 1.08 um the outline is 52.974 x
+185.22 um, at the specification's aspect of 1:3.50. Utilization is 54.7% after placement (R3) and 55.8%
+after global route (R5), and the remaining allowances bring it towards the target.
+
+Utilization is measured by the project's own script. In the partition it is the standard-cell area (taps
+included, fill and decap excluded) over the core. At the top it is the top's standard cells plus the SRAMs
+over the core less the partition outlines and the keep-out.
+
+The partition routes on M2 to M6 and has taps every 25 um. Its pins alternate between M5 and M3 along
+each edge, in the order listed below.
+
+======  =====  ============================================================================================
+Edge    Pins   Order, west to east
+======  =====  ============================================================================================
+North   257    ``rx_valid``, then ``rx_data[0]`` to ``rx_data[255]``
+South   287    ``cap_data[0]`` to ``cap_data[127]``, control pins, ``clk_dsp`` at the centre, control pins,
+               ``cap_data[128]`` to ``cap_data[255]``
+======  =====  ============================================================================================
+
+6.2 Top
+-------
+
+The top floorplan is derived by its floorplan script from the synthesized netlist and the partition's
+LEF. The expected top cell area is 1.1 x (4,075 um² of netlist + 362 um² of scan swap + 173 um² of port
+buffers + 28 um² of lockup latches) = 5,101 um², where the 10% covers the tree and timing repair. The eight
+SRAMs take 8 x 33.25 x 46.8 = 12,449 um². At the specification's 52% the top needs (5,101 + 12,449) / 0.52
+= 33,750 um² of its own.
+
+Partitions are placed on a step of 0.432 um, a whole number of sites and of M3 and M5 tracks, so their pins
+stay on the top's tracks. The pitch is 56.16 um, which leaves channels of 3.186 um, under the
+specification's 12 um. Partition ``k`` lies at x = 6.912 + 56.16·``k`` um, so the die is 2 x 6.912 + 7 x
+56.16 + 52.974 = 459.918 um wide. The height follows from the area. The core width of 457.758 um needs
+(33,750 + 8 × 9,811.8 + 718) / (457.758 × 0.27) = 914 rows, where 718 um² is the part of the keep-out inside
+the core. They are the 686 rows of the partition row, a north band of 11 rows (2.97 um) for the rx port
+buffers and a strip of 217 rows (58.59 um). With the inset of 1.08 um the die is 459.918 x 248.940 um, and
+the partition row sits at y = 59.67 um. The core less the partitions and the keep-out gives the top
+33,753 um², so the expected utilization is 52.0%. The first top placement measures 51.3%.
 
 The floorplan figures are listed below.
 
-==========================  ========================================  ==============================================
-Item                        Figure                                    Status
-==========================  ========================================  ==============================================
-Partition cells and area    25,000 cells, 4,050 um² with taps         first figure, replaced after first synthesis
-Partition outline           46 x 161 um, core 44 x 159 um             first figure, replaced after first synthesis
-Partition utilization       57.9%                                     first figure, replaced after first synthesis
-Partition row               R0, x = 7 + 49·k um, y = 57 um            first figure, replaced after first synthesis
-Channels                    3 um                                      first figure, replaced after first synthesis
-Top own area                2,700 um² cells, 12,450 um² SRAMs         first figure, replaced after first synthesis
-Die                         403 x 221 um                              first figure, replaced after first synthesis
-Top utilization             52.1%                                     first figure, replaced after first synthesis
-South strip                 57 um tall, full width                    first figure, replaced after first synthesis
-Keep-out                    30 x 25 um, x = 186.5 to 216.5 um,        size and place from the requirements, position
-                            y = 0 to 25 um                            follows the die width
-==========================  ========================================  ==============================================
+==========================  ============================================  ====================================
+Item                        Figure                                        Source
+==========================  ============================================  ====================================
+Partition cells and area    27,550 cells, 4,238.3 um² synthesized         R1
+Partition outline           52.974 x 185.22 um, core 50.814 x 183.06 um   R3
+Partition utilization       54.7% placed, 55.8% after global route        R3, R5
+Partition row               R0, x = 6.912 + 56.16·k um, y = 59.67 um      top floorplan derivation
+Channels                    3.186 um                                      top floorplan derivation
+Top own area                5,101 um² cells, 12,449 um² SRAMs             top floorplan derivation
+Die                         459.918 x 248.940 um                          top floorplan derivation
+Top utilization             52.0% expected, 51.3% placed                  first top placement
+South strip                 58.59 um (217 rows), full width               top floorplan derivation
+Keep-out                    30 x 25 um, x = 214.959 to 244.959 um,        centred on the south edge
+                            y = 0 to 25 um
+==========================  ============================================  ====================================
 
-The channels of 3 um are under the specification's 12 um. The partition's north edge carries 257 pins and
-its south edge 287, on M3 and M5 over 44 um, which leaves several free tracks between pins on both layers
-(0.036 and 0.048 um pitch).
-
-6.2 SRAM placement and keep-out
+6.3 SRAM placement and keep-out
 -------------------------------
 
 The SRAMs (33.25 x 46.8 um, every signal pin on the west side of the macro on M4, obstructions on M1 to M4)
-are placed by coordinate with their top edges 1.5 um below the partition row, at y = 8.7 to 55.5 um. SRAMs
-0 to 3 stand in R0 with their pins facing west. From x = 4 um each takes a logic column of 12 um and then
-its macro, so SRAM 3's east edge lies at x = 185 um, 1.5 um west of the keep-out. SRAMs 4 to 7 mirror them
-(MY) with their pins facing east. The placement is listed below.
+are placed by coordinate with their top edges 1.542 um below the partition row, at y = 11.328 to 58.128 um
+on the M4 pitch. SRAMs 0 to 3 stand in R0 with their pins facing west. From x = 4 um each takes a logic
+column of 19.022 um and then its macro, so SRAM 3's east edge lies 1.871 um west of the keep-out. SRAMs 4
+to 7 mirror them (MY) with their pins facing east, and SRAM 4 lies 1.871 um east of the keep-out. The
+placement is listed below.
 
 ======  ===================  ================  ==============================
 SRAM    Macro x (um)         Orientation       Logic column x (um)
 ======  ===================  ================  ==============================
-0       16.00 to 49.25       R0                4.00 to 16.00
-1       61.25 to 94.50       R0                49.25 to 61.25
-2       106.50 to 139.75     R0                94.50 to 106.50
-3       151.75 to 185.00     R0                139.75 to 151.75
-4       218.00 to 251.25     MY                251.25 to 263.25
-5       263.25 to 296.50     MY                296.50 to 308.50
-6       308.50 to 341.75     MY                341.75 to 353.75
-7       353.75 to 387.00     MY                387.00 to 399.00
+0       23.022 to 56.272     R0                4.000 to 23.022
+1       75.294 to 108.544    R0                56.272 to 75.294
+2       127.566 to 160.816   R0                108.544 to 127.566
+3       179.838 to 213.088   R0                160.816 to 179.838
+4       246.830 to 280.080   MY                280.080 to 299.102
+5       299.102 to 332.352   MY                332.352 to 351.374
+6       351.374 to 384.624   MY                384.624 to 403.646
+7       403.646 to 436.896   MY                436.896 to 455.918
 ======  ===================  ================  ==============================
 
-No SRAM overlaps the keep-out and no SRAM pin faces it. Each SRAM lies within 9 um of the centre of its
+No SRAM overlaps the keep-out and no SRAM pin faces it. Each SRAM lies within 6.3 um of the centre of its
 partition, so the capture bus drops south and makes a short horizontal jog over the macro on M6 to the
 pins. Each logic column holds the capture control of its subcarrier and the buffers of its capture bus.
 The keep-out gets a placement blockage and routing blockages on M1 to M7, and the power grid stops at its
-edge. The space above it, between SRAMs 3 and 4 (33 x 32 um), holds the read register and the last stage
-of the read mux, where the west and east read buses meet. The band under the SRAMs (8.7 um) and the logic
-columns hold the rest: the fine correlator, divider and result port west of the keep-out, and the APB block
-east of it, near the east pins.
+edge. The space above it, between SRAMs 3 and 4 (33.7 x 34.7 um), holds the read register and the last
+stage of the read mux, where the west and east read buses meet. The band under the SRAMs (10.2 um) and the
+logic columns hold the rest: the fine correlator, divider and result port west of the keep-out, and the
+APB block east of it, near the east pins.
 
 7 Power grid
 ============
 
-The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps
-over the partitions and the strip, joined to the partitions' M6, and M5 straps over each SRAM for its M4
-supply pins. The grid stops at the edge of the keep-out. The feed points of the top grid are set in the
-power grid script.
+The partition has M1 and M2 rails, M5 straps at a pitch of 10.8 um and M6 straps at a pitch of 5.4 um,
+which are its VDD and VSS pins. The top's own area has M1 and M2 rails, M5 straps every 10.8 um and M6
+straps every 5.4 um. M7 straps 0.544 um wide every 10.8 um run over the whole core and are the block's
+supply pins. The partitions' M6 pins are joined to the M7 straps with vias on a cut pitch of 0.078 um.
+M5 straps every 2.16 um over each SRAM reach its M4 supply pins. The grid has no shape in the keep-out.
 
 The specification's static IR-drop limit of 2% per rail is shared between the levels, because their drops
 add. The shares at SS (0.63 V) are listed below.
@@ -361,9 +428,9 @@ Level               Share   Drop      Load
 Sum                 2.0%    12.6 mV
 ==================  ======  ========  ==================================================================
 
-The top's IR run fails when a partition instance carries zero current, so that the drop of the top grid
-above the partitions is never left out. The SRAM current rests on the specification's 6 mW and not on the
-macro's own model.
+The top's IR run must fail when a partition instance carries zero current, so that the drop of the top
+grid above the partitions is never left out. The SRAM current rests on the specification's 6 mW and not
+on the macro's own model. No IR-drop run has been made at either level yet.
 
 8 Hold plan
 ===========
@@ -384,8 +451,9 @@ to the SRAM ``wd_in`` pins               33 ps at FF) before partition ``k``'s p
                                          (``set_output_delay -min``) on ``cap_valid``,
                                          ``cap_data`` and ``det_valid``, so the delay
                                          cells land inside the partition
-``clk_dsp`` to ``clk_div2`` at the       divider clocked early, ``clk_div2`` leaves         domain crossings
-read register                            balanced within 20 ps before the read register
+``clk_dsp`` to ``clk_div2`` at the       gate and bypass mux early in the tree,             domain crossings
+read register                            ``clk_div2`` leaves balanced within 20 ps before
+                                         the read register
 Scan chains across partition             lockup latch (DLLx1) wherever a chain passes       scan
 boundaries and domains                   between branches of different latency
 =======================================  =================================================  ==================
@@ -400,58 +468,71 @@ uncommon path holds the whole partition tree. The check at FF, with the flat 5% 
 
    slack = 0.95·(Lp + tcq + D) - 1.05·Ls - thold - U
 
-The terms are listed below. The SRAM figures come from its typical-only Liberty and are estimates.
+The terms are listed below. The SRAM figures come from its typical-only Liberty and are estimates. The top
+tree has not been built, so Ls is still the planned offset from Lp.
 
-=============================================================  ===========
-Term                                                           FF
-=============================================================  ===========
-Lp, column driver to port register (250 ps at SS × 0.57)       142.5 ps
-Ls, column driver to SRAM ``k`` (Lp - 33 ps)                   109.5 ps
+=============================================================  =================  ===============
+Term                                                           Planned            Measured
+=============================================================  =================  ===============
+Lp, column driver to port register                             142.5 ps           130 to 144 ps
+                                                                                  (R5, pin to flop)
+Ls, column driver to SRAM ``k`` (Lp - 33 ps)                   109.5 ps           not built
 tcq, port register clock to output (SDFHx1 LVT, about 2 fF)    33.8 ps
 thold, SRAM ``wd_in`` hold (estimate)                          50 ps
 U, hold uncertainty                                            10 ps
 Slack with no delay cells                                      -7.5 ps
 Slack with delay D on the path                                 -7.5 ps + 0.95·D
-=============================================================  ===========
+=============================================================  =================  ===============
 
 The slack rests on a few ps either way, so the capture ports carry a hold requirement derived from these
-figures. At FF the data must reach the SRAM pin no earlier than 1.05 × 109.5 + 60 ≈ 175 ps after the edge at
-column driver ``k``, which is about 40 ps after the port registers' own early clock arrival (0.95 × Lp). The partition's functional SDC holds this requirement, with a small allowance for the common-path
-credit that only the partition's own analysis gives. ``det_valid`` carries it as well, because it reaches
-the SRAM's write enable through the capture control in the same cycle. At SS (Ls = 190 ps, tcq about 60 ps)
-the check passes by about 35 ps without any delay cell, so the FF figure is the binding one. The figures are
-replaced from the first clock tree. The offset of 60 ps at SS stays inside the 100 ps skew target.
+terms. The partition's functional SDC sets ``set_output_delay -min`` of -25 ps on ``cap_data``,
+``cap_valid`` and ``det_valid``, a requirement of 25 ps after the mean clock arrival at the port registers
+on top of the 10 ps hold uncertainty. The sum 1.05 × 109 + 50 - 1.05 × 142 gives 15.4 ps, and 10 ps more is
+kept for the common-path credit that only the partition's own analysis gives. ``det_valid`` carries it as
+well, because it reaches the SRAM's write enable through the capture control in the same cycle. At SS the
+same sum is smaller, so the FF figure binds.
+
+After the partition's clock tree and global route the capture ports meet this requirement at SS and FF
+with no hold cell (R5). The flat hold run at FF across both levels has not been built, so the check of
+this class in the whole design is still open.
 
 8.3 Hold-fix shares
 -------------------
 
 The remaining hold misses are repaired by the flow with a margin, and each hold buffer is classed by the
-endpoint that it fixes. Cells of both modes are counted together. The expected shares are listed below,
-against the specification's limits of 8% in the partition and 10% at the top.
+endpoint that it fixes. Cells of both modes are counted together. The shares are listed below, against the
+specification's limits of 8% in the partition and 10% at the top. The partition figures are measured on
+5,130 um² of cells (R5). The top figures are expected shares of its 5,101 um², because the top has no
+clock tree yet.
 
-==================================================  ==========  ============  ======
-Item                                                Level       Area          Share
-==================================================  ==========  ============  ======
-Capture-bus padding                                 partition   37 um²        0.9%
-Scan                                                top         60 um²        2.2%
-Lockup latches, 128 × DLLx1 (0.219 um²)             top         28 um²        1.0%
-SRAM control pins and domain crossings              top         25 um²        0.9%
-Top total                                           top         113 um²       4.2%
-==================================================  ==========  ============  ======
+==================================================  ==========  ============  ======  ==============
+Item                                                Level       Area          Share   Status
+==================================================  ==========  ============  ======  ==============
+Capture bus                                         partition   0 um²         0%      measured (R5)
+Scan                                                partition   14.22 um²     0.28%   measured (R5)
+Other                                               partition   5.83 um²      0.11%   measured (R5)
+Partition total, 275 cells                          partition   20.05 um²     0.39%   measured (R5)
+Scan                                                top         60 um²        1.2%    expected
+Lockup latches, 128 × DLLx1 (0.219 um²)             top         28 um²        0.5%    expected
+SRAM control pins and domain crossings              top         25 um²        0.5%    expected
+Top total                                           top         113 um²       2.2%    expected
+==================================================  ==========  ============  ======  ==============
 
-Padding the 2,048 capture bits at the top instead would cost about 149 um² and bring the top to 9.7%,
-which is why the repair is placed in the partitions.
+The first plan expected 37 um² of capture-bus padding in the partition. Padding the 2,048 capture bits at
+the top instead would cost about 149 um² and bring the top to about 5.1% of its built area.
 
 9 Scan
 ======
 
-Each partition has 4 scan chains and the top has 32. Top chain ``j`` starts with a segment of top flops of
-all three domains and then passes through chain ``j`` mod 4 of partition ``j`` div 4, so every partition
-chain is used once. A lockup latch sits at the partition entry and exit and between the ``clk_dsp``,
-``clk_div2`` and ``pclk`` segments, which gives 4 per chain and 128 in all. Chains are stitched in
-placement order by the project's own script, because the flow's scan insertion cannot replace flops on
-ASAP7. The ASAP7 scan flop has only an inverted output, so the chains invert. Shift runs at 100 MHz with
-every flop on the ``clk_dsp`` pin and the divider bypassed.
+Each partition has 4 scan chains of about 1,500 flops (5,982 flops in all). The top has 32 chains. Top
+chain ``j`` runs from ``scan_in[j]`` through a segment of ``pclk`` flops, a lockup latch, ``clk_div2``
+flops, a lockup latch, ``clk_dsp`` flops and a lockup latch into chain ``j`` mod 4 of partition ``j`` div
+4, and leaves it through a fourth lockup latch and a port buffer to ``scan_out[j]``. Every partition chain
+is used once. The 128 lockup latches are DLLx1, and each chain holds 153 to 156 top flops (4,960 in all).
+
+Chains are stitched in placement order by the project's own script, because the flow's scan insertion
+cannot replace flops on ASAP7. The ASAP7 scan flop has only an inverted output, so the chains invert.
+Shift runs at 100 MHz with every flop on the ``clk_dsp`` pin and the divider bypassed.
 
 10 Verification
 ===============
@@ -461,30 +542,40 @@ SystemVerilog come before the RTL. The model computes ``P``, ``R``, the metric, 
 window contents and the fine search with its result word. Each level has a self-checking testbench,
 written from the specification by someone other than the RTL's author. The stimulus builds frames with
 Zadoff-Chu training sequences quantized to 8 bits, random data, a 2x2 mixing matrix with optional swap and
-conjugation, noise and a random offset per subcarrier.
+conjugation, noise and a random offset per subcarrier. Each reset is tested alone, in mid-traffic, with an
+access in the first cycle after it ends. The design review table names the run that covers each of its
+cases.
 
-The runs are listed below. The top runs print ``FIGURE symbols_per_cycle``, ``FIGURE detect_latency_cycles``
-and ``FIGURE fine_search_cycles``, against the specification's limits of at least 64, at most 20 and at
-most 1,099.
+The runs and their results at commit 55d73c0 are listed below.
 
-=====================  ==============================================================================
-Testbench              Runs (``+test=``)
-=====================  ==============================================================================
-``acq_part_tb``        detect, thresholds, gaps, enable, reset, highthresh
-``acq_top_tb``         workload, swapconj, thresholds, gaps, simultaneous, backpressure, apb, rst_dsp,
-                       presetn, rearm, coarse
-=====================  ==============================================================================
+=====================  ========================================================================  ==========
+Testbench              Runs (``+test=``)                                                         Result
+=====================  ========================================================================  ==========
+``acq_part_tb``        detect, thresholds, gaps, enable, reset, highthresh                       6 pass
+``acq_top_tb``         workload, swapconj, thresholds, gaps, simultaneous, backpressure, apb,    11 pass
+                       rst_dsp, presetn, rearm, coarse
+=====================  ========================================================================  ==========
 
-The workload run feeds all eight subcarriers in every cycle and gives the activity for power. Each reset is
-tested alone, in mid-traffic, with an access in the first cycle after it ends. The design review table
-names the run that covers each of its cases.
+The sign-off command's bench check passes on the partition. The workload run feeds all eight subcarriers
+in every cycle and gives the activity for power. The figures that the top runs print are listed below.
 
-The project's own scripts cover a scan shift simulation through every chain, a four-state Icarus
+=====================================  ====================  ==========
+Figure                                 Specification         Measured
+=====================================  ====================  ==========
+``FIGURE symbols_per_cycle``           at least 64           64
+``FIGURE detect_latency_cycles``       at most 20            14
+``FIGURE fine_search_cycles``          at most 1,099         1,072
+=====================================  ====================  ==========
+
+The project's own scripts are to cover a scan shift simulation through every chain, a four-state Icarus
 simulation in which no control output is unknown after reset, and flat timing of the whole hierarchy in
 OpenSTA on each level's final netlist and SPEF. They also cover the targets that the sign-off command does
 not measure: skew and insertion delay across levels, utilization, channels, keep-out, hold-fix shares by
 class, the Vt mix and the sum of the two levels' IR drops. A CI check holds the placed design and the
-flow's settings to the floorplan and scan targets.
+flow's settings to the floorplan and scan targets. The top's floorplan check passes on the placed top and
+fails on each of three planted faults. Utilization and the partition's hold-fix shares are measured (R3,
+R5). The scan shift simulation, the four-state simulation, flat timing, the checks of skew and insertion
+across levels, the top's hold-fix shares, IR drop and coverage have not been run yet.
 
 11 Flow
 =======
@@ -496,8 +587,32 @@ first, and its LEF and its Liberty for each corner, each written in a session of
 top. Thread counts are fixed, so runs repeat exactly. Flops and clock buffers are LVT, and SLVT is used
 only where a path needs it, at most 35% of the cells of each level.
 
+The partition has been built through global route (R5), with an SS setup WNS of -2.0 ps, SS hold slack of
++20.8 ps and FF hold slack of +6.1 ps. The top has been built through placement. The top clock tree, the
+routing of both levels and the GDS of the top have not been built.
+
 12 RTL freeze
 =============
 
-RTL freeze has not been declared yet. At freeze the partition outline joins the locked limits and coverage
+RTL freeze has not been declared. At freeze the partition outline joins the locked limits and coverage
 joins the CI runs.
+
+13 Departures from the first plan
+=================================
+
+The build departs from the first version of this plan in the points listed below.
+
+================================  ==============================  ==============================================
+Item                              First plan                      As built
+================================  ==============================  ==============================================
+``METRIC_POS``                    2 (coarse resolution 4)         4 (coarse resolution 2), nearest the
+                                                                  estimate at first synthesis (R1)
+Partition outline                 46 x 161 um                     52.974 x 185.22 um (R3)
+Die                               403 x 221 um                    459.918 x 248.940 um
+Top own cells                     17,000 cells, 2,700 um²         30,655 cells, about 4,080 um² (R4)
+``clk_div2`` source               divider register output         ICG opened by the divider register, then the
+                                                                  bypass mux
+Capture bus at the top            separate top register           no register, ``cap_data`` straight to the SRAM
+Detection latency                 16 cycles                       13 to 17 cycles (section 2.3)
+Run limit                         64 symbols (16 positions)       64 symbols (32 positions)
+================================  ==============================  ==============================================
