@@ -33,13 +33,18 @@ builds the partition.
 2 Top level
 ===========
 
-The top was synthesized with ``acq_part`` as a black box at commit 3ddc348.
+The top was synthesized with ``acq_part`` and ``fakeram7_64x256`` as black boxes at commit a7a7fed.
 
 =======================  ======  =====  ===========  ===========
 Level                    Cells   Flops  SLVT cells   Area (um2)
 =======================  ======  =====  ===========  ===========
-acq_top, own logic       30,738  4,960  2,794 (9.1%) 4,083.2
+acq_top, own logic       30,655  4,960  2,858 (9.3%) 4,075.2
 =======================  ======  =====  ===========  ===========
+
+An earlier synthesis at commit 3ddc348 gave 30,738 cells, but its netlist had no SRAMs. The SRAM wrapper
+instantiates a module that no RTL file defines, and the elaboration dropped it without an error. The
+flow now reads the kit's empty stub of the SRAM and names it as a black box, and the floorplan check
+counts the 16 macros.
 
 The specification estimates the top at about 17,000 cells, and the locked size ceiling is 34,000. The
 top comes out 81% over the estimate. Most of it is the fine correlator (about 15,400 cells in a trial

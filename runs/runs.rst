@@ -24,8 +24,12 @@ R2    f986253   acq_part  placement       -11.7     -116.6     +10.1      n/a   
                           (M = 2)
 R3    3ddc348   acq_part  placement       -15.3     -118.8     n/a        n/a     n/a         5,087.7      r02_partition_placement.rst
                           (M = 4)
-R4    3ddc348   acq_top   synthesis       n/a       n/a        n/a        n/a     n/a         4,083.2      r01_first_synthesis.rst
+R4    a7a7fed   acq_top   synthesis       n/a       n/a        n/a        n/a     n/a         4,075.2      r01_first_synthesis.rst
+R6    a7a7fed   acq_top   placement       +15.3     0.0        n/a        n/a     n/a         4,925.4      r03_top_placement.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
-The R2 area is the placed cell area of that run's report, rounded.
+The R2 area is 54.3% of the 7,152 um2 core, as that run reported it. R6's WNS is that of the bounded
+crossings (``set_max_delay``), the worst group. Its clocks have clk_dsp +62.5 ps, clk_div2 +203.6 ps and
+pclk +4,541 ps. R6 was placed by ``flow/place.tcl`` with the level settings of ``flow/settings_top.tcl``
+(no routability-driven placement) applied.
