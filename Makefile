@@ -26,13 +26,15 @@ TOOLS    := yosys=$(shell yosys -V 2>/dev/null | head -1) openroad=$(shell openr
 # ----------------------------------------------------------------------------
 ifeq ($(LEVEL),acq_part)
   DESIGN_JSON      := designs/acq_part.json
+  SYNTH_STUBS      :=
   SYNTH_BLACKBOXES :=
   EXTRA_LEFS       :=
   EXTRA_LIBS_SS    :=
   EXTRA_LIBS_FF    :=
 else ifeq ($(LEVEL),acq_top)
   DESIGN_JSON      := design.json
-  SYNTH_BLACKBOXES := acq_part
+  SYNTH_STUBS      := $(PLATFORM)/verilog/fakeram7_64x256.sv
+  SYNTH_BLACKBOXES := acq_part fakeram7_64x256
   EXTRA_LEFS       := $(PLATFORM)/lef/fakeram7_64x256.lef build/acq_part/acq_part.lef
   EXTRA_LIBS_SS    := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib build/acq_part/acq_part_ss.lib
   EXTRA_LIBS_FF    := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib build/acq_part/acq_part_ff.lib
@@ -46,7 +48,7 @@ SDC_SHIFT       := constraints/$(LEVEL).shift.sdc
 SYNTH_PARAMS    ?=
 CLOCK_PERIOD_PS := 1000
 
-export LEVEL THREADS CORNERS FLOW_HOME LIB_DIR RTL_FILES SYNTH_PARAMS SYNTH_BLACKBOXES \
+export LEVEL THREADS CORNERS FLOW_HOME LIB_DIR RTL_FILES SYNTH_PARAMS SYNTH_STUBS SYNTH_BLACKBOXES \
        CLOCK_PERIOD_PS SDC_FUNC SDC_SHIFT EXTRA_LEFS EXTRA_LIBS_SS EXTRA_LIBS_FF
 export BUILD_DIR  := $(BUILD)
 export REPORT_DIR := $(REPORTS)
@@ -63,13 +65,13 @@ define run_openroad
 	@$(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn place count ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route final count ci-flow check-floorplan check-floorplan-faults early clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
 # Kit libraries
 # ----------------------------------------------------------------------------
-LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF, \
+LIB_NAMES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
   asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
   asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
   asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
@@ -100,7 +102,7 @@ place:     $(BUILD)/3_place.odb
 
 $(STAMPS)/synth: FORCE
 	@$(STAMP) $@ $(SETTINGS) params="$(SYNTH_PARAMS)" blackboxes="$(SYNTH_BLACKBOXES)" \
-	  period=$(CLOCK_PERIOD_PS) -- flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
+	  period=$(CLOCK_PERIOD_PS) -- flow/synth.tcl $(DESIGN_JSON) $(SYNTH_STUBS) $(RTL_FILES)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -128,13 +130,86 @@ $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt &: $(STAMPS)/place | $(LIBS)
 	$(call run_openroad,flow/place.tcl,3_place)
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and final database
+# ----------------------------------------------------------------------------
+# From the tree on, every session loads SS and FF, so that setup and hold
+# are repaired together. The detailed router runs on 8 threads.
+ROUTE_CORNERS  := ss ff
+ROUTE_THREADS  := 8
+ROUTE_SETTINGS  = tools="$(TOOLS)" level=$(LEVEL) threads=$(THREADS) corners="$(ROUTE_CORNERS)"
+ROUTE_SESSION   = $(SESSION) flow/stage_reports.tcl
+KLAYOUT_TECH   := $(PLATFORM)/KLayout/asap7.lyt
+CELL_LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(EXTRA_LEFS)
+CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Run one two-corner stage, as run_openroad does
+define run_route_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "openroad $(1) ($(LEVEL), $(3) threads)"
+	@CORNERS="$(ROUTE_CORNERS)" openroad -no_init -no_splash -exit -threads $(3) $(1) \
+	  > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+endef
+
+cts:   $(BUILD)/4_cts.odb
+grt:   $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.gds
+
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) -- $(ROUTE_SESSION) flow/cts.tcl flow/cts_shift.tcl \
+	  flow/cts_$(TAG).tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/3_place.odb
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
+	$(call run_route_stage,flow/cts.tcl,4_1_cts,$(THREADS))
+	$(call run_route_stage,flow/cts_shift.tcl,4_2_cts_shift,$(THREADS))
+
+$(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) -- $(ROUTE_SESSION) flow/grt.tcl flow/grt_$(TAG).tcl \
+	  flow/cts_$(TAG).tcl $(SDC_FUNC) $(BUILD)/4_cts.odb
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
+	$(call run_route_stage,flow/grt.tcl,5_1_grt,$(THREADS))
+
+$(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \
+	  flow/drt.tcl $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route | $(LIBS)
+	$(call run_route_stage,flow/drt.tcl,5_2_route,$(ROUTE_THREADS))
+
+$(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) python="$(PYTHON_EXE)" -- $(ROUTE_SESSION) flow/final.tcl \
+	  flow/final_shift.tcl flow/layout_image.py $(SDC_FUNC) $(SDC_SHIFT) $(KLAYOUT_TECH) \
+	  $(CELL_GDS) $(BUILD)/5_2_route.odb
+
+# The GDS is streamed from the DEF with the platform's layer map, the cells
+# kept as instances of the kit's layouts. The generated .lyt names its LEFs
+# relative to the DEF's folder, where KLayout looks for them.
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final | $(LIBS)
+	$(call run_route_stage,flow/final.tcl,6_final,$(THREADS))
+	$(call run_route_stage,flow/final_shift.tcl,6_final_shift,$(THREADS))
+	@echo "klayout def2stream ($(LEVEL))"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(BUILD)
+	@klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/6_final.tmp.gds \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -40 $(LOGS)/6_gds.log; exit 1; }
+	@if grep -q "ERROR\|WARNING.*not found" $(LOGS)/6_gds.log; then grep "ERROR\|WARNING" $(LOGS)/6_gds.log | head; exit 1; fi
+	@mv $(BUILD)/6_final.tmp.gds $(BUILD)/6_final.gds
+	@echo "layout image ($(LEVEL))"
+	@$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.gds $(REPORTS)/layout.png > $(LOGS)/6_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 # The LEF abstract and one Liberty view a corner, each written in a session
-# of its own, from the newest partition database that the flow has built.
+# of its own, from the routed and filled partition database.
 PART_DIR    := build/acq_part
-PART_VIEWS  := $(PART_DIR)/acq_part.lef $(PART_DIR)/acq_part_ss.lib $(PART_DIR)/acq_part_ff.lib
-VIEW_SOURCE ?= 3_place.odb
+PART_VIEWS  := $(PART_DIR)/acq_part.lef $(PART_DIR)/acq_part_ss.lib $(PART_DIR)/acq_part_tt.lib $(PART_DIR)/acq_part_ff.lib
+VIEW_SOURCE ?= 6_final.odb
 
 .PHONY: views
 ifeq ($(LEVEL),acq_part)
@@ -145,7 +220,7 @@ $(STAMPS)/views: $(BUILD)/$(VIEW_SOURCE) FORCE
 
 $(PART_VIEWS) &: $(STAMPS)/views | $(LIBS)
 	@mkdir -p $(LOGS)
-	@for corner in ss ff; do \
+	@for corner in ss tt ff; do \
 	  echo "openroad flow/abstract.tcl ($$corner)"; \
 	  CORNER=$$corner VIEW_DIR=$(PART_DIR) PART_DB=$(BUILD)/$(VIEW_SOURCE) \
 	    $(OPENROAD) flow/abstract.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -40 $(LOGS)/views_$$corner.log; exit 1; }; \
@@ -209,3 +284,37 @@ clean:
 	rm -rf $(BUILD)/[0-9]* $(STAMPS) $(LOGS) $(REPORTS)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each signoff run gets a folder of its own, since a run empties its folder.
+# CI has the machine to itself, so its signoff runs take 12 cores.
+CI_OUT  := build/ci
+CI_JOBS ?= 12
+
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow check-floorplan-faults ci-early
+	@echo "ci: all steps passed"
+
+ci-function:
+	signoff run signoff/acq_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/acq_part_function
+	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/acq_top_function
+
+ci-early:
+	$(MAKE) --no-print-directory LEVEL=acq_part views
+	signoff run signoff/acq_part.toml --early build/acq_part/3_place.odb -j $(CI_JOBS) --out $(CI_OUT)/acq_part_early
+	$(MAKE) --no-print-directory LEVEL=acq_top synth
+	signoff run signoff/acq_top.toml --early build/acq_top/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/acq_top_early
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# runs/acq_top_placed.png is made by: make placed-image LEVEL=acq_top
+PICTURE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(EXTRA_LEFS)
+
+.PHONY: placed-image
+placed-image: $(BUILD)/3_place.odb
+	@STAGE_DB=$(BUILD)/3_place.odb STAGE_DEF=$(BUILD)/3_place.def $(OPENROAD) flow/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	$(PYTHON_EXE) flow/placed_image.py $(BUILD)/3_place.def runs/$(LEVEL)_placed.png $(PICTURE_LEFS)
