@@ -12,7 +12,7 @@ apply_routing_layers
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -timing_driven {*}$place_options
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -64,7 +64,7 @@ puts $handle [format "%-22s %6d" capacitance_violations [sta::max_capacitance_vi
 puts $handle [format "%-22s %6d" fanout_violations [sta::max_fanout_violation_count]]
 close $handle
 
-if {![check_setup -verbose]} {
+if {![check_setup -verbose {*}$setup_checks]} {
   error "timing setup is incomplete (unconstrained endpoints, missing delays or loops)"
 }
 report_stage 3_place

@@ -9,6 +9,10 @@ set min_clock_layer    M4
 
 # Placement
 set place_density      0.62
+set place_options      {-routability_driven}
+
+# Timing setup: every category of check_setup must be clean
+set setup_checks       {}
 
 # Scan
 set scan_chain_count   4
