@@ -25,6 +25,7 @@ R2    f986253   acq_part  placement       -11.7     -116.6     +10.1      n/a   
 R3    3ddc348   acq_part  placement       -15.3     -118.8     n/a        n/a     n/a         5,087.7      r02_partition_placement.rst
                           (M = 4)
 R4    a7a7fed   acq_top   synthesis       n/a       n/a        n/a        n/a     n/a         4,075.2      r01_first_synthesis.rst
+R5    ed6528e   acq_part  GDS             +19.3     0.0        +3.5       0       0           5,179.4      r04_partition_route.rst
 R6    a7a7fed   acq_top   placement       +15.3     0.0        n/a        n/a     n/a         4,925.4      r03_top_placement.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
 
