@@ -11,7 +11,7 @@ package acq_detect_model;
   localparam int RUN_LIMIT        = 64 / STEP;
   localparam int STREAM_DELAY     = 12;
   localparam int DET_POS_MIN      = 63;
-  localparam int DET_POS_MAX      = 127;
+  localparam int DET_POS_MAX      = 96;
   localparam int SYMBOLS_PER_WORD = 8;
 
   // ==========================================================================
@@ -60,6 +60,9 @@ package acq_detect_model;
     int  last_p_im;
     int  last_r;
 
+    // Detections of the last push_word, in position order
+    acq_detection_t ended[$];
+
     function new();
       restart();
       threshold = 128;
@@ -107,7 +110,10 @@ package acq_detect_model;
     endfunction
 
     // Adds one word and evaluates the positions that it completes. Returns 1
-    // with a detection when one of them ends a run of at most RUN_LIMIT.
+    // with the first detection when one of them ends a run of at most
+    // RUN_LIMIT. At METRIC_POS 4 two runs can end in one word. ended then
+    // holds both in position order, and the later one is discarded like any
+    // detection that comes while another waits.
     function bit push_word(logic [255:0] word, int epoch, longint cycle, output acq_detection_t detection);
       int  d;
       int  p_re;
@@ -116,6 +122,7 @@ package acq_detect_model;
       bit  found;
       found     = 0;
       detection = '0;
+      ended.delete();
       for (int s = 0; s < SYMBOLS_PER_WORD; s++) begin
         x_i.push_back(truncate4(word[32 * s + 8 +: 8]));
         x_q.push_back(truncate4(word[32 * s +: 8]));
@@ -147,12 +154,16 @@ package acq_detect_model;
           end else if (in_run) begin
             in_run = 0;
             if (run_count <= RUN_LIMIT) begin
-              found                = 1;
-              detection.first      = run_first;
-              detection.last       = run_last;
-              detection.centre     = (run_first + run_last) / 2;
-              detection.epoch      = epoch;
-              detection.eval_cycle = cycle;
+              acq_detection_t run;
+              run.first      = run_first;
+              run.last       = run_last;
+              run.centre     = (run_first + run_last) / 2;
+              run.epoch      = epoch;
+              run.eval_cycle = cycle;
+              ended.push_back(run);
+              if (!found)
+                detection = run;
+              found = 1;
             end
           end
         end
@@ -317,7 +328,8 @@ package acq_detect_model;
           found = metric.push_word(rx_data, epoch, cycle, detection);
       end
       if (found)
-        incoming.push_back(detection);
+        foreach (metric.ended[i])
+          incoming.push_back(metric.ended[i]);
 
       // Word of the next cycle, sampled STREAM_DELAY - 1 edges ago
       leaving = pipe[STREAM_DELAY - 2];

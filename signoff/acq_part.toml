@@ -104,5 +104,5 @@ reason = "scan flops are swapped in and stitched into four chains after placemen
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "constant_output"
-names  = ["det_pos[0]", "det_pos[7]", "det_pos[8]"]
-reason = "det_pos is even and lies between 64 and 126 at METRIC_POS 2, so these bits are always 0"
+names  = ["det_pos[7]", "det_pos[8]"]
+reason = "det_pos lies between 63 and 96, so its two upper bits are always 0"

@@ -483,6 +483,100 @@ module acq_part_tb;
     return lead - (lead % 8) + residue;
   endfunction
 
+  // P and R at symbol index d of a frame, from the truncated samples
+  function automatic void frame_sums(acq_frame frame, int d, output int p_re, output int p_im, output int r);
+    int a_re;
+    int a_im;
+    int b_re;
+    int b_im;
+    p_re = 0;
+    p_im = 0;
+    r    = 0;
+    for (int k = 0; k < HALF; k++)
+      for (int p = 0; p < 2; p++) begin
+        a_re = truncate4(frame.symbols[d + k][16 * p + 8 +: 8]);
+        a_im = truncate4(frame.symbols[d + k][16 * p +: 8]);
+        b_re = truncate4(frame.symbols[d + k + HALF][16 * p + 8 +: 8]);
+        b_im = truncate4(frame.symbols[d + k + HALF][16 * p +: 8]);
+        p_re += a_re * b_re + a_im * b_im;
+        p_im += a_re * b_im - a_im * b_re;
+        r    += b_re * b_re + b_im * b_im;
+      end
+  endfunction
+
+  function automatic bit frame_passes(acq_frame frame, int d, int thresh);
+    int p_re;
+    int p_im;
+    int r;
+    frame_sums(frame, d, p_re, p_im, r);
+    return above_threshold(p_re, p_im, r, thresh);
+  endfunction
+
+  // Positions above the threshold from margin symbols before the header to
+  // margin after its plateau, for a frame that starts on a word. Returns the
+  // count, and the first and last of them relative to the header start.
+  function automatic int header_run(acq_frame frame, int thresh, int margin, output int first, output int last,
+                                    output bit contiguous);
+    int count;
+    int start;
+    int stop;
+    count      = 0;
+    first      = 0;
+    last       = 0;
+    contiguous = 1;
+    start      = frame.header_start - margin;
+    stop       = frame.header_start + frame.header_length - WINDOW + margin;
+    start      = start + (STEP - start % STEP) % STEP;
+    for (int d = start; d <= stop; d += STEP)
+      if (frame_passes(frame, d, thresh)) begin
+        if (count == 0)
+          first = d - frame.header_start;
+        else if (d - frame.header_start != last + STEP)
+          contiguous = 0;
+        last = d - frame.header_start;
+        count++;
+      end
+    return count;
+  endfunction
+
+  // Clean header whose run is exactly its plateau, so that the centre and the
+  // run length are known. The channel is drawn again until the positions next
+  // to the plateau fail, because the truncated guard symbols can be too weak
+  // to push them below a high threshold.
+  function automatic acq_frame plateau_frame(int lead, int tail, int length, int thresh);
+    acq_frame frame;
+    int       first;
+    int       last;
+    bit       contiguous;
+    int       count;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      channel.randomize_mixing(0.0);
+      frame = build_frame(reference, channel, lead, tail, 1, length, 8);
+      count = header_run(frame, thresh, 12, first, last, contiguous);
+      if (count == (length - WINDOW) / STEP + 1 && contiguous && first == 0)
+        return frame;
+    end
+    fail($sformatf("no clean header of %0d symbols at threshold %0d", length, thresh));
+    return frame;
+  endfunction
+
+  // Pushes a frame with the expectation that its own positions give: one
+  // detection at the centre of a single run, none without a run, either for
+  // a split run
+  function automatic void send_judged(acq_frame frame, int thresh);
+    int first;
+    int last;
+    bit contiguous;
+    int count;
+    count = header_run(frame, thresh, 12, first, last, contiguous);
+    if (count == 0)
+      void'(send(frame, EXPECT_NONE));
+    else if (contiguous)
+      void'(send(frame, EXPECT_DETECT, (first + last) / 2, 0, 1));
+    else
+      void'(send(frame, EXPECT_ANY, (first + last) / 2, 0));
+  endfunction
+
   // Random frames at moderate noise and thresholds from 64 to 192 on a
   // continuous stream
   task automatic test_detect();
@@ -523,8 +617,9 @@ module acq_part_tb;
   // the length limit and stretches that truncate to zero
   task automatic test_thresholds();
     acq_frame frame;
-    int       runs[6]     = '{1, 2, 15, 16, 17, 24};
-    int       silences[5] = '{64, 76, 92, 100, 200};
+    int       runs[8]     = '{1, 2, RUN_LIMIT - 1, RUN_LIMIT, RUN_LIMIT + 1, RUN_LIMIT + 8,
+                              2 * RUN_LIMIT + 1, 4 * RUN_LIMIT + 1};
+    int       silences[7] = '{64, 76, 92, 100, 200, 600, 1100};
 
     strays_allowed = 0;
     stream_on      = 1;
@@ -545,26 +640,25 @@ module acq_part_tb;
     enable_cycle(2, 255);
     void'(send(data_frame(2000), EXPECT_NONE));
     for (int n = 0; n < 4; n++) begin
-      channel.randomize_mixing(0.0);
-      frame = build_frame(reference, channel, aligned_lead(70, 200, 4 * (n % 2)), 100, 1, HEADER_LENGTH, 8);
+      frame = plateau_frame(aligned_lead(70, 200, 4 * (n % 2)), 100, HEADER_LENGTH, 255);
       void'(send(frame, EXPECT_DETECT, 0, 0, 1));
     end
     channel.randomize_mixing(8.0);
     void'(send(build_frame(reference, channel, 100, 100), EXPECT_ANY));
     run_until_empty(20);
 
-    // Threshold 250: run lengths around the limit of 16 positions
+    // Threshold 250: run lengths around the limit and past the width of a
+    // counter that would wrap, centre halfway along
     enable_cycle(2, 250);
     foreach (runs[i]) begin
-      channel.randomize_mixing(0.0);
-      frame = build_frame(reference, channel, aligned_lead(80, 160, 0), 100, 1,
-                          HEADER_LENGTH + STEP * (runs[i] - 1), 8);
-      void'(send(frame, runs[i] <= RUN_LIMIT ? EXPECT_DETECT : EXPECT_NONE, 2 * (runs[i] - 1), 0));
+      frame = plateau_frame(aligned_lead(80, 160, 0), 100, HEADER_LENGTH + STEP * (runs[i] - 1), 250);
+      void'(send(frame, runs[i] <= RUN_LIMIT ? EXPECT_DETECT : EXPECT_NONE, STEP * (runs[i] - 1) / 2, 0));
     end
     run_until_empty(20);
 
     // Stretches of zero samples: positions whose second half is zero pass
-    // every threshold
+    // every threshold. The longest give runs of about 500 positions, longer
+    // than a run counter that wraps could hold.
     strays_allowed = 1;
     foreach (silences[i]) begin
       void'(send(data_frame(aligned_lead(80, 160, 0)), EXPECT_ANY));
@@ -800,10 +894,12 @@ module acq_part_tb;
     run_until_empty();
   endtask
 
-  // Thresholds 200 to 250 at low noise, header at both alignments
+  // Thresholds 200 to 250 at low noise, headers on a position and between
+  // two. A header between two positions is judged from its own positions.
   task automatic test_highthresh();
     acq_frame frame;
     int       thresholds[4] = '{200, 220, 240, 250};
+    int       residues[4]   = '{0, 4, 1, 7};
 
     strays_allowed = 0;
     stream_on      = 1;
@@ -812,14 +908,489 @@ module acq_part_tb;
     reset_sequence();
     foreach (thresholds[i]) begin
       enable_cycle(2, thresholds[i]);
-      for (int n = 0; n < 6; n++) begin
+      for (int n = 0; n < 8; n++) begin
         channel.randomize_mixing(thresholds[i] >= 250 ? 0.0 : 0.5);
-        frame = build_frame(reference, channel, aligned_lead(72, 200, 4 * (n % 2)), random_range(80, 120), 1,
+        frame = build_frame(reference, channel, aligned_lead(72, 200, residues[n % 4]), random_range(80, 120), 1,
                             HEADER_LENGTH, 8);
-        void'(send(frame, EXPECT_DETECT, 0, 2, 1));
+        if (residues[n % 4] % STEP == 0)
+          void'(send(frame, EXPECT_DETECT, 0, 2, 1));
+        else
+          send_judged(frame, thresholds[i]);
       end
       run_until_empty(20);
     end
+  endtask
+
+  // ==========================================================================
+  // Probes at the threshold boundary
+  // ==========================================================================
+
+  // A probe is one position d whose first half (a) and second half (b) are
+  // built for chosen P and R. Slot 2k + p holds symbol d + k (a) or
+  // d + 32 + k (b) of polarization p. The control slots carry b = 1, so their
+  // a adds to P in steps of one.
+  localparam int PROBE_SLOTS  = 64;
+  localparam int PROBE_GUARD  = 32;
+  localparam int PROBE_BLOCK  = 192;
+  localparam int PROBE_START  = 72;
+  localparam int PROBE_MARGIN = 96;
+
+  int probe_a_re[PROBE_SLOTS];
+  int probe_a_im[PROBE_SLOTS];
+  int probe_b_re[PROBE_SLOTS];
+  int probe_b_im[PROBE_SLOTS];
+  bit probe_control[PROBE_SLOTS];
+  int filler_re[64];
+  int filler_im[64];
+  int probes_placed;
+  int probes_loose;
+
+  function automatic logic [7:0] coded(int value);
+    return {4'(value), 4'(random_range(0, 15))};
+  endfunction
+
+  function automatic acq_symbol_t coded_symbol(int x_re, int x_im, int y_re, int y_im);
+    return pack_symbol(coded(x_re), coded(x_im), coded(y_re), coded(y_im));
+  endfunction
+
+  function automatic int clamp4(int value);
+    return (value > 7) ? 7 : (value < -8) ? -8 : value;
+  endfunction
+
+  // Filler with F(n + 32) = (-1)^n F(n) and equal energy in every symbol, so
+  // P is exactly 0 at every position inside it and no position passes
+  function automatic void draw_filler();
+    int pairs[12][2] = '{'{3, 4}, '{4, 3}, '{-3, 4}, '{-4, 3}, '{3, -4}, '{4, -3},
+                         '{-3, -4}, '{-4, -3}, '{5, 0}, '{-5, 0}, '{0, 5}, '{0, -5}};
+    int pick;
+    for (int slot = 0; slot < 64; slot++) begin
+      pick            = random_range(0, 11);
+      filler_re[slot] = pairs[pick][0];
+      filler_im[slot] = pairs[pick][1];
+    end
+  endfunction
+
+  function automatic acq_symbol_t filler_symbol(int n);
+    int sign;
+    int base;
+    base = 2 * (n % HALF);
+    sign = ((n % WINDOW) >= HALF && n % 2 == 1) ? -1 : 1;
+    return coded_symbol(sign * filler_re[base], sign * filler_im[base],
+                        sign * filler_re[base + 1], sign * filler_im[base + 1]);
+  endfunction
+
+  // Second half with R equal to target. Components start at random within
+  // spread and are walked one step of magnitude at a time towards it, with
+  // a step away now and then so that the walk never sticks.
+  function automatic bit solve_energy(int target, int spread, int control_count);
+    int energy;
+    int slot;
+    int part;
+    int value;
+    int next;
+    int change;
+    int idle;
+    energy = 0;
+    for (int s = 0; s < PROBE_SLOTS; s++) begin
+      probe_control[s] = (s >= 20 && s < 20 + control_count);
+      probe_b_re[s]    = probe_control[s] ? 1 : random_range(-spread, spread > 7 ? 7 : spread);
+      probe_b_im[s]    = probe_control[s] ? 0 : random_range(-spread, spread > 7 ? 7 : spread);
+      energy += probe_b_re[s] * probe_b_re[s] + probe_b_im[s] * probe_b_im[s];
+    end
+    idle = 0;
+    for (int step = 0; step < 200000 && energy != target; step++) begin
+      slot = random_range(0, PROBE_SLOTS - 1);
+      part = random_range(0, 1);
+      if (probe_control[slot])
+        continue;
+      value = part ? probe_b_im[slot] : probe_b_re[slot];
+      if (energy < target)
+        next = (value == 7) ? -8 : (value == -8) ? -8 : (value >= 0) ? value + 1 : value - 1;
+      else
+        next = (value > 0) ? value - 1 : (value < 0) ? value + 1 : 0;
+      change = next * next - value * value;
+      idle++;
+      if (idle < 500 && (change == 0 || (change > 0 && change > target - energy)
+                         || (change < 0 && -change > energy - target)))
+        continue;
+      if (part)
+        probe_b_im[slot] = next;
+      else
+        probe_b_re[slot] = next;
+      energy += change;
+      idle = 0;
+    end
+    return energy == target;
+  endfunction
+
+  // First half with P equal to target. Each slot takes the a that best meets
+  // an even share of what is left, swung along P by +swing and -swing |b|^2
+  // in turn, and the control slots take the rest. The swing keeps the first
+  // half as strong as the second when P is small, so that the positions
+  // before d, whose second half is made of a, have a large R and fail.
+  function automatic bit solve_product(int target_re, int target_im, real swing);
+    int  left_re;
+    int  left_im;
+    int  shares;
+    int  part_re;
+    int  part_im;
+    int  best_re;
+    int  best_im;
+    int  energy;
+    real want_re;
+    real want_im;
+    real bias;
+    real phase;
+    real error;
+    real best_error;
+    left_re = target_re;
+    left_im = target_im;
+    phase   = $atan2(real'(target_im), real'(target_re));
+    shares  = 0;
+    for (int s = 0; s < PROBE_SLOTS; s++)
+      if (!probe_control[s])
+        shares++;
+    for (int s = 0; s < PROBE_SLOTS; s++) begin
+      if (probe_control[s])
+        continue;
+      energy     = probe_b_re[s] * probe_b_re[s] + probe_b_im[s] * probe_b_im[s];
+      bias       = (shares <= 4) ? 0.0 : (s % 2 == 0) ? swing : -swing;
+      want_re    = real'(left_re) / real'(shares) + bias * real'(energy) * $cos(phase);
+      want_im    = real'(left_im) / real'(shares) + bias * real'(energy) * $sin(phase);
+      best_error = 1.0e30;
+      best_re    = 0;
+      best_im    = 0;
+      for (int x = -8; x <= 7; x++)
+        for (int y = -8; y <= 7; y++) begin
+          part_re = x * probe_b_re[s] + y * probe_b_im[s];
+          part_im = x * probe_b_im[s] - y * probe_b_re[s];
+          error   = (real'(part_re) - want_re) ** 2 + (real'(part_im) - want_im) ** 2;
+          if (error < best_error) begin
+            best_error = error;
+            best_re    = x;
+            best_im    = y;
+          end
+        end
+      probe_a_re[s] = best_re;
+      probe_a_im[s] = best_im;
+      left_re -= best_re * probe_b_re[s] + best_im * probe_b_im[s];
+      left_im -= best_re * probe_b_im[s] - best_im * probe_b_re[s];
+      shares--;
+    end
+
+    // Repair what the control slots cannot take, one slot at a time
+    for (int round = 0; round < 4 && !(left_re >= -32 && left_re <= 28 && left_im >= -28 && left_im <= 32); round++)
+      for (int s = 0; s < PROBE_SLOTS; s++) begin
+        if (probe_control[s])
+          continue;
+        left_re += probe_a_re[s] * probe_b_re[s] + probe_a_im[s] * probe_b_im[s];
+        left_im += probe_a_re[s] * probe_b_im[s] - probe_a_im[s] * probe_b_re[s];
+        best_error = 1.0e30;
+        for (int x = -8; x <= 7; x++)
+          for (int y = -8; y <= 7; y++) begin
+            part_re = x * probe_b_re[s] + y * probe_b_im[s];
+            part_im = x * probe_b_im[s] - y * probe_b_re[s];
+            error   = real'(left_re - part_re) ** 2 + real'(left_im - part_im) ** 2;
+            if (error < best_error) begin
+              best_error    = error;
+              probe_a_re[s] = x;
+              probe_a_im[s] = y;
+            end
+          end
+        left_re -= probe_a_re[s] * probe_b_re[s] + probe_a_im[s] * probe_b_im[s];
+        left_im -= probe_a_re[s] * probe_b_im[s] - probe_a_im[s] * probe_b_re[s];
+      end
+
+    for (int s = 0; s < PROBE_SLOTS; s++) begin
+      if (!probe_control[s])
+        continue;
+      probe_a_re[s] = clamp4(left_re);
+      probe_a_im[s] = clamp4(-left_im);
+      left_re -= probe_a_re[s];
+      left_im += probe_a_im[s];
+    end
+    return left_re == 0 && left_im == 0;
+  endfunction
+
+  // Writes the probe at d into the group. Each guard symbol pairs with the
+  // probe symbol 32 away at right angles to P and with alternating sign, so
+  // it adds energy but no P where the probe leaves the window.
+  function automatic void write_probe(acq_frame group, int d, int p_re, int p_im);
+    real phase;
+    real c;
+    real s;
+    real sign;
+    int  slot;
+    int  guard[4];
+    phase = $atan2(real'(p_im), real'(p_re));
+    c     = $cos(phase);
+    s     = $sin(phase);
+    for (int k = 0; k < HALF; k++) begin
+      group.symbols[d + k]        = coded_symbol(probe_a_re[2 * k], probe_a_im[2 * k],
+                                                 probe_a_re[2 * k + 1], probe_a_im[2 * k + 1]);
+      group.symbols[d + HALF + k] = coded_symbol(probe_b_re[2 * k], probe_b_im[2 * k],
+                                                 probe_b_re[2 * k + 1], probe_b_im[2 * k + 1]);
+    end
+    for (int i = 0; i < PROBE_GUARD; i++) begin
+      sign = (i % 2 == 0) ? 1.0 : -1.0;
+      for (int p = 0; p < 2; p++) begin
+        slot             = 2 * i + p;
+        guard[2 * p]     = clamp4(int'(-sign * (real'(probe_b_re[slot]) * s + real'(probe_b_im[slot]) * c)));
+        guard[2 * p + 1] = clamp4(int'(sign * (real'(probe_b_re[slot]) * c - real'(probe_b_im[slot]) * s)));
+      end
+      group.symbols[d + WINDOW + i] = coded_symbol(guard[0], guard[1], guard[2], guard[3]);
+      for (int p = 0; p < 2; p++) begin
+        slot             = 2 * (HALF - 1 - i) + p;
+        guard[2 * p]     = clamp4(int'(-sign * (real'(probe_a_im[slot]) * c - real'(probe_a_re[slot]) * s)));
+        guard[2 * p + 1] = clamp4(int'(sign * (real'(probe_a_re[slot]) * c + real'(probe_a_im[slot]) * s)));
+      end
+      group.symbols[d - 1 - i] = coded_symbol(guard[0], guard[1], guard[2], guard[3]);
+    end
+  endfunction
+
+  // Only d may pass, and it must pass exactly when it should
+  function automatic bit probe_isolated(acq_frame group, int d, int thresh, bit should_pass);
+    for (int n = d - PROBE_MARGIN; n <= d + PROBE_MARGIN; n += STEP)
+      if (n >= 0 && n + WINDOW <= group.length() && frame_passes(group, n, thresh) != (n == d && should_pass))
+        return 0;
+    return 1;
+  endfunction
+
+  // A pair with re^2 + im^2 = n. near_real searches from im = 0 up to
+  // slope re, else from a random start and with random signs and order.
+  function automatic bit two_squares(longint n, bit near_real, real slope, output int re, output int im);
+    int     limit;
+    int     start;
+    int     y;
+    int     x;
+    int     swap;
+    longint rest;
+    re    = 0;
+    im    = 0;
+    limit = int'($floor($sqrt(real'(n))));
+    while (longint'(limit + 1) * (limit + 1) <= n)
+      limit++;
+    while (longint'(limit) * limit > n)
+      limit--;
+    start = near_real ? 0 : random_range(0, limit);
+    for (int i = 0; i <= (near_real ? int'(slope * real'(limit)) : limit); i++) begin
+      y    = (start + i) % (limit + 1);
+      rest = n - longint'(y) * y;
+      x    = int'($floor($sqrt(real'(rest))));
+      while (longint'(x + 1) * (x + 1) <= rest)
+        x++;
+      while (longint'(x) * x > rest)
+        x--;
+      if (longint'(x) * x == rest) begin
+        re = x;
+        im = y;
+        if (!near_real) begin
+          if (random_percent(50)) begin
+            swap = re;
+            re   = im;
+            im   = swap;
+          end
+          if (random_percent(50))
+            re = -re;
+          if (random_percent(50))
+            im = -im;
+        end
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Builds a probe with 256 |P|^2 at, just above or just below thresh R^2.
+  // side is 0 for equality, 1 for the least passing |P|^2 and -1 for the
+  // greatest failing one. R = 8192 takes every b at -8 - 8j, so P moves in
+  // steps of 16 along the real axis.
+  function automatic bit make_probe(acq_frame group, int d, int thresh, int energy, int side, bit near_real,
+                                    output int p_re, output int p_im);
+    longint right;
+    longint square;
+    int     sum;
+    int     total;
+    int     share[PROBE_SLOTS];
+    real    base;
+    real    swing;
+    real    slope;
+    bit     found;
+    p_re  = 0;
+    p_im  = 0;
+    right = longint'(thresh) * energy * energy;
+
+    if (energy == 8192) begin
+      sum = int'($ceil(32.0 * $sqrt(real'(thresh))));
+      while (sum > 0 && 256 * (16 * longint'(sum - 1)) ** 2 >= right)
+        sum--;
+      while (256 * (16 * longint'(sum)) ** 2 < right)
+        sum++;
+      if (side == 0 && 256 * (16 * longint'(sum)) ** 2 != right)
+        return 0;
+      if (side < 0)
+        sum--;
+      base  = real'(sum) / real'(PROBE_SLOTS);
+      swing = (base < 8.0 - base) ? base : 8.0 - base;
+      swing = (swing > 4.0) ? 4.0 : swing;
+      total = 0;
+      for (int s = 0; s < PROBE_SLOTS; s++) begin
+        probe_control[s] = 0;
+        probe_b_re[s]    = -8;
+        probe_b_im[s]    = -8;
+        share[s]         = int'(base + ((s % 2 == 0) ? swing : -swing));
+        share[s]         = (share[s] < 0) ? 0 : (share[s] > 8) ? 8 : share[s];
+        total += share[s];
+      end
+      while (total != sum)
+        for (int s = 4; s < PROBE_SLOTS - 4 && total != sum; s++)
+          if (total < sum && share[s] < 8) begin
+            share[s]++;
+            total++;
+          end else if (total > sum && share[s] > 0) begin
+            share[s]--;
+            total--;
+          end
+      for (int s = 0; s < PROBE_SLOTS; s++) begin
+        probe_a_re[s] = -share[s];
+        probe_a_im[s] = -share[s];
+      end
+      p_re = 16 * sum;
+      write_probe(group, d, p_re, p_im);
+      return 1;
+    end
+
+    if (side == 0) begin
+      if (right % 256 != 0)
+        return 0;
+      square = right / 256;
+    end else begin
+      square = (right + 255) / 256;
+      if (side < 0)
+        square--;
+    end
+    // Near the real axis the angle of P must stay well inside acos of the
+    // metric's root, because the first half can only turn b so far.
+    slope = $sqrt(real'(thresh) / 256.0);
+    slope = (slope >= 1.0) ? 0.0 : 0.5 * $sqrt(1.0 - slope * slope) / slope;
+    found = 0;
+    for (int tries = 0; tries < 2000 && !found; tries++) begin
+      if (!two_squares(square, near_real, slope, p_re, p_im)) begin
+        if (side == 0)
+          return 0;
+        square += side;
+        continue;
+      end
+      found = 1;
+    end
+    if (!found)
+      return 0;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      if (!solve_energy(energy, near_real ? 8 : 6, 4))
+        continue;
+      swing = 1.2 - $sqrt(real'(thresh) / 256.0);
+      swing = (swing > 1.0) ? 1.0 : (swing < 0.0) ? 0.0 : swing;
+      if (!solve_product(p_re, p_im, swing))
+        continue;
+      write_probe(group, d, p_re, p_im);
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Thresholds at the boundary: each group runs in its own enable period
+  // from symbol 0, with probes at equality and one step to either side, at
+  // moderate R, at large R with P near the real axis, and at R = 8192.
+  // Equality needs thresh R^2 / 256 to be a sum of two squares, so it is
+  // skipped at thresholds such as 255. Successive probes sit on successive
+  // positions of a word, so that every metric lane meets them.
+  task automatic test_boundary();
+    int       thresholds[24] = '{255, 254, 253, 250, 245, 241, 233, 225, 208, 200, 193, 181,
+                                 169, 160, 145, 128, 127, 97, 65, 64, 45, 37, 32, 25};
+    int       kinds[7]       = '{0, 1, -1, 1, -1, 1, -1};
+    int       energy;
+    int       d;
+    int       p_re;
+    int       p_im;
+    int       first;
+    int       blocks;
+    int       thresh;
+    longint   left;
+    longint   right;
+    bit       made;
+    bit       pass;
+    acq_frame group;
+    acq_frame marker;
+    acq_frame pending[$];
+    int       pending_expect[$];
+
+    strays_allowed = 0;
+    next_thresh    = 128;
+    next_enable    = 0;
+    reset_sequence();
+    draw_filler();
+
+    foreach (thresholds[t]) begin
+      thresh = thresholds[t];
+      group  = new();
+      for (int n = 0; n < PROBE_BLOCK * 7 + WINDOW; n++)
+        group.symbols.push_back(filler_symbol(n));
+      pending.delete();
+      pending_expect.delete();
+      blocks = 0;
+
+      foreach (kinds[k]) begin
+        d = blocks * PROBE_BLOCK + PROBE_START + STEP * ((t + k) % METRIC_POS);
+        for (int attempt = 0; attempt < 24; attempt++) begin
+          case (k)
+            0, 1, 2: energy = (kinds[k] == 0) ? 16 * random_range(8, 150) : random_range(200, 2400);
+            3, 4:    energy = random_range(6000, 7684);
+            default: energy = 8192;
+          endcase
+          made = make_probe(group, d, thresh, energy, kinds[k], k >= 3, p_re, p_im);
+          if (!made)
+            continue;
+          left  = 256 * (longint'(p_re) * p_re + longint'(p_im) * p_im);
+          right = longint'(thresh) * energy * energy;
+          pass  = left >= right;
+          if ((kinds[k] == 0 && left != right) || pass != (kinds[k] >= 0))
+            fail($sformatf("probe at threshold %0d built on the wrong side: P %0d %0d R %0d",
+                           thresh, p_re, p_im, energy));
+          if (probe_isolated(group, d, thresh, pass))
+            break;
+          made = 0;
+          for (int n = d - PROBE_GUARD; n < d + WINDOW + PROBE_GUARD; n++)
+            group.symbols[n] = filler_symbol(n);
+        end
+        if (!made) begin
+          if (verbose)
+            $display("NOTE probe kind %0d at threshold %0d not placed", k, thresh);
+          if (kinds[k] != 0)
+            probes_loose++;
+          continue;
+        end
+        probes_placed++;
+        marker               = new();
+        marker.header_start  = d;
+        marker.header_length = WINDOW;
+        pending.push_back(marker);
+        pending_expect.push_back(pass ? EXPECT_DETECT : EXPECT_NONE);
+        blocks++;
+      end
+
+      while (group.symbols.size() > blocks * PROBE_BLOCK + WINDOW)
+        void'(group.symbols.pop_back());
+      stream_on = 0;
+      enable_cycle(2, thresh);
+      first = stream.push_frame(group);
+      foreach (pending[i])
+        add_header(pending[i], first, pending_expect[i], 0, 0, 1, 1);
+      stream_on = 1;
+      run_until_empty(24);
+    end
+    $display("boundary probes: %0d placed, %0d with no clean placement", probes_placed, probes_loose);
+    if (probes_loose > 8)
+      fail($sformatf("%0d probes could not be placed", probes_loose));
   endtask
 
   // ==========================================================================
@@ -855,6 +1426,8 @@ module acq_part_tb;
     cap_words          = 0;
     stream_first_cycle = -1;
     stream_last_cycle  = -1;
+    probes_placed      = 0;
+    probes_loose       = 0;
     strays_allowed     = 0;
     measure_latency    = 0;
     stream_on          = 0;
@@ -888,6 +1461,7 @@ module acq_part_tb;
       "enable":     test_enable();
       "reset":      test_reset();
       "highthresh": test_highthresh();
+      "boundary":   test_boundary();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_test();
