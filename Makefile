@@ -302,7 +302,7 @@ ci-function:
 	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/acq_top_function
 
 ci-early:
-	$(MAKE) --no-print-directory LEVEL=acq_part views
+	$(MAKE) --no-print-directory LEVEL=acq_part VIEW_SOURCE=3_place.odb views
 	signoff run signoff/acq_part.toml --early build/acq_part/3_place.odb -j $(CI_JOBS) --out $(CI_OUT)/acq_part_early
 	$(MAKE) --no-print-directory LEVEL=acq_top synth
 	signoff run signoff/acq_top.toml --early build/acq_top/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/acq_top_early

@@ -171,8 +171,9 @@ later.
 For a clean training symbol the metric is 1 at ``c`` and falls to about ((32 - x)/32)^2 at ``x`` symbols
 from it. On random data one position passes with a probability of about exp(-64 ``T``). Thresholds
 between 64 (``T`` = 0.25) and 192 (``T`` = 0.75) give one detection per header at moderate noise. At
-the edge of the plateau a position can pass alone, two positions before the main run, and the header then
-gives two detections, of which the discard rule can keep the edge one. The partition bench saw this for
+the edge of the plateau a position can pass alone, with one failing position between it and the main run.
+The header then gives two detections, and the discard rule can keep the edge one, whose centre lies
+outside the fine search range. The partition bench saw this for
 7 of 7,600 headers over 100 seeds. Above about 240 a header that starts between two positions can be missed, because its best position
 reaches only (31/32)^2 of the peak. Below about 16 the run grows past 32 positions and is discarded. Threshold 0 never detects, since
 every position passes and every run is discarded. Threshold 255 detects only a header with almost no noise.
