@@ -294,7 +294,7 @@ CI_OUT  := build/ci
 CI_JOBS ?= 12
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow check-floorplan-faults ci-early
+ci: ci-function ci-flow check-floorplan-faults four-state four-state-fault ci-early
 	@echo "ci: all steps passed"
 
 ci-function:
@@ -318,3 +318,8 @@ PICTURE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 placed-image: $(BUILD)/3_place.odb
 	@STAGE_DB=$(BUILD)/3_place.odb STAGE_DEF=$(BUILD)/3_place.def $(OPENROAD) flow/write_def.tcl > $(LOGS)/write_def.log 2>&1
 	$(PYTHON_EXE) flow/placed_image.py $(BUILD)/3_place.def runs/$(LEVEL)_placed.png $(PICTURE_LEFS)
+
+# ----------------------------------------------------------------------------
+# The project's own simulations
+# ----------------------------------------------------------------------------
+include checks/checks.mk

@@ -1,0 +1,45 @@
+# ============================================================================
+# checks.mk  Four-state and scan shift simulations
+# ============================================================================
+# Neither target builds its inputs. A missing netlist, database or chain
+# file fails the check, so run the flow first.
+CHECKS_BUILD   := build/checks
+CHECKS_PYTHON  := $(or $(PYTHON),python3)
+CHECKS_THREADS := $(or $(THREADS),4)
+
+.PHONY: four-state four-state-fault scan-shift scan-shift-top scan-shift-fault
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+four-state:
+	$(CHECKS_PYTHON) checks/four_state.py --build $(CHECKS_BUILD)/four_state
+
+# res_valid without its reset must fail the check
+four-state-fault:
+	@if $(CHECKS_PYTHON) checks/four_state.py --fault reset --build $(CHECKS_BUILD)/four_state_fault; then \
+	  echo "four-state-fault: the missing reset passed the check"; exit 1; \
+	fi
+	@echo "four-state-fault: missing reset caught"
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# The partition's chains are flushed twice their length. At the top each
+# chain runs through a partition netlist as well, so the flush is shortened
+# to 64 cycles beyond the longest chain. It takes about half an hour.
+scan-shift:
+	$(CHECKS_PYTHON) checks/scan_shift.py --level acq_part --threads $(CHECKS_THREADS) \
+	  --build $(CHECKS_BUILD)/scan_shift
+
+scan-shift-top:
+	$(CHECKS_PYTHON) checks/scan_shift.py --level acq_top --unload 64 --timeout 3600 \
+	  --threads $(CHECKS_THREADS) --build $(CHECKS_BUILD)/scan_shift
+
+# Two swapped scan inputs in chain 0 must fail the check
+scan-shift-fault:
+	@if $(CHECKS_PYTHON) checks/scan_shift.py --level acq_part --fault swap --unload 64 \
+	  --threads $(CHECKS_THREADS) --build $(CHECKS_BUILD)/scan_shift_fault; then \
+	  echo "scan-shift-fault: the swapped scan inputs passed the check"; exit 1; \
+	fi
+	@echo "scan-shift-fault: swapped scan inputs caught"
