@@ -123,10 +123,11 @@ stitched netlist and are handed over with it. The constraints cover the function
 ========
 
 The design is not signed off. The partition has been built through global route (R5) and its LEF and
-Liberty are used by the top. The top has been floorplanned and placed. Its clock tree, the routing of
-both levels and the GDS have not been built, so none of the hand-off views of section 2 exists yet for
-``acq_top``, and the SDC of both modes has not been used in a routed run. Flat timing, IR drop, the
-top's hold-fix shares and coverage have not been run, and RTL freeze has not been declared.
+Liberty are used by the top. The partition has been routed to a GDS (run R5), with its LEF and its Liberty
+views written from the final database. The top has been floorplanned and placed. Its clock tree, routing
+and GDS have not been built, so none of the hand-off views of section 2 exists yet for ``acq_top``. Flat
+timing, the top's IR drop and the top's hold-fix shares have not been run, the partition's static drop
+is over its share, and RTL freeze has not been declared.
 
 The figures that can be handed over now are listed below.
 

@@ -574,8 +574,11 @@ not measure: skew and insertion delay across levels, utilization, channels, keep
 class, the Vt mix and the sum of the two levels' IR drops. A CI check holds the placed design and the
 flow's settings to the floorplan and scan targets. The top's floorplan check passes on the placed top and
 fails on each of three planted faults. Utilization and the partition's hold-fix shares are measured (R3,
-R5). The scan shift simulation, the four-state simulation, flat timing, the checks of skew and insertion
-across levels, the top's hold-fix shares, IR drop and coverage have not been run yet.
+R5). The four-state simulation passes at both levels (``make four-state``), and the scan shift
+simulation passes through the four chains of the routed partition and the 32 chains of the placed top
+(``make scan-shift``, ``make scan-shift-top``). Coverage is 100% of lines and branches in the partition and
+100% of lines and 99.6% of branches at the top. Flat timing, the checks of skew and insertion across
+levels, the top's hold-fix shares and the top's IR drop have not been run yet.
 
 11 Flow
 =======
