@@ -48,9 +48,33 @@ apart. Spreading the output buffers over 26 rows moved the worst point but did n
 has M5 straps every 5.4 um (commit 0ea6844), which halved the average drop in OpenROAD's own analysis of
 the placed design. Run R7 rebuilds the partition with it.
 
-3 Not checked
+3 Run R7
+========
+
+``make final LEVEL=acq_part`` rebuilt the partition from the power grid with M5 straps every 5.4 um
+(commit 0ea6844; its Makefile and checks are those of later commits, which change no stage of the
+partition). ``signoff run --only timing,layout`` now passes every check it runs but antenna and macros,
+which are not applicable:
+
+==============================  ==========  ==========
+Figure                          R5          R7
+==============================  ==========  ==========
+Static drop, worst rail         0.92%       0.57%
+Static drop, mV                 5.79        3.62
+Setup slack (SS)                +19.3 ps    +19.7 ps
+Hold slack (FF)                 +3.5 ps     +3.9 ps
+Power (workload)                20.5 mW     20.5 mW
+Hold-fix area                   28.87 um2   28.87 um2
+Router violations               0           0
+==============================  ==========  ==========
+
+The denser straps took no routing that the data columns needed: global routing had no overflow and the
+detailed router ended with no violation.
+
+4 Not checked
 =============
 
-DRC and LVS, gate-level simulation, equivalence, structure and crossings were not run on this database.
+DRC and LVS, gate-level simulation, equivalence, structure and crossings were not run on either
+database, and no whole signoff run was made.
 The flow's own failure guards (overflow, router violations, unrouted nets, hold cells of no class, GDS
 errors) were not each seen to fail on a bad input.

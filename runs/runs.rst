@@ -27,9 +27,12 @@ R3    3ddc348   acq_part  placement       -15.3     -118.8     n/a        n/a   
 R4    a7a7fed   acq_top   synthesis       n/a       n/a        n/a        n/a     n/a         4,075.2      r01_first_synthesis.rst
 R5    ed6528e   acq_part  GDS             +19.3     0.0        +3.5       0       0           5,179.4      r04_partition_route.rst
 R6    a7a7fed   acq_top   placement       +15.3     0.0        n/a        n/a     n/a         4,925.4      r03_top_placement.rst
+R7    0ea6844   acq_part  GDS             +19.7     0.0        +3.9       0       0           5,179.6      r04_partition_route.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
+In R5 and R7 the slacks are signoff's, on extracted parasitics, with hold at FF, and the DRC column
+counts the router's violations. The kit's KLayout DRC deck was not run.
 The R2 area is 54.3% of the 7,152 um2 core, as that run reported it. R6's WNS is that of the bounded
 crossings (``set_max_delay``), the worst group. Its clocks have clk_dsp +62.5 ps, clk_div2 +203.6 ps and
 pclk +4,541 ps. R6 was placed by ``flow/place.tcl`` with the level settings of ``flow/settings_top.tcl``

@@ -11,9 +11,9 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 The picture is the placed top of run R6 (commit a7a7fed), made by `make placed-image LEVEL=acq_top`.
 
-The design is **not signed off**. Both levels are placed at full size, the partition is through global
-routing, and the benches pass. The top has no clock tree or routing yet, no level has a GDS, and no whole
-`signoff` run has been made.
+The design is **not signed off**. Both levels are placed at full size and the benches pass. The
+partition is routed to a GDS and passes `signoff --only timing,layout` (run R7). The top has no clock
+tree or routing yet, and no whole `signoff` run has been made at either level.
 
 ## Documents
 
@@ -38,9 +38,12 @@ KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform of the installed
 
 It runs `make ci`: `signoff run --only lock,design,bench,mutants` at both levels, the partition flow
 through placement with the floorplan and scan check (and the check's planted faults), and
-`signoff run --early` on the placed partition and the synthesized top. The flow is run by make, with
+`signoff run --early` on the placed partition and the synthesized top, and the four-state simulation
+with its planted fault. A run from a clean clone took 23 minutes on a loaded machine, 13 of them in the
+top's mutants. The flow is run by make, with
 stamps computed from the content of each stage's inputs: `make place LEVEL=acq_part`,
-`make route LEVEL=acq_part`, `make place LEVEL=acq_top`.
+`make final LEVEL=acq_part`, `make place LEVEL=acq_top`. The own checks outside CI are
+`make scan-shift` and `make scan-shift-top` (about 4 and 27 minutes).
 
 ## Targets and results
 
@@ -60,25 +63,36 @@ Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Tim
 | Utilization, top | 52% | 51.5% placed | R6, a7a7fed | open until routed |
 | Channels | at most 12 um | 3.186 um | R6, a7a7fed | met |
 | Keep-out free of cells and M1 to M7 | none inside | none inside | R6, a7a7fed | met at placement |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | partition alone 221 to 240 ps | R5 | open (top tree not built) |
-| Skew | 100 ps per domain | partition alone 18.5 ps | R5 | open (flat run not built) |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.39% | R5 | open (top, shift, flat) |
-| SLVT share | at most 35% per level | partition 7.4%, top 4.0% | R5, R6 | met so far |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | not run | none | open |
-| Hold in every mode and corner | no violation | not run flat | none | open |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | partition alone 187 to 214 ps at SS | R5 | open (top tree not built) |
+| Skew | 100 ps per domain | partition alone 26.4 ps | R5 | open (flat run not built) |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.56% (both modes) | R7 | open (top, flat) |
+| SLVT share | at most 35% per level | partition 7.6%, top 4.0% | R7, R6 | met so far |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.57%, top not run | R7, 8c0d2c2 | open (top) |
+| Partition setup and hold | no violation, both modes, SS and FF | +19.7 ps, +3.9 ps | R7 | met alone |
+| Hold in every mode and corner, flat | no violation | not run flat | none | open |
+| Coverage | 90% lines and branches | partition 100/100%, top 100/99.6% | 19ca0d2, 55d73c0 | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 19/20; top 26/30, 15/20 | 19ca0d2, 55d73c0 | met |
 
 ## Closed and open
 
 Closed: the specification and review table; the reference models; the RTL of both levels; both benches
-(6 partition runs and 11 top runs pass `signoff --only bench`); the constraints of both levels in both
+(7 partition runs and 11 top runs pass `signoff --only bench`), with coverage and mutants passing;
+the four-state simulation at both levels and the scan shift simulation of both levels' chains; the constraints of both levels in both
 modes (`signoff --early` gives SIGNOFF PARTIAL at both levels); the partition flow to placement and the
-top flow to placement with scan chains, lockup latches and the floorplan checks.
+top flow to placement with scan chains, lockup latches and the floorplan checks; the partition routed to
+a GDS with timing and layout clean in `signoff --only timing,layout` (R7).
 
-Open, each also listed in `signoff/pending` where `signoff` judges it:
+Open:
 
-- clock tree, routing, GDS and views of the top; routing and GDS of the partition are in progress;
-- a whole `signoff run` at each level in both modes, and `make signoff`;
+- clock tree, routing, GDS and views of the top;
+- a whole `signoff run` at each level, which would add gate simulation, equivalence, structure,
+  crossings, DRC and LVS, and `make signoff`; no whole run has been made, so `signoff/pending` has no rows
+  yet;
 - flat timing across the hierarchy, and the project's own scripts for skew and insertion across levels,
-  hold-fix shares by class, IR-drop sum, scan shift simulation and the four-state simulation;
-- coverage at both levels, and mutants at the top;
+  hold-fix shares by class at the top and the sum of the two levels' IR drops;
+- better tests for the top's four surviving mutants and five control survivors;
+- a header whose plateau splits at its edge can give a detection 11 symbols off, outside the fine
+  search (7 of 7,600 headers in the partition bench over 100 seeds);
+- the architecture changes since the plan (`METRIC_POS` 4, the divider by clock gate) have not had a
+  review of their own;
 - RTL freeze, which has not been declared.
