@@ -67,7 +67,7 @@ Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Tim
 | Skew | 100 ps per domain | partition alone 26.4 ps | R5 | open (flat run not built) |
 | Hold-fix cells | under 8% partition, 10% top | partition 0.56% (both modes) | R7 | open (top, flat) |
 | SLVT share | at most 35% per level | partition 7.6%, top 4.0% | R7, R6 | met so far |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.57%, top not run | R7, 8c0d2c2 | open (top) |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.57%, top not run | R7 | open (top) |
 | Partition setup and hold | no violation, both modes, SS and FF | +19.7 ps, +3.9 ps | R7 | met alone |
 | Hold in every mode and corner, flat | no violation | not run flat | none | open |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.6% | 19ca0d2, 55d73c0 | met |
