@@ -86,8 +86,8 @@ Open:
 
 - clock tree, routing, GDS and views of the top;
 - a whole `signoff run` at each level, which would add gate simulation, equivalence, structure,
-  crossings, DRC and LVS, and `make signoff`; no whole run has been made, so `signoff/pending` has no rows
-  yet;
+  crossings, DRC and LVS, and `make signoff`; no whole run has been made, so `signoff/pending` lists only the
+  project's own targets that are missed or not built, each with its figure;
 - flat timing across the hierarchy, and the project's own scripts for skew and insertion across levels,
   hold-fix shares by class at the top and the sum of the two levels' IR drops;
 - better tests for the top's four surviving mutants and five control survivors;
