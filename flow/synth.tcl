@@ -50,6 +50,13 @@ read_slang {*}$slang_args {*}$::env(SYNTH_STUBS) {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Arrays become plain registers, one per element, before memory_share can
+# pack neighbouring elements into wide words. The registers then keep the
+# element names that the RTL gives them.
+yosys proc
+memory_collect
+memory_map
+
 # The partition keeps its own METRIC_POS. The top's netlist names it with no
 # parameter, which OpenSTA can link against the partition's views.
 foreach module $::env(SYNTH_BLACKBOXES) {
