@@ -85,36 +85,36 @@ module acq_readout (
   // --------------------------------------------------------------------------
   // Read path
   // --------------------------------------------------------------------------
-  // One 4:1 mux on each side of the keep-out, then a 2:1 mux at the read
-  // register above it.
-  logic [7:0][255:0] word;
-  logic [255:0]      west_word;
-  logic [255:0]      east_word;
-  logic [255:0]      rd_data_q;
+  // Each side's 4:1 mux is a chain of AND-OR stages, one beside each SRAM's
+  // pins, starting from the outer SRAM. Only one 256-bit bus then crosses
+  // each SRAM on its way to the read register above the keep-out. The chain
+  // nets are kept so that synthesis does not rebalance them into a tree.
+  logic [7:0][255:0]       word;
+  logic [7:0]              word_select;
+  (* keep *) logic [3:0][255:0] west_chain;
+  (* keep *) logic [3:0][255:0] east_chain;
+  logic [255:0]            rd_data_q;
 
   assign word = sram_rdata;
 
   always_comb begin
-    case (rd_sub_q[1:0])
-      2'd0:    west_word = word[0];
-      2'd1:    west_word = word[1];
-      2'd2:    west_word = word[2];
-      default: west_word = word[3];
-    endcase
+    for (int k = 0; k < 8; k++) begin
+      word_select[k] = rd_sub_q == 3'(k);
+    end
   end
 
   always_comb begin
-    case (rd_sub_q[1:0])
-      2'd0:    east_word = word[4];
-      2'd1:    east_word = word[5];
-      2'd2:    east_word = word[6];
-      default: east_word = word[7];
-    endcase
+    west_chain[0] = word[0] & {256{word_select[0]}};
+    east_chain[0] = word[7] & {256{word_select[7]}};
+    for (int k = 1; k < 4; k++) begin
+      west_chain[k] = west_chain[k - 1] | (word[k] & {256{word_select[k]}});
+      east_chain[k] = east_chain[k - 1] | (word[7 - k] & {256{word_select[7 - k]}});
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rd_load_q) begin
-      rd_data_q <= rd_sub_q[2] ? east_word : west_word;
+      rd_data_q <= west_chain[3] | east_chain[3];
     end
   end
 
