@@ -31,6 +31,10 @@ ifeq ($(LEVEL),acq_part)
   EXTRA_LEFS       :=
   EXTRA_LIBS_SS    :=
   EXTRA_LIBS_FF    :=
+  CTS_SCRIPT       := flow/cts.tcl
+  CTS_CORNERS      := ss ff
+  GRT_SCRIPT       := flow/grt.tcl
+  HOLD_SCRIPT      :=
 else ifeq ($(LEVEL),acq_top)
   DESIGN_JSON      := design.json
   SYNTH_STUBS      := $(PLATFORM)/verilog/fakeram7_64x256.sv
@@ -38,6 +42,10 @@ else ifeq ($(LEVEL),acq_top)
   EXTRA_LEFS       := $(PLATFORM)/lef/fakeram7_64x256.lef build/acq_part/acq_part.lef
   EXTRA_LIBS_SS    := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib build/acq_part/acq_part_ss.lib
   EXTRA_LIBS_FF    := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib build/acq_part/acq_part_ff.lib
+  CTS_SCRIPT       := flow/clock_tree_top.tcl
+  CTS_CORNERS      := ss
+  GRT_SCRIPT       := flow/global_route_top.tcl
+  HOLD_SCRIPT      := flow/hold_top.tcl
 else
   $(error LEVEL is acq_part or acq_top)
 endif
@@ -143,12 +151,22 @@ CELL_LEFS      := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(EXTRA_LEFS)
 CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# Run one two-corner stage, as run_openroad does
+# Run one two-corner stage, as run_openroad does, or with the corners given
 define run_route_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "openroad $(1) ($(LEVEL), $(3) threads)"
-	@CORNERS="$(ROUTE_CORNERS)" openroad -no_init -no_splash -exit -threads $(3) $(1) \
+	@CORNERS="$(or $(4),$(ROUTE_CORNERS))" openroad -no_init -no_splash -exit -threads $(3) $(1) \
 	  > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# The top repairs hold after the tree and the global route in one session
+# a corner, fast first.
+define run_hold_sessions
+@for corner in ff ss; do \
+  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$corner)"; \
+  HOLD_STAGE=$(1) CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) $(HOLD_SCRIPT) \
+    > $(LOGS)/$(1)_hold_$$corner.log 2>&1 || { tail -40 $(LOGS)/$(1)_hold_$$corner.log; exit 1; }; \
+done
 endef
 
 cts:   $(BUILD)/4_cts.odb
@@ -157,19 +175,21 @@ route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.gds
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $(ROUTE_SETTINGS) -- $(ROUTE_SESSION) flow/cts.tcl flow/cts_shift.tcl \
-	  flow/cts_$(TAG).tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/3_place.odb
+	@$(STAMP) $@ $(ROUTE_SETTINGS) $(if $(HOLD_SCRIPT),cts_corners="$(CTS_CORNERS)") -- $(ROUTE_SESSION) $(CTS_SCRIPT) flow/cts_shift.tcl \
+	  flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/3_place.odb
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
-	$(call run_route_stage,flow/cts.tcl,4_1_cts,$(THREADS))
+	$(call run_route_stage,$(CTS_SCRIPT),4_1_cts,$(THREADS),$(CTS_CORNERS))
+	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,4_1_cts))
 	$(call run_route_stage,flow/cts_shift.tcl,4_2_cts_shift,$(THREADS))
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $(ROUTE_SETTINGS) -- $(ROUTE_SESSION) flow/grt.tcl flow/grt_$(TAG).tcl \
-	  flow/cts_$(TAG).tcl $(SDC_FUNC) $(BUILD)/4_cts.odb
+	@$(STAMP) $@ $(ROUTE_SETTINGS) -- $(ROUTE_SESSION) $(GRT_SCRIPT) flow/grt_$(TAG).tcl \
+	  flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) $(BUILD)/4_cts.odb
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
-	$(call run_route_stage,flow/grt.tcl,5_1_grt,$(THREADS))
+	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS))
+	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt))
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \
@@ -323,3 +343,5 @@ placed-image: $(BUILD)/3_place.odb
 # The project's own simulations
 # ----------------------------------------------------------------------------
 include checks/checks.mk
+include checks/targets.mk
+include checks/flat.mk
