@@ -34,6 +34,7 @@ ifeq ($(LEVEL),acq_part)
   CTS_SCRIPT       := flow/cts.tcl
   CTS_CORNERS      := ss ff
   GRT_SCRIPT       := flow/grt.tcl
+  DRT_SCRIPT       := flow/drt.tcl
   HOLD_SCRIPT      :=
 else ifeq ($(LEVEL),acq_top)
   DESIGN_JSON      := design.json
@@ -45,6 +46,7 @@ else ifeq ($(LEVEL),acq_top)
   CTS_SCRIPT       := flow/clock_tree_top.tcl
   CTS_CORNERS      := ss
   GRT_SCRIPT       := flow/global_route_top.tcl
+  DRT_SCRIPT       := flow/detailed_route_top.tcl
   HOLD_SCRIPT      := flow/hold_top.tcl
 else
   $(error LEVEL is acq_part or acq_top)
@@ -193,10 +195,10 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \
-	  flow/drt.tcl $(BUILD)/5_1_grt.odb
+	  $(DRT_SCRIPT) $(BUILD)/5_1_grt.odb
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route | $(LIBS)
-	$(call run_route_stage,flow/drt.tcl,5_2_route,$(ROUTE_THREADS))
+	$(call run_route_stage,$(DRT_SCRIPT),5_2_route,$(ROUTE_THREADS))
 
 $(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) python="$(PYTHON_EXE)" -- $(ROUTE_SESSION) flow/final.tcl \

@@ -3,6 +3,97 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+# The read register and the fine correlator's word registers stand in the
+# space above the keep-out, where the west and east read chains meet, one
+# bit's four registers side by side on every other row. Left to the placer,
+# they went to the east band, and the west chain and the word buses then
+# crossed the centre and SRAM 4 and overflowed M6 there. They are fixed
+# here, once the scan swap has replaced them, so that placement starts with
+# them in place.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+set read_registers {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  foreach name [list "rd_data\\\[$bit\\\]_reg" \
+                     "u_fine.u_fetch.capture_word\\\[$bit\\\]_reg" \
+                     "u_fine.u_fetch.current_word\\\[$bit\\\]_reg" \
+                     "u_fine.u_fetch.next_word\\\[$bit\\\]_reg"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "read registers: $name not found"
+    }
+    lappend read_registers $inst
+  }
+}
+
+set west_sram  [[$block findInst u_sram3.u_ram] getBBox]
+set east_sram  [[$block findInst u_sram4.u_ram] getBBox]
+set keepout_top 0
+foreach blockage [$block getBlockages] {
+  set keepout_top [expr {max($keepout_top, [[$blockage getBBox] yMax])}]
+}
+set read_x_min [expr {[$west_sram xMax] + [um 1.5]}]
+set read_x_max [expr {[$east_sram xMin] - [um 1.5]}]
+set read_y_min [expr {$keepout_top + [um 1.0]}]
+set read_y_max [expr {[$west_sram yMax] - [um 0.5]}]
+set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lappend taken [$inst getBBox]
+  }
+}
+proc read_slot_free {x y width height} {
+  foreach box $::taken {
+    if {$x < [$box xMax] && [$box xMin] < $x + $width && $y < [$box yMax] && [$box yMin] < $y + $height} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set next_register 0
+set row_index 0
+foreach row [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] {
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set height [[$row getSite] getHeight]
+  if {$row_y < $read_y_min || $row_y + $height > $read_y_max} {
+    continue
+  }
+  if {[$row getBBox] eq "" || [[$row getBBox] xMax] < $read_x_max || [[$row getBBox] xMin] > $read_x_min} {
+    continue
+  }
+  incr row_index
+  if {$row_index % 2 == 0} {
+    continue
+  }
+  set x [expr {$row_x + int(ceil(($read_x_min - $row_x) / double($site_width))) * $site_width}]
+  while {$x + $scan_width <= $read_x_max && $next_register < [llength $read_registers]} {
+    if {[read_slot_free $x $row_y $scan_width $height]} {
+      set inst [lindex $read_registers $next_register]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      incr next_register
+      set x [expr {$x + $scan_width + $site_width}]
+    } else {
+      incr x $site_width
+    }
+  }
+}
+puts [format "read registers: %d placed from y = %.3f um" $next_register [expr {$read_y_min / double($dbu)}]]
+if {$next_register < [llength $read_registers]} {
+  error "read registers: only $next_register of [llength $read_registers] read registers fit above the keep-out"
+}
+
+# ----------------------------------------------------------------------------
 # Supply nets
 # ----------------------------------------------------------------------------
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

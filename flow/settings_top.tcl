@@ -9,8 +9,9 @@ set min_clock_layer    M4
 
 # Placement
 # The strip's own cell density is low (its area is mostly SRAM), so the
-# target density only spreads the logic columns.
-set place_density      0.55
+# target density only spreads the logic columns. At 0.55, with the read
+# registers fixed above the keep-out, global placement diverged (GPL-0305).
+set place_density      0.62
 # Routability-driven placement diverged here (GPL-0305 after 21 rounds), so
 # the top is placed for timing alone.
 set place_options      {}

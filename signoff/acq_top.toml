@@ -30,6 +30,7 @@ model = ["model/fakeram7_64x256.sv"]
 [[macro]]
 name = "acq_part"
 lef  = "build/acq_part/acq_part.lef"
+gds  = "build/acq_part/6_final.gds"
 lib  = { slow = "build/acq_part/acq_part_ss.lib", typical = "build/acq_part/acq_part_tt.lib", fast = "build/acq_part/acq_part_ff.lib" }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,441 @@
+# ============================================================================
+# clock_tree_top.tcl  Top clock trees and functional repair
+# ============================================================================
+# The session loads the slow corner alone. With the fast corner loaded as
+# well, clk_div2's latency up to its clock gate mixes the two corners, and
+# the arrivals that the delay pads are set by came out 60 ps early.
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/stage_reports.tcl
+source $flow_dir/cts_top.tcl
+suppress_message STA 1111
+
+read_db $build_dir/3_place.odb
+read_constraints $::env(SDC_FUNC)
+apply_dont_use
+apply_parasitics
+apply_routing_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc dbu {microns} {
+  return [expr {round($microns * $::dbu)}]
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Net surgery
+# ----------------------------------------------------------------------------
+# A new buffer takes the given loads of a net onto a net of its own. Every
+# level of the hand-built tree and every delay pad is made this way.
+proc split_net {net loads name x y} {
+  set master [[ord::get_db] findMaster $::trunk_buffer]
+  if {[string match clk_pad* $name]} {
+    set master [[ord::get_db] findMaster $::pad_buffer]
+  }
+  set buffer [odb::dbInst_create $::block $master ${name}_buffer]
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan landmarks
+# ----------------------------------------------------------------------------
+# Logic column k is the strip between SRAM k's pin edge and the next SRAM
+# outward (or the core edge). Its column driver sits there, just under the
+# partition row.
+set core [$block getCoreArea]
+set columns {}
+for {set k 0} {$k < 8} {incr k} {
+  set sram [$block findInst u_sram$k.u_ram]
+  set part [$block findInst u_part$k]
+  if {$sram eq "NULL" || $part eq "NULL"} {
+    error "clock tree: SRAM or partition $k not found"
+  }
+  dict set columns $k sram $sram
+  dict set columns $k part $part
+  dict set columns $k box [$sram getBBox]
+  dict set columns $k west [expr {[$sram getOrient] eq "R0"}]
+}
+for {set k 0} {$k < 8} {incr k} {
+  set box [dict get $columns $k box]
+  if {[dict get $columns $k west]} {
+    set outer [expr {$k == 0 ? [$core xMin] : [[dict get $columns [expr {$k - 1}] box] xMax]}]
+    dict set columns $k span [list [microns $outer] [microns [$box xMin]]]
+    dict set columns $k x [expr {[microns [$box xMin]] - 2.5}]
+  } else {
+    set outer [expr {$k == 7 ? [$core xMax] : [[dict get $columns [expr {$k + 1}] box] xMin]}]
+    dict set columns $k span [list [microns [$box xMax]] [microns $outer]]
+    dict set columns $k x [expr {[microns [$box xMax]] + 2.5}]
+  }
+  dict set columns $k y [expr {[microns [$box yMax]] - 2.0}]
+}
+set strip_bottom [microns [[dict get $columns 0 box] yMin]]
+set band_y       [expr {$strip_bottom / 2}]
+set centre_x     [expr {([microns [[dict get $columns 3 box] xMax]] + [microns [[dict get $columns 4 box] xMin]]) / 2}]
+set centre_y     [expr {[dict get $columns 3 y] - 8.0}]
+
+# ----------------------------------------------------------------------------
+# clk_dsp sinks
+# ----------------------------------------------------------------------------
+# The divider group takes its clock from the trunk. Flops and lockup latches
+# in logic column k take column k's clock, all other top flops the top branch.
+set clock_net [[$block findBTerm clk_dsp] getNet]
+set divider_names {u_clock.div2_q_reg u_clock.u_div2_gate.u_cell u_clock.u_div2_mux.u_cell u_clock.u_pclk_mux.u_cell}
+set divider_pins {}
+set top_pins {}
+set flop_pins {}
+for {set k 0} {$k < 8} {incr k} {
+  dict set groups $k part {}
+  dict set groups $k sram {}
+  dict set groups $k capture {}
+}
+foreach iterm [net_loads $clock_net] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {$name in $divider_names} {
+    lappend divider_pins $iterm
+    continue
+  }
+  if {[regexp {^u_part(\d)$} $name -> k]} {
+    dict set groups $k part [list $iterm]
+    continue
+  }
+  if {[regexp {^u_sram(\d)\.u_ram$} $name -> k]} {
+    dict set groups $k sram [list $iterm]
+    continue
+  }
+  lappend flop_pins $iterm
+  lassign [location $iterm] x y
+  set home top
+  if {$y >= $strip_bottom} {
+    for {set k 0} {$k < 8} {incr k} {
+      lassign [dict get $columns $k span] low high
+      if {$x >= $low && $x < $high} {
+        set home $k
+      }
+    }
+  }
+  if {$home eq "top"} {
+    lappend top_pins $iterm
+  } else {
+    dict set groups $home capture [linsert [dict get $groups $home capture] end $iterm]
+  }
+}
+if {[llength $divider_pins] != [llength $divider_names]} {
+  error "clock tree: found [llength $divider_pins] of the divider's clock pins"
+}
+for {set k 0} {$k < 8} {incr k} {
+  foreach group {part sram} {
+    if {[llength [dict get $groups $k $group]] != 1} {
+      error "clock tree: column $k has [llength [dict get $groups $k $group]] $group clock pins"
+    }
+  }
+  puts [format "column %d: %d capture sinks" $k [llength [dict get $groups $k capture]]]
+}
+puts [format "top branch: %d sinks" [llength $top_pins]]
+
+# ----------------------------------------------------------------------------
+# Trunk, H-tree and column drivers
+# ----------------------------------------------------------------------------
+# The root sits at the pin, west of the keep-out. The trunk turns north
+# around the keep-out to the centre above it. The tree levels lie in the
+# band under the SRAMs, midway between their children, so that each pair
+# of branches has the same length.
+set pin_box  [[lindex [[$block findBTerm clk_dsp] getBPins] 0] getBBox]
+set pin_x    [microns [$pin_box xMin]]
+set trunk    [split_net $clock_net [net_loads $clock_net] clk_trunk $pin_x 1.0]
+
+set divider_x 0.0
+set divider_y 0.0
+foreach iterm $divider_pins {
+  lassign [location $iterm] x y
+  set divider_x [expr {$divider_x + $x / 4}]
+  set divider_y [expr {$divider_y + $y / 4}]
+}
+set divider [split_net $trunk $divider_pins clk_divider $divider_x $divider_y]
+set divider_input [[$block findInst clk_divider_buffer] findITerm A]
+set centre [split_net $trunk [lsearch -all -inline -not -exact [net_loads $trunk] $divider_input] \
+  clk_centre $centre_x $centre_y]
+
+set column_x {}
+for {set k 0} {$k < 8} {incr k} {
+  lappend column_x [dict get $columns $k x]
+}
+proc midpoint {values} {
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
+set top_net [split_net $centre $top_pins clk_top $centre_x [expr {$centre_y + 4.0}]]
+foreach {side first} {west 0 east 4} {
+  set side_pins {}
+  for {set k $first} {$k < $first + 4} {incr k} {
+    lappend side_pins {*}[dict get $groups $k part] {*}[dict get $groups $k sram] {*}[dict get $groups $k capture]
+  }
+  set side_net [split_net $centre $side_pins clk_$side \
+    [midpoint [lrange $column_x $first [expr {$first + 3}]]] $band_y]
+  foreach pair [list $first [expr {$first + 2}]] {
+    set pair_pins {}
+    for {set k $pair} {$k < $pair + 2} {incr k} {
+      lappend pair_pins {*}[dict get $groups $k part] {*}[dict get $groups $k sram] {*}[dict get $groups $k capture]
+    }
+    set pair_net [split_net $side_net $pair_pins clk_pair$pair[expr {$pair + 1}] \
+      [midpoint [lrange $column_x $pair [expr {$pair + 1}]]] $band_y]
+    for {set k $pair} {$k < $pair + 2} {incr k} {
+      set x [dict get $columns $k x]
+      set y [dict get $columns $k y]
+      set column_pins [concat [dict get $groups $k part] [dict get $groups $k sram] [dict get $groups $k capture]]
+      set column_net [split_net $pair_net $column_pins clk_column$k $x $y]
+      dict set nets $k column $column_net
+      foreach group {part sram capture} {
+        if {[llength [dict get $groups $k $group]]} {
+          split_net $column_net [dict get $groups $k $group] clk_${group}$k $x [expr {$y - 1.0}]
+        }
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+# Only the leaf nets are given to the tree builder, so the hand-built levels
+# stay as they are. Registers behind the pclk clock gates get trees of their
+# own, since a gated net is only built when it is listed. The names go to
+# the tree builder as one plain string, without Tcl's list quoting.
+set leaf_nets {clk_top clk_div2 pclk_int}
+for {set k 0} {$k < 8} {incr k} {
+  if {[llength [dict get $groups $k capture]]} {
+    lappend leaf_nets clk_capture$k
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[$gated getName] ne "u_clock.div2_gclk"} {
+      lappend leaf_nets [$gated getName]
+    }
+  }
+}
+set div2_sinks [net_loads [$block findNet clk_div2]]
+
+detailed_placement
+repair_clock_inverters
+clock_tree_synthesis \
+  -clk_nets                     [join $leaf_nets " "] \
+  -root_buf                     $clock_root_buffer \
+  -buf_list                     $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size         $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_um \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+# The partition's flops lie behind its clock pin by the insertion that its
+# slow-corner view states, midway between the early and late figures.
+set handle [open [lindex $::env(EXTRA_LIBS_SS) end]]
+set view [read $handle]
+close $handle
+set tree_paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view]
+if {[llength $tree_paths] != 4} {
+  error "clock tree: the partition's view has no clock tree insertion"
+}
+set partition_insertion [expr {([lindex $tree_paths 1] + [lindex $tree_paths 3]) / 2e12}]
+
+proc arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    if {[dict exists $corners ss]} {
+      return [dict get $corners ss]
+    }
+  }
+  error "clock tree: no SS clock arrival at [get_full_name $pin]"
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc group_arrival {k group} {
+  set iterms [dict get $::groups $k $group]
+  switch $group {
+    part    { return [expr {[arrival [lindex $iterms 0]] + $::partition_insertion}] }
+    sram    { return [expr {[arrival [lindex $iterms 0]] + $::sram_lead_ps * 1e-12}] }
+    capture { return [mean_arrival $iterms] }
+  }
+}
+
+proc column_groups {k} {
+  set found {}
+  foreach group {part sram capture} {
+    if {[llength [dict get $::groups $k $group]]} {
+      lappend found $group
+    }
+  }
+  return $found
+}
+
+proc column_arrival {k} {
+  set latest 0.0
+  foreach group [column_groups $k] {
+    set latest [expr {max($latest, [group_arrival $k $group])}]
+  }
+  return $latest
+}
+
+proc refresh {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# ----------------------------------------------------------------------------
+# Delay pads
+# ----------------------------------------------------------------------------
+# A pad is a buffer between a branch's driver and the net above it. Pads are
+# added one at a time until the branch would pass its target.
+set pads 0
+proc pad_branch {driver measure target} {
+  set step 20e-12
+  while {$target - [{*}$measure] > $step / 2} {
+    if {$::pads > 400} {
+      error "clock tree: more than 400 delay pads"
+    }
+    set before [{*}$measure]
+    set input [$driver findITerm A]
+    lassign [$driver getLocation] x y
+    split_net [$input getNet] [list $input] clk_pad$::pads [microns $x] [microns $y]
+    incr ::pads
+    refresh
+    set step [expr {max(5e-12, [{*}$measure] - $before)}]
+  }
+}
+
+proc driver_of {net_name} {
+  return [[[$::block findNet $net_name] getFirstOutput] getInst]
+}
+
+refresh
+
+# Inside each column: partition flops, SRAM (ahead by the lead) and capture
+# flops to the column's latest
+for {set k 0} {$k < 8} {incr k} {
+  set latest [column_arrival $k]
+  foreach group [column_groups $k] {
+    pad_branch [driver_of clk_${group}$k] [list group_arrival $k $group] $latest
+  }
+}
+
+# Columns and the top branch to the latest of them
+set latest [mean_arrival $top_pins]
+for {set k 0} {$k < 8} {incr k} {
+  set latest [expr {max($latest, [column_arrival $k])}]
+}
+for {set k 0} {$k < 8} {incr k} {
+  pad_branch [driver_of clk_column$k] [list column_arrival $k] $latest
+}
+pad_branch [driver_of clk_top] [list mean_arrival $top_pins] $latest
+
+# clk_div2 leaves just ahead of the read register
+set read_register {}
+foreach iterm $flop_pins {
+  if {[string match {u_readout.rd_data_q*} [[$iterm getInst] getName]] ||
+      [string match {rd_data\\\[*} [[$iterm getInst] getName]]} {
+    lappend read_register $iterm
+  }
+}
+if {[llength $read_register] != 256} {
+  error "clock tree: found [llength $read_register] read register flops"
+}
+set read_arrival [mean_arrival $read_register]
+lassign $div2_lead_ps lead_low lead_high
+pad_branch [driver_of clk_divider] [list mean_arrival $div2_sinks] \
+  [expr {$read_arrival - $lead_high * 1e-12}]
+
+# ----------------------------------------------------------------------------
+# Tree figures
+# ----------------------------------------------------------------------------
+set handle [open $report_dir/4_1_clock_plan.txt w]
+puts $handle [format "%-10s %10s %10s %10s %10s" column part_ps sram_ps capture_ps sram_lead_ps]
+for {set k 0} {$k < 8} {incr k} {
+  set part    [group_arrival $k part]
+  set sram    [expr {[group_arrival $k sram] - $sram_lead_ps * 1e-12}]
+  set capture none
+  if {[llength [dict get $groups $k capture]]} {
+    set capture [format %.1f [expr {[group_arrival $k capture] * 1e12}]]
+  }
+  puts $handle [format "%-10d %10.1f %10.1f %10s %10.1f" $k [expr {$part * 1e12}] \
+    [expr {$sram * 1e12}] $capture [expr {($part - $sram) * 1e12}]]
+}
+puts $handle ""
+puts $handle [format "%-24s %10.1f ps" "partition insertion" [expr {$partition_insertion * 1e12}]]
+puts $handle [format "%-24s %10.1f ps" "top branch" [expr {[mean_arrival $top_pins] * 1e12}]]
+puts $handle [format "%-24s %10.1f ps" "read register" [expr {[mean_arrival $read_register] * 1e12}]]
+puts $handle [format "%-24s %10.1f ps" "clk_div2 leaves" [expr {[mean_arrival $div2_sinks] * 1e12}]]
+puts $handle [format "%-24s %10d" "delay pads" $pads]
+close $handle
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_slack_figures 4_1_cts_unrepaired func
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# Hold follows in flow/hold_top.tcl, one corner a session.
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_slack_figures 4_1_cts func
+report_clock_figures 4_cts
+report_stage 4_1_cts
+write_db $build_dir/4_1_cts.odb

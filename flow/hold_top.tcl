@@ -1,0 +1,59 @@
+# ============================================================================
+# hold_top.tcl  Top hold repair, one corner a session
+# ============================================================================
+# With both corners loaded, clk_div2 takes the slow corner's latency up to
+# its clock gate at the fast corner too. The fast corner's hold then shows
+# misses of up to 200 ps that do not exist, and repairing them took 8,600
+# buffers. Each corner is therefore repaired alone, as sign-off times it.
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/stage_reports.tcl
+source $flow_dir/cts_top.tcl
+suppress_message STA 1111
+
+set stage  $::env(HOLD_STAGE)
+set corner [lindex $corners 0]
+if {[llength $corners] != 1} {
+  error "hold_top: one corner a session, not $corners"
+}
+
+read_db $build_dir/$stage.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+apply_dont_use
+apply_parasitics
+apply_routing_layers
+
+set routed [grt::have_routes]
+if {$routed} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+report_slack_figures ${stage}_hold_${corner}_unrepaired func
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_timing -hold -hold_margin $hold_margin
+if {$routed} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/${stage}_hold_${corner}_congestion.rpt
+} else {
+  detailed_placement
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+if {$routed} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+report_slack_figures ${stage}_hold_${corner} func
+write_db $build_dir/$stage.odb
