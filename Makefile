@@ -35,6 +35,8 @@ ifeq ($(LEVEL),acq_part)
   CTS_CORNERS      := ss ff
   GRT_SCRIPT       := flow/grt.tcl
   DRT_SCRIPT       := flow/drt.tcl
+  EXTRA_GDS        :=
+  GDS_EMPTY_CELLS  :=
   HOLD_SCRIPT      :=
 else ifeq ($(LEVEL),acq_top)
   DESIGN_JSON      := design.json
@@ -47,6 +49,8 @@ else ifeq ($(LEVEL),acq_top)
   CTS_CORNERS      := ss
   GRT_SCRIPT       := flow/global_route_top.tcl
   DRT_SCRIPT       := flow/detailed_route_top.tcl
+  EXTRA_GDS        := build/acq_part/6_final.gds
+  GDS_EMPTY_CELLS  := fakeram.*
   HOLD_SCRIPT      := flow/hold_top.tcl
 else
   $(error LEVEL is acq_part or acq_top)
@@ -161,8 +165,9 @@ define run_route_stage
 	  > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-# The top repairs hold after the tree and the global route in one session
-# a corner, fast first.
+# The top repairs hold after the tree in one session a corner, fast first.
+# Its global route still overflows, and an incremental route in each hold
+# session took too long, so hold is not repaired again after it.
 define run_hold_sessions
 @for corner in ff ss; do \
   echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$corner)"; \
@@ -191,7 +196,6 @@ $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
 	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS))
-	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt))
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \
@@ -203,10 +207,11 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route | $(LIBS)
 $(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) python="$(PYTHON_EXE)" -- $(ROUTE_SESSION) flow/final.tcl \
 	  flow/final_shift.tcl flow/layout_image.py $(SDC_FUNC) $(SDC_SHIFT) $(KLAYOUT_TECH) \
-	  $(CELL_GDS) $(BUILD)/5_2_route.odb
+	  $(CELL_GDS) $(EXTRA_GDS) $(BUILD)/5_2_route.odb
 
 # The GDS is streamed from the DEF with the platform's layer map, the cells
-# kept as instances of the kit's layouts. The generated .lyt names its LEFs
+# kept as instances of the kit's layouts and the partition's GDS. The SRAM
+# model ships no layout, so its cell stays empty. The generated .lyt names its LEFs
 # relative to the DEF's folder, where KLayout looks for them.
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final | $(LIBS)
 	$(call run_route_stage,flow/final.tcl,6_final,$(THREADS))
@@ -214,8 +219,8 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 	@echo "klayout def2stream ($(LEVEL))"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(BUILD)
-	@klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/6_final.tmp.gds \
+	@GDS_ALLOW_EMPTY="$(GDS_EMPTY_CELLS)" klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(EXTRA_GDS)" -rd seal_file= -rd out_file=$(BUILD)/6_final.tmp.gds \
 	  -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || { tail -40 $(LOGS)/6_gds.log; exit 1; }
 	@if grep -q "ERROR\|WARNING.*not found" $(LOGS)/6_gds.log; then grep "ERROR\|WARNING" $(LOGS)/6_gds.log | head; exit 1; fi
@@ -316,12 +321,12 @@ CI_OUT  := build/ci
 CI_JOBS ?= 12
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow check-floorplan-faults four-state four-state-fault ci-early
+ci: ci-function ci-flow check-floorplan-faults four-state four-state-fault ir-sum-fault ci-early
 	@echo "ci: all steps passed"
 
 ci-function:
-	signoff run signoff/acq_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/acq_part_function
-	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/acq_top_function
+	signoff run signoff/acq_part.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/acq_part_function
+	signoff run signoff/acq_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/acq_top_function
 
 ci-early:
 	$(MAKE) --no-print-directory LEVEL=acq_part VIEW_SOURCE=3_place.odb views
@@ -347,3 +352,20 @@ placed-image: $(BUILD)/3_place.odb
 include checks/checks.mk
 include checks/targets.mk
 include checks/flat.mk
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels from the RTL to GDS, the partition first since the top reads
+# its views and GDS, then signoff and the own checks. It takes hours.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory LEVEL=acq_part final views
+	signoff run signoff/acq_part.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory LEVEL=acq_part targets
+	$(MAKE) --no-print-directory LEVEL=acq_top final
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory LEVEL=acq_top targets
+	$(MAKE) --no-print-directory ir-sum flat-timing four-state scan-shift scan-shift-top

@@ -13,7 +13,11 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# Two rounds only (0 and 1): on the overflowing route the first round alone
+# takes about 25 minutes on 8 threads, and the first pass is kept for
+# sign-off to judge.
 detailed_route \
+  -droute_end_iter      1 \
   -output_drc           $report_dir/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1

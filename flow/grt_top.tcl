@@ -2,17 +2,18 @@
 # grt_top.tcl  Global route settings of the top level
 # ============================================================================
 
-# Share of each layer's tracks held back from the global router. The upper
-# layers carry the read and capture buses over the SRAMs, so they keep less
-# in reserve than in the partition.
+# Share of each layer's tracks held back from the global router. The top
+# is short of horizontal tracks only around the keep-out, so it keeps far
+# less in reserve than the partition. M2 still keeps room for pin access.
 set layer_adjustments {
-  M2 0.45
-  M3 0.30
-  M4 0.20
-  M5 0.10
-  M6 0.10
-  M7 0.10
+  M2 0.25
+  M3 0.05
+  M4 0.05
+  M5 0.05
+  M6 0.05
+  M7 0.05
 }
+set congestion_rounds 10
 
 # Repair
 set route_setup_margin 5

@@ -1,8 +1,10 @@
 # ============================================================================
 # acq_top.toml  Sign-off configuration of the top level
 # ============================================================================
-include = "signoff/acq_top.limits.toml"
-design  = "design.json"
+include  = "signoff/acq_top.limits.toml"
+design   = "design.json"
+# The top holds eight partitions' netlists in its flat checks
+patience = 4
 
 [files]
 synth = "build/acq_top/1_synth.v"
