@@ -40,8 +40,9 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
      - SRAMs placed by coordinate, 0 to 3 facing west from x = 4 um and 4 to 7 mirrored, SRAMs 3 and 4
        1.871 um clear of the keep-out, die 459.918 um wide (design specification, section 6.3).
      - Top floorplan check on the placed top (keep-out, macro orientation, pin sides), seen to fail on
-       three planted faults
-     - pass
+       three planted faults, and ``make targets LEVEL=acq_top`` on the routed top (R11), which finds 348
+       signal wire shapes in the keep-out left by the detailed router with its violations
+     - open (routing)
    * - DR-3
      - Column driver ``k`` is the last shared tree cell. At FF the SRAM clock leads the port registers
        by only 33 ps, and the capture-bus hold slack is about -7.5 ps before any delay cell. Padding the
@@ -51,10 +52,10 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
      - Hold requirement on the partition's capture ports in its functional SDC, derived from the top's
        clock plan, so any delay cells land in the partition. Offset stated at SS and FF (design
        specification, section 8).
-     - Flat hold timing at FF of the capture bus in both modes (not built yet), and the hold-fix report
-       by class at both levels. After the partition's clock tree the capture bus needed no hold cell at
-       SS or FF in the partition's own timing (R5)
-     - open
+     - Flat hold timing of the capture bus in both modes (``make flat-timing``, R11): +68.2 ps at FF and
+       +152.2 ps at SS, an estimate on the SRAM's typical-only view. The hold-fix report by class
+       (``make targets``) finds no hold cell on the capture bus at either level (R8, R11)
+     - pass
    * - DR-4
      - ``presetn`` falls mid-search and resets every reference register at one ``pclk`` edge, while the
        correlator's copy of the enable reads high for up to 4 ns more. The multipliers take bits that
@@ -105,11 +106,11 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
        the top came to 50.2% instead of 52%.
      - low
      - Both outlines derived from the first synthesis by the utilization definitions. Partition 52.974 x
-       185.22 um with a 1.08 um inset (58.1% with every allowance), die 459.918 x 248.940 um (52.0%
+       185.22 um with a 1.08 um inset (58.1% with every allowance), die 459.918 x 249.210 um (52.0%
        expected) (design specification, sections 6.1 and 6.2).
-     - Utilization script at both levels. Partition 54.7% placed (R3) and 55.8% after global route
-       (R5), top 51.3% placed. Not run after routing
-     - open (routing)
+     - ``make targets`` at both levels after routing: partition 56.19% (R8), top 52.17% (R11), which
+       misses 52% by 0.17 points after the tree, delay pads and hold cells
+     - open (top)
    * - DR-10
      - A window freezes while the block is enabled. Software disables the block, writes new references
        and enables it again, and the old window is searched against the new references and reported as
@@ -161,5 +162,26 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
      - ``acq_part_tb +test=highthresh`` and ``+test=gaps``, ``acq_top_tb +test=gaps``
      - pass
 
-Three cases are open. DR-3 waits for the flat FF hold run across both levels, DR-9 for the routed
-utilization of both levels and DR-11 for the top's IR-drop run. Every other case passes its test.
+Three cases are open. DR-2 fails on the routed top, whose router left wires in the keep-out, DR-9 on
+the top's routed utilization, and DR-11 waits for the top's IR-drop figure from its whole sign-off run.
+Every other case passes its test.
+
+2 Changes since the review
+==========================
+
+The changes below alter the reviewed plan. None has had a review of its own by readers outside the work,
+so each stands as an open item until it has.
+
+=====================================================  ==================================================
+Change                                                 Reason
+=====================================================  ==================================================
+``METRIC_POS`` 4 (step of 2 symbols)                   first synthesis: 27,550 cells, nearest the
+                                                       specification's 25,000 (R1)
+``clk_div2`` from a clock gate and the bypass mux      edges exactly on ``clk_dsp`` edges in zero-delay
+                                                       simulation
+4:1 read mux as a chain of AND-OR stages               one read bus over each SRAM instead of up to four
+                                                       (R9)
+Read and word registers fixed above the keep-out       placer put them in the east band (R9)
+Top hold repaired one corner a session                 mixed corners gave false ``clk_div2`` hold misses
+                                                       at FF (R10)
+=====================================================  ==================================================

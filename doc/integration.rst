@@ -70,7 +70,7 @@ partition pin (R5).
 4 Placement, keep-out and power
 ===============================
 
-The outline of one instance is 459.918 x 248.940 um, derived from the first synthesis of both levels. The
+The outline of one instance is 459.918 x 249.210 um, derived from the first synthesis of both levels. The
 block uses M1 to M7, so the chip routes across it on M8 and above only.
 
 A keep-out of 30 x 25 um sits at the middle of the south edge (x = 214.959 to 244.959 um, y = 0 to 25 um
@@ -134,7 +134,7 @@ The figures that can be handed over now are listed below.
 ==========================  ====================================  ==========================================
 Item                        Figure                                Status
 ==========================  ====================================  ==========================================
-Outline                     459.918 x 248.940 um                  placed top
+Outline                     459.918 x 249.210 um                  placed top
 Keep-out                    x = 214.959 to 244.959 um,            placed top, top floorplan check passes
                             y = 0 to 25 um
 Supply pins                 M7, 0.544 um every 10.8 um            placed top, IR drop not run

@@ -156,8 +156,8 @@ Unit              Clock       Function
                               ``res_phase`` registers
 ``acq_reset``     all         one reset synchronizer per domain, reset distribution registers
 ``acq_capture``   clk_dsp     per subcarrier: write pointer, freeze, count of 64 words, COARSE count
-``acq_readout``   clk_dsp     read address, one 4:1 read mux on each side of the keep-out, one 256-bit
-                              read register
+``acq_readout``   clk_dsp     read address, one 4:1 read mux on each side of the keep-out (a chain of
+                              AND-OR stages, one at each SRAM), one 256-bit read register
 ``acq_fine``      clk_div2    fine correlator (window reads, products and sums, offset selection)
 ``acq_sched``     clk_div2    round-robin choice of the next frozen window
 ``acq_result``    clk_div2    result port, held result and its handshake to ``pclk``
@@ -249,8 +249,19 @@ interface specification, section 3.
 around the keep-out to the centre of the strip's north side. From there an H-tree of equal delay reaches
 eight column drivers, one under each partition. Column driver ``k`` drives partition ``k``'s ``clk_dsp``
 pin, the clock pin of SRAM ``k`` and the capture control of subcarrier ``k``. A separate branch from the
-centre drives the other top ``clk_dsp`` flops, balanced to the arrival at the partition flops. The top
-clock tree has not been built yet.
+centre drives the other top ``clk_dsp`` flops, balanced to the arrival at the partition flops.
+
+The tree is built by ``flow/clock_tree_top.tcl``. The root buffer sits at the pin, the centre buffer above
+the keep-out, and the two levels under the centre in the band, each midway between its children, so that
+both branches of each level have the same length. Each column driver stands in its logic column just
+under the partition row and feeds three branches of its own: the partition pin, the SRAM clock pin and
+the capture flops of that column. Flops placed in logic column ``k`` are taken as subcarrier ``k``'s
+capture control, and every other top ``clk_dsp`` flop hangs on the top branch. The tree builder makes only
+the leaf trees, under the capture branches, the top branch, ``clk_div2``, ``pclk`` and the ``pclk`` clock
+gates. Delay pads (BUFx4) are then added one at a time at the head of a branch until it reaches its
+target. The partition's flops are taken to lie behind its pin by the insertion that its slow-corner view
+states. The arrivals are measured with the slow corner alone, because with both corners loaded the
+``clk_div2`` latency up to its clock gate mixes them.
 
 ``clk_div2`` is a gated branch of ``clk_dsp``. The divider register ``u_clock.div2_q`` toggles at every
 ``clk_dsp`` edge and opens the ICG ``u_clock.u_div2_gate`` for every second ``clk_dsp`` pulse. The bypass
@@ -267,20 +278,22 @@ then launches into ``clk_div2`` flops whose clock is no later than its own. The 
 buffers are counted as domain crossings. In ``shift`` the bypass mux gives the ``clk_div2`` flops
 ``clk_dsp`` directly and the test mux ``u_clock.u_pclk_mux`` gives the ``pclk`` flops ``clk_dsp``.
 
-The insertion budget at SS is listed below. Only the partition segment has been measured, after the
-partition's clock tree (R5), where it is 221 to 240 ps (mean 230 ps) at SS and 130 to 144 ps at FF.
+The insertion budget at SS is listed below. The totals were measured by the flat run of R11 as the late
+arrival with the 5% derate. The delay pads that hold the SRAM lead and the balance to the partition
+flops add about 200 ps, so ``clk_dsp`` misses the specification's 600 ps (660.1 ps at the latest
+partition flop), while ``clk_div2`` reaches 700.0 ps against 720 ps.
 
-=======================================================  =========  ==========  ===============
+=======================================================  =========  ==========  ======================
 Segment                                                  clk_dsp    clk_div2    Measured
-=======================================================  =========  ==========  ===============
-Pin to the centre of the H-tree                          120 ps     120 ps      not built
-H-tree to column driver                                  150 ps     none        not built
-Clock gate and bypass mux                                none       80 ps       not built
+=======================================================  =========  ==========  ======================
+Pin to the centre of the H-tree                          120 ps     120 ps      per segment not
+H-tree to column driver                                  150 ps     none        measured
+Clock gate and bypass mux                                none       80 ps
 Partition pin to flop, top branch or clk_div2 tree       250 ps     320 ps      240 ps (R5)
-Total                                                    520 ps     520 ps
+Total                                                    520 ps     520 ps      660.1, 700.0 ps (R11)
 Specification's limit                                    600 ps     720 ps
 Margin                                                   80 ps      200 ps
-=======================================================  =========  ==========  ===============
+=======================================================  =========  ==========  ======================
 
 The skew target is 100 ps within each domain across all partitions. It includes the deliberate offset of
 the SRAM clocks (section 8). The partition's own tree has a skew of 18.5 ps at SS and 13.7 ps at FF, with
@@ -342,20 +355,21 @@ South   287    ``cap_data[0]`` to ``cap_data[127]``, control pins, ``clk_dsp`` a
 -------
 
 The top floorplan is derived by its floorplan script from the synthesized netlist and the partition's
-LEF. The expected top cell area is 1.1 x (4,075 um² of netlist + 362 um² of scan swap + 173 um² of port
-buffers + 28 um² of lockup latches) = 5,101 um², where the 10% covers the tree and timing repair. The eight
-SRAMs take 8 x 33.25 x 46.8 = 12,449 um². At the specification's 52% the top needs (5,101 + 12,449) / 0.52
-= 33,750 um² of its own.
+LEF. The expected top cell area is 1.1 x (4,112 um² of netlist + 362 um² of scan swap + 173 um² of port
+buffers + 28 um² of lockup latches) = 5,142 um², where the 10% covers the tree and timing repair. The eight
+SRAMs take 8 x 33.25 x 46.8 = 12,449 um². At the specification's 52% the top needs (5,142 + 12,449) / 0.52
+= 33,828 um² of its own. The netlist figure is that of the netlist at RTL freeze (section 12). The first
+synthesis gave 4,075 um² and a die 0.27 um lower.
 
 Partitions are placed on a step of 0.432 um, a whole number of sites and of M3 and M5 tracks, so their pins
 stay on the top's tracks. The pitch is 56.16 um, which leaves channels of 3.186 um, under the
 specification's 12 um. Partition ``k`` lies at x = 6.912 + 56.16·``k`` um, so the die is 2 x 6.912 + 7 x
 56.16 + 52.974 = 459.918 um wide. The height follows from the area. The core width of 457.758 um needs
-(33,750 + 8 × 9,811.8 + 718) / (457.758 × 0.27) = 914 rows, where 718 um² is the part of the keep-out inside
+(33,828 + 8 × 9,811.8 + 718) / (457.758 × 0.27) = 915 rows, where 718 um² is the part of the keep-out inside
 the core. They are the 686 rows of the partition row, a north band of 11 rows (2.97 um) for the rx port
-buffers and a strip of 217 rows (58.59 um). With the inset of 1.08 um the die is 459.918 x 248.940 um, and
-the partition row sits at y = 59.67 um. The core less the partitions and the keep-out gives the top
-33,753 um², so the expected utilization is 52.0%. The first top placement measures 51.3%.
+buffers and a strip of 218 rows (58.86 um). With the inset of 1.08 um the die is 459.918 x 249.210 um, and
+the partition row sits at y = 59.94 um. The core less the partitions and the keep-out gives the top
+33,877 um², so the expected utilization is 51.9%.
 
 The floorplan figures are listed below.
 
@@ -365,12 +379,12 @@ Item                        Figure                                        Source
 Partition cells and area    27,550 cells, 4,238.3 um² synthesized         R1
 Partition outline           52.974 x 185.22 um, core 50.814 x 183.06 um   R3
 Partition utilization       54.7% placed, 55.8% after global route        R3, R5
-Partition row               R0, x = 6.912 + 56.16·k um, y = 59.67 um      top floorplan derivation
+Partition row               R0, x = 6.912 + 56.16·k um, y = 59.94 um      top floorplan derivation
 Channels                    3.186 um                                      top floorplan derivation
-Top own area                5,101 um² cells, 12,449 um² SRAMs             top floorplan derivation
-Die                         459.918 x 248.940 um                          top floorplan derivation
+Top own area                5,142 um² cells, 12,449 um² SRAMs             top floorplan derivation
+Die                         459.918 x 249.210 um                          top floorplan derivation
 Top utilization             52.0% expected, 51.3% placed                  first top placement
-South strip                 58.59 um (217 rows), full width               top floorplan derivation
+South strip                 58.86 um (218 rows), full width               top floorplan derivation
 Keep-out                    30 x 25 um, x = 214.959 to 244.959 um,        centred on the south edge
                             y = 0 to 25 um
 ==========================  ============================================  ====================================
@@ -379,7 +393,7 @@ Keep-out                    30 x 25 um, x = 214.959 to 244.959 um,        centre
 -------------------------------
 
 The SRAMs (33.25 x 46.8 um, every signal pin on the west side of the macro on M4, obstructions on M1 to M4)
-are placed by coordinate with their top edges 1.542 um below the partition row, at y = 11.328 to 58.128 um
+are placed by coordinate with their top edges 1.524 um below the partition row, at y = 11.616 to 58.416 um
 on the M4 pitch. SRAMs 0 to 3 stand in R0 with their pins facing west. From x = 4 um each takes a logic
 column of 19.022 um and then its macro, so SRAM 3's east edge lies 1.871 um west of the keep-out. SRAMs 4
 to 7 mirror them (MY) with their pins facing east, and SRAM 4 lies 1.871 um east of the keep-out. The
@@ -403,7 +417,10 @@ partition, so the capture bus drops south and makes a short horizontal jog over 
 pins. Each logic column holds the capture control of its subcarrier and the buffers of its capture bus.
 The keep-out gets a placement blockage and routing blockages on M1 to M7, and the power grid stops at its
 edge. The space above it, between SRAMs 3 and 4 (33.7 x 34.7 um), holds the read register and the last
-stage of the read mux, where the west and east read buses meet. The band under the SRAMs (10.2 um) and the
+stage of the read mux, where the west and east read chains meet. The read register and the fine
+correlator's three word registers (1,024 flops) are fixed there before placement, one bit's four
+registers side by side on every other row, because the placer otherwise puts them in the east band and
+the buses overflow M6 around the keep-out (run R9). The band under the SRAMs (10.2 um) and the
 logic columns hold the rest: the fine correlator, divider and result port west of the keep-out, and the
 APB block east of it, near the east pins.
 
@@ -590,15 +607,28 @@ first, and its LEF and its Liberty for each corner, each written in a session of
 top. Thread counts are fixed, so runs repeat exactly. Flops and clock buffers are LVT, and SLVT is used
 only where a path needs it, at most 35% of the cells of each level.
 
-The partition has been built through global route (R5), with an SS setup WNS of -2.0 ps, SS hold slack of
-+20.8 ps and FF hold slack of +6.1 ps. The top has been built through placement. The top clock tree, the
-routing of both levels and the GDS of the top have not been built.
+The partition is built to GDS and passes a whole sign-off run (R8). The top is built through its clock
+tree and a first route that still overflows around the keep-out (R11). At the top, hold is repaired in one
+session per corner, and the global route stage makes no repair (section 5 and the record of R9 to R11).
 
 12 RTL freeze
 =============
 
-RTL freeze has not been declared. At freeze the partition outline joins the locked limits and coverage
-joins the CI runs.
+RTL is frozen at commit c8e4b72, the last change to ``rtl/``. After it, an RTL change needs a reason from a
+report, a review or a failing test. The figures at freeze are listed below. Cell counts are those of the
+synthesized netlists of the flow at freeze, after the array mapping of commit 8b77620.
+
+=============================  =========================================  ==========================================
+Item                           ``acq_part``                               ``acq_top``
+=============================  =========================================  ==========================================
+Synthesized cells              27,566 (5,982 flops)                       31,616 (4,960 flops)
+Synthesized area               4,237 um²                                  4,112 um²
+Die                            52.974 x 185.220 um                        459.918 x 249.210 um
+Core                           50.814 x 183.060 um (inset 1.08 um)        457.758 x 247.050 um (inset 1.08 um)
+=============================  =========================================  ==========================================
+
+Coverage joins the CI runs from freeze on. The locked limits hold no outline, so the outline is stated
+here.
 
 13 Departures from the first plan
 =================================
@@ -611,11 +641,14 @@ Item                              First plan                      As built
 ``METRIC_POS``                    2 (coarse resolution 4)         4 (coarse resolution 2), nearest the
                                                                   estimate at first synthesis (R1)
 Partition outline                 46 x 161 um                     52.974 x 185.22 um (R3)
-Die                               403 x 221 um                    459.918 x 248.940 um
-Top own cells                     17,000 cells, 2,700 um²         30,655 cells, about 4,080 um² (R4)
+Die                               403 x 221 um                    459.918 x 249.210 um
+Top own cells                     17,000 cells, 2,700 um²         31,616 cells, 4,112 um² at RTL freeze
 ``clk_div2`` source               divider register output         ICG opened by the divider register, then the
                                                                   bypass mux
 Capture bus at the top            separate top register           no register, ``cap_data`` straight to the SRAM
 Detection latency                 16 cycles                       13 to 17 cycles (section 2.3)
 Run limit                         64 symbols (16 positions)       64 symbols (32 positions)
+Read mux                          one 4:1 mux a side              a chain of AND-OR stages a side, one at each
+                                                                  SRAM (R9)
+Read and word registers           placed by the placer            fixed above the keep-out (R9)
 ================================  ==============================  ==============================================

@@ -14,12 +14,12 @@ Every run that decided something is listed below, failed ones too. Timing is at 
 ideal. Area is standard-cell area with taps, without fill. A record of each run stands in the file named
 in the last column.
 
-====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
+====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 Run   Commit    Level     Stage reached   WNS ps    TNS ps     Hold ps    Ovfl.   DRC         Area um2     Record
-====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
+====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 R1    8dd6bdc   acq_part  synthesis       n/a       n/a        n/a        n/a     n/a         2,645.5 /    r01_first_synthesis.rst
-                          (M = 1, 2, 4)                                                     3,185.3 /
-                                                                                            4,238.3
+                          (M = 1, 2, 4)                                                       3,185.3 /
+                                                                                              4,238.3
 R2    f986253   acq_part  placement       -11.7     -116.6     +10.1      n/a     n/a         3,880        r02_partition_placement.rst
                           (M = 2)
 R3    3ddc348   acq_part  placement       -15.3     -118.8     n/a        n/a     n/a         5,087.7      r02_partition_placement.rst
@@ -28,7 +28,12 @@ R4    a7a7fed   acq_top   synthesis       n/a       n/a        n/a        n/a   
 R5    ed6528e   acq_part  GDS             +19.3     0.0        +3.5       0       0           5,179.4      r04_partition_route.rst
 R6    a7a7fed   acq_top   placement       +15.3     0.0        n/a        n/a     n/a         4,925.4      r03_top_placement.rst
 R7    0ea6844   acq_part  GDS             +19.7     0.0        +3.9       0       0           5,179.6      r04_partition_route.rst
-====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  =========================
+R8    8b77620   acq_part  whole signoff   +14.1     0.0        +3.0       0       0           5,167.0      r05_partition_signoff.rst
+R9    c8e4b72   acq_top   global route    n/a       n/a        n/a        10,334  n/a         4,861.0      r06_top_first_pass.rst
+                          (overflow)
+R10   cb343d1   acq_top   clock tree      -4.6      -7.9       +6.9       n/a     n/a         5,225.4      r06_top_first_pass.rst
+R11   ab5dde8   acq_top   detailed route  -423.9    -52,520    -84.3      5,713   9,575       5,225.4      r06_top_first_pass.rst
+====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
 In R5 and R7 the slacks are signoff's, on extracted parasitics, with hold at FF, and the DRC column
@@ -37,3 +42,8 @@ The R2 area is 54.3% of the 7,152 um2 core, as that run reported it. R6's WNS is
 crossings (``set_max_delay``), the worst group. Its clocks have clk_dsp +62.5 ps, clk_div2 +203.6 ps and
 pclk +4,541 ps. R6 was placed by ``flow/place.tcl`` with the level settings of ``flow/settings_top.tcl``
 (no routability-driven placement) applied.
+R8's slacks and area are signoff's (``runs/signoff.csv``). R9's overflow is that of three rounds of
+global route on the placed top, and its area that of the placement. R10's figures are the flow's, at SS
+for setup and at FF for hold, each from a session with that corner alone, on placement parasitics.
+R11's slacks are signoff's, with hold at FF. Its overflow is that left by the global route that it was
+detailed-routed from, and its DRC count is the router's after two rounds.

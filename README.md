@@ -7,13 +7,14 @@ dual-polarization, eight symbols a cycle, and find the coarse position of the tr
 shared fine correlator on `clk_div2` returns the 2x2 mixing matrix, the swap and conjugation flags and the
 fine timing offset, on a valid and ready result port and in APB3 registers.
 
-![Placed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_placed.png)
+![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the placed top of run R6 (commit a7a7fed), made by `make placed-image LEVEL=acq_top`.
+The picture is the routed top of run R11 (commit ab5dde8). `make final LEVEL=acq_top` writes it as
+`build/acq_top/reports/layout.png`, from which it was copied.
 
-The design is **not signed off**. Both levels are placed at full size and the benches pass. The
-partition is routed to a GDS and passes `signoff --only timing,layout` (run R7). The top has no clock
-tree or routing yet, and no whole `signoff` run has been made at either level.
+The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8). The
+top has its clock tree and a first route that still overflows around the keep-out (R11), and its whole
+sign-off run is the next result. RTL freeze is not declared.
 
 ## Documents
 
@@ -36,63 +37,88 @@ KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform of the installed
 
     bash .ci/run
 
-It runs `make ci`: `signoff run --only lock,design,bench,mutants` at both levels, the partition flow
-through placement with the floorplan and scan check (and the check's planted faults), and
-`signoff run --early` on the placed partition and the synthesized top, and the four-state simulation
-with its planted fault. A run from a clean clone took 23 minutes on a loaded machine, 13 of them in the
-top's mutants. The flow is run by make, with
-stamps computed from the content of each stage's inputs: `make place LEVEL=acq_part`,
-`make final LEVEL=acq_part`, `make place LEVEL=acq_top`. The own checks outside CI are
-`make scan-shift` and `make scan-shift-top` (about 4 and 27 minutes).
+It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition
+flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
+--early` on the placed partition and the synthesized top, the four-state simulation and the IR-drop sum
+check, each with its planted fault. A run from a clean clone took 23 minutes on a loaded machine before
+coverage was added, 13 of them in the top's mutants.
+
+The flow is run by make, with stamps computed from the content of each stage's inputs:
+`make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
+`make final LEVEL=acq_top`. `make signoff` rebuilds both levels to GDS and runs `signoff` and the own
+checks; it takes hours. The own checks outside CI are listed below.
+
+| Target | Check | Planted faults |
+|---|---|---|
+| `make targets LEVEL=...` | utilization, channels, keep-out, SLVT share, hold-fix share by class | `make targets-faults` |
+| `make ir-sum` | the two levels' static drops added per rail, from their sign-off reports | `make ir-sum-fault` |
+| `make flat-timing` | flat OpenSTA timing of both levels' final netlists and SPEF, func and shift, SS and FF, skew and insertion per domain | `make flat-timing-fault` |
+| `make four-state` | Icarus four-state simulation, no unknown control output after reset | `make four-state-fault` |
+| `make scan-shift`, `make scan-shift-top` | a flush through every scan chain of the final netlists (about 4 and 27 minutes) | `make scan-shift-fault` |
 
 ## Targets and results
 
 Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Timing is at SS, 0.63 V,
-100 C with 5% OCV and the specification's uncertainties.
+100 C with 5% OCV and the specification's uncertainties, and hold also at FF. Figures that rest on the
+partition's abstract or on the SRAM's typical-only model are estimates.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 64 symbols a cycle | 64.00 | top bench `+test=workload`, 55d73c0 | met |
-| Detection latency | at most 20 `clk_dsp` cycles | 14 | top bench `+test=workload`, 55d73c0 | met |
-| Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, 55d73c0 | met |
-| Partition cells | about 25,000 | 27,550 at `METRIC_POS` 4 | R1, 8dd6bdc | chosen nearest |
-| Top cells | about 17,000 (ceiling 34,000) | 30,655 | R4, a7a7fed | 80% over estimate |
-| Partition setup WNS, placed | within 5% of 1 ns | -15.3 ps | R3, 3ddc348 | met |
-| Top setup WNS, placed | within 5% of the period | clk_dsp +62.5, clk_div2 +203.6 ps | R6, a7a7fed | met |
-| Utilization, partition | 58% | 54.7% placed | R3, 3ddc348 | open until routed |
-| Utilization, top | 52% | 51.5% placed | R6, a7a7fed | open until routed |
-| Channels | at most 12 um | 3.186 um | R6, a7a7fed | met |
-| Keep-out free of cells and M1 to M7 | none inside | none inside | R6, a7a7fed | met at placement |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | partition alone 187 to 214 ps at SS | R5 | open (top tree not built) |
-| Skew | 100 ps per domain | partition alone 26.4 ps | R5 | open (flat run not built) |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.56% (both modes) | R7 | open (top, flat) |
-| SLVT share | at most 35% per level | partition 7.6%, top 4.0% | R7, R6 | met so far |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.57%, top not run | R7 | open (top) |
-| Partition setup and hold | no violation, both modes, SS and FF | +19.7 ps, +3.9 ps | R7 | met alone |
-| Hold in every mode and corner, flat | no violation | not run flat | none | open |
-| Coverage | 90% lines and branches | partition 100/100%, top 100/99.6% | 19ca0d2, 55d73c0 | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 19/20; top 26/30, 15/20 | 19ca0d2, 55d73c0 | met |
+| Throughput | 64 symbols a cycle | 64.00 | top bench `+test=workload`, c8e4b72 | met |
+| Detection latency | at most 20 `clk_dsp` cycles | 14 | top bench `+test=workload`, c8e4b72 | met |
+| Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, c8e4b72 | met |
+| Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
+| Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620 | met |
+| Top sign-off | `SIGNOFF PASS` | fails slack, electrical, crossings and LVS; the rest of the whole run had not ended when this table was written | R11, ab5dde8 | open |
+| Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
+| Top setup and hold | no violation, both modes, SS and FF | setup -424 ps, hold -150 ps at SS (signoff) | R11, ab5dde8 | missed |
+| Hold in every mode and corner, flat | no violation | func SS -150.3 ps, FF -84.3 ps; shift SS -48.3, FF -68.8 ps; capture bus +68.2 ps at FF (estimate) | R11, ab5dde8 | missed |
+| Top routing | no overflow, no violation | 5,713 overflow, 9,575 router violations | R11, ab5dde8 | missed |
+| Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
+| Utilization, top | 52% | 52.2% routed | R11, ab5dde8 | missed by 0.2 points |
+| Channels | at most 12 um | 3.186 um | R11, ab5dde8 | met |
+| Keep-out free of cells and M1 to M7 | none inside | no cell, 348 signal wire shapes | R11, ab5dde8 | missed |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 660.1 ps, 700.0 ps (flat, late arrival at SS) | R11, ab5dde8 | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 511.9, `clk_div2` 139.4, `pclk` 280.7 ps (flat, SS) | R11, ab5dde8 | missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.75% (both modes) | R8, R11 | met |
+| SLVT share | at most 35% per level | partition 7.7%, top 4.8% | R8, R11 | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.56% VDD, 0.57% VSS; top not yet reported | R8 | open (top) |
+| Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 19/20; top 26/30, 15/20 | R8, c8e4b72 | met |
+
+## RTL freeze
+
+RTL is frozen at commit c8e4b72. At freeze the partition synthesizes to 27,566 cells (4,237 um²) and the
+top to 31,616 cells (4,112 um²). The partition's die is 52.974 x 185.220 um with a core of 50.814 x
+183.060 um, and the top's die is 459.918 x 249.210 um with a core of 457.758 x 247.050 um. After freeze an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed: the specification and review table; the reference models; the RTL of both levels; both benches
-(7 partition runs and 11 top runs pass `signoff --only bench`), with coverage and mutants passing;
-the four-state simulation at both levels and the scan shift simulation of both levels' chains; the constraints of both levels in both
-modes (`signoff --early` gives SIGNOFF PARTIAL at both levels); the partition flow to placement and the
-top flow to placement with scan chains, lockup latches and the floorplan checks; the partition routed to
-a GDS with timing and layout clean in `signoff --only timing,layout` (R7).
+Closed: the specification and review table; the reference models; the RTL of both levels, now frozen;
+both benches with coverage and mutants passing; the four-state and scan shift simulations; the
+constraints of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8);
+the top's clock tree of the plan, with the top's hold repaired one corner a session (3.75% of its cell
+area).
 
 Open:
 
-- clock tree, routing, GDS and views of the top;
-- a whole `signoff run` at each level, which would add gate simulation, equivalence, structure,
-  crossings, DRC and LVS, and `make signoff`; no whole run has been made, so `signoff/pending` lists only the
-  project's own targets that are missed or not built, each with its figure;
-- flat timing across the hierarchy, and the project's own scripts for skew and insertion across levels,
-  hold-fix shares by class at the top and the sum of the two levels' IR drops;
-- better tests for the top's four surviving mutants and five control survivors;
+- the top's routing. The global route of the top does not converge around the keep-out and the centre
+  above it (5,713 overflow left), and the detailed router left 9,575 violations after two rounds and
+  put 348 wire shapes in the keep-out. The top's timing, slew and DRC misses follow from it (R11);
+- the top's whole sign-off run fails, with each failing check listed in `signoff/pending`;
+- a scan chain of the top passes through the first stage of the `land_sync` synchronizer into a lockup
+  latch, which the crossings check rejects. The stitching script must keep it off chain ends;
+- the clk_div2 leaves arrive 27.5 ps before the read register, against the plan's window of 20 ps;
+- the `pclk` tree's gated branches are not balanced with its free branch;
+- the reference registers' crossing into the fine correlator is listed as static on the write rule, and
+  the bench does not yet assert that they are stable while the correlator's enable is high;
+- flat timing: shift mode cannot be timed through the reference registers' clock gates in OpenSTA, whose
+  gates pass no rising edge with the test enable held at 1, so its 1,024 scan inputs are reported as
+  untimed;
 - a header whose plateau splits at its edge can give a detection 11 symbols off, outside the fine
   search (7 of 7,600 headers in the partition bench over 100 seeds);
-- the architecture changes since the plan (`METRIC_POS` 4, the divider by clock gate) have not had a
-  review of their own;
-- RTL freeze, which has not been declared.
+- the top's four surviving mutants and five control survivors need better tests;
+- the architecture changes since the plan (listed in `doc/design_review.rst`, section 2) have not had a
+  review of their own.
