@@ -39,7 +39,7 @@ repair_timing -hold -hold_margin $hold_margin
 if {$routed} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/${stage}_hold_${corner}_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_hold_${corner}_congestion.rpt
 } else {
   detailed_placement
 }
