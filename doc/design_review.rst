@@ -126,8 +126,9 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
      - medium
      - Each ``acq_part`` instance is loaded with its own SS workload power in the top's IR analysis, and
        the run fails on zero current (design specification, section 7).
-     - Top IR-drop run (not built yet)
-     - open
+     - The top's whole sign-off run (R11): 3.72% on VDD and 2.88% on VSS against the top's 1.2%, worst at
+       the keep-out's east edge. How the check loads each partition instance was not read from its logs
+     - open (fails)
    * - DR-12
      - With a fixed search order, low subcarriers that freeze again within one search keep winning, and a
        high subcarrier's window can wait without bound.
@@ -163,7 +164,7 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
      - pass
 
 Three cases are open. DR-2 fails on the routed top, whose router left wires in the keep-out, DR-9 on
-the top's routed utilization, and DR-11 waits for the top's IR-drop figure from its whole sign-off run.
+the top's routed utilization, and DR-11 on the top's static drop.
 Every other case passes its test.
 
 2 Changes since the review

@@ -111,3 +111,42 @@ late arrival after routing. In shift mode OpenSTA passes no clock edge through t
 with their test enable held at 1, so the 1,024 scan inputs behind them are untimed in this run.
 
 The whole ``signoff run signoff/acq_top.toml`` is recorded in section 4.
+
+4 Whole sign-off run of the top
+===============================
+
+``signoff run signoff/acq_top.toml --record`` on the R11 database. The checks that ended when this record
+was written are listed below with their main figure.
+
+==============  ======  =======================================================================================
+Check           Result  Main figure
+==============  ======  =======================================================================================
+design, lock    pass
+size            pass    cells inside ``acq_part`` not counted
+placement       pass
+grid            pass
+parasitics      pass
+corners         pass
+bench           pass    15 items
+gatesim         pass    22 items
+coverage        pass    lines 100%, branches 99.5%
+power           pass
+macros          pass
+constrained     pass
+exceptions      pass
+sdc             pass
+structure       fail    128 lockup latches and ``apb_paddr[1:0]`` not listed; passes once listed (own run)
+crossings       fail    no entries; with the entries, one chain end on the ``land_sync`` first stage remains
+equiv           fail    32 partition scan inputs; passes with them held in ``[[inserted]]`` (own run)
+rtl             fail    the same 32 pins, and 9 ``u_fine.u_select`` registers undecided
+electrical      fail    773 pins over the slew limit at SS, worst 1.617 ns
+slack           fail    setup -423.9 ps, hold -150.3 ps at SS and -84.3 ps at FF
+clocks          fail    port-register skew 107 ps, clock slew up to 564 ps at TT
+ir              fail    3.72% on VDD and 2.88% on VSS, worst at (245.3, 11.1 um)
+routing         fail    35 of 39 rule items
+lvs             fail    262 shorts
+==============  ======  =======================================================================================
+
+The structure and crossings entries and the ``[[inserted]]`` hold were added to the configuration after
+the whole run had started, and were checked by runs of their own (``--only structure,crossings`` and
+``--only equiv``). The DRC deck, mutants, levels and record checks had not ended when this was written.

@@ -39,10 +39,10 @@ lib  = { slow = "build/acq_part/acq_part_ss.lib", typical = "build/acq_part/acq_
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched into 32 chains with lockup latches after placement"
+reason = "scan flops are swapped in and stitched into 32 chains with lockup latches after placement, each chain running through one partition chain, whose scan inputs the partition reads only with scan_en high"
 
 # ----------------------------------------------------------------------------
 # Port drivers and the budgets of the shift mode
