@@ -115,8 +115,8 @@ The whole ``signoff run signoff/acq_top.toml`` is recorded in section 4.
 4 Whole sign-off run of the top
 ===============================
 
-``signoff run signoff/acq_top.toml --record`` on the R11 database. The checks that ended when this record
-was written are listed below with their main figure.
+``signoff run signoff/acq_top.toml --record`` on the R11 database ends with ``SIGNOFF FAIL acq_top``:
+18 checks pass and 11 fail. Each is listed below with its main figure.
 
 ==============  ======  =======================================================================================
 Check           Result  Main figure
@@ -139,6 +139,10 @@ structure       fail    128 lockup latches and ``apb_paddr[1:0]`` not listed; pa
 crossings       fail    no entries; with the entries, one chain end on the ``land_sync`` first stage remains
 equiv           fail    32 partition scan inputs; passes with them held in ``[[inserted]]`` (own run)
 rtl             fail    the same 32 pins, and 9 ``u_fine.u_select`` registers undecided
+mutants         pass    26 of 30 caught, 15 of 20 control
+levels          pass    the partition's run says PASS
+goals           pass    64 symbols a cycle, 14 cycles, 1,072 cycles
+drc             fail    14 of 17 items, M4 and M5 spacing and bends at the router's violations
 electrical      fail    773 pins over the slew limit at SS, worst 1.617 ns
 slack           fail    setup -423.9 ps, hold -150.3 ps at SS and -84.3 ps at FF
 clocks          fail    port-register skew 107 ps, clock slew up to 564 ps at TT
@@ -149,4 +153,4 @@ lvs             fail    262 shorts
 
 The structure and crossings entries and the ``[[inserted]]`` hold were added to the configuration after
 the whole run had started, and were checked by runs of their own (``--only structure,crossings`` and
-``--only equiv``). The DRC deck, mutants, levels and record checks had not ended when this was written.
+``--only equiv``). The record check wrote the run's figures to ``runs/signoff.csv``.

@@ -70,7 +70,7 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620 | met |
-| Top sign-off | `SIGNOFF PASS` | fails slack, electrical, crossings and LVS; the rest of the whole run had not ended when this table was written | R11, ab5dde8 | open |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 18 checks passed, 11 failed (routing, DRC, LVS, IR, slack, clocks, electrical, crossings, rtl, and structure and equiv, which pass with the entries added since) | R11, ab5dde8 | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup -424 ps, hold -150 ps at SS (signoff) | R11, ab5dde8 | missed |
 | Hold in every mode and corner, flat | no violation | func SS -150.3 ps, FF -84.3 ps; shift SS -48.3, FF -68.8 ps; capture bus +68.2 ps at FF (estimate) | R11, ab5dde8 | missed |
@@ -107,7 +107,8 @@ Open:
 - the top's routing. The global route of the top does not converge around the keep-out and the centre
   above it (5,713 overflow left), and the detailed router left 9,575 violations after two rounds and
   put 348 wire shapes in the keep-out. The top's timing, slew and DRC misses follow from it (R11);
-- the top's whole sign-off run fails, with each failing check listed in `signoff/pending`;
+- the top's whole sign-off run gives `SIGNOFF FAIL` (18 checks pass, 11 fail), with each failing check
+  listed in `signoff/pending`;
 - a scan chain of the top passes through the first stage of the `land_sync` synchronizer into a lockup
   latch, which the crossings check rejects. The stitching script must keep it off chain ends;
 - the clk_div2 leaves arrive 27.5 ps before the read register, against the plan's window of 20 ps;
