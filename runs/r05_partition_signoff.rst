@@ -45,7 +45,7 @@ Hold slack, FF              +3.9 ps     +3.0 ps
 Cell area                   5,179.6     5,167.0 um2
 Utilization (own check)     56.3%       56.2%
 Power, SS                   20.5 mW     20.5 mW
-Static drop VDD / VSS       0.57%       0.56% / 0.57%
+Static drop VDD / VSS       0.57%       0.47% / 0.50%
 ``rtl``                     fail        pass
 ==========================  ==========  ==========
 

@@ -83,7 +83,7 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Skew | 100 ps per domain | `clk_dsp` 511.9, `clk_div2` 139.4, `pclk` 280.7 ps (flat, SS) | R11, ab5dde8 | missed |
 | Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.75% (both modes) | R8, R11 | met |
 | SLVT share | at most 35% per level | partition 7.7%, top 4.8% | R8, R11 | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.56% VDD, 0.57% VSS; top 3.72% VDD, 2.88% VSS; sum 4.28% and 3.45% | R8, R11 | missed (top) |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 3.72% VDD, 2.88% VSS; sum 4.20% and 3.38% (`make ir-sum`) | R8, R11 | missed (top) |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 19/20; top 26/30, 15/20 | R8, c8e4b72 | met |
 
