@@ -447,7 +447,9 @@ Sum                 2.0%    12.6 mV
 
 The top's IR run must fail when a partition instance carries zero current, so that the drop of the top
 grid above the partitions is never left out. The SRAM current rests on the specification's 6 mW and not
-on the macro's own model. No IR-drop run has been made at either level yet.
+on the macro's own model. The partition's whole sign-off run gives 0.47% on VDD and 0.50% on VSS (R8).
+The top's gives 3.72% and 2.88% (R11), worst in the band at the keep-out's east edge, where the grid stops
+and the rails are fed from one side, so the sum misses 2% on both rails.
 
 8 Hold plan
 ===========
@@ -517,23 +519,26 @@ this class in the whole design is still open.
 -------------------
 
 The remaining hold misses are repaired by the flow with a margin, and each hold buffer is classed by the
-endpoint that it fixes. Cells of both modes are counted together. The shares are listed below, against the
-specification's limits of 8% in the partition and 10% at the top. The partition figures are measured on
-5,130 um² of cells (R5). The top figures are expected shares of its 5,101 um², because the top has no
-clock tree yet.
+endpoint that it fixes. Cells of both modes are counted together. The shares measured by ``make targets``
+on the final databases are listed below, against the specification's limits of 8% in the partition and
+10% at the top. The top repairs hold after its clock tree only (section 5).
 
 ==================================================  ==========  ============  ======  ==============
-Item                                                Level       Area          Share   Status
+Item                                                Level       Area          Share   Run
 ==================================================  ==========  ============  ======  ==============
-Capture bus                                         partition   0 um²         0%      measured (R5)
-Scan                                                partition   14.22 um²     0.28%   measured (R5)
-Other                                               partition   5.83 um²      0.11%   measured (R5)
-Partition total, 275 cells                          partition   20.05 um²     0.39%   measured (R5)
-Scan                                                top         60 um²        1.2%    expected
-Lockup latches, 128 × DLLx1 (0.219 um²)             top         28 um²        0.5%    expected
-SRAM control pins and domain crossings              top         25 um²        0.5%    expected
-Top total                                           top         113 um²       2.2%    expected
+Macro pins (capture bus)                            partition   0 um²         0%      R8
+Scan                                                partition   13.71 um²     0.27%   R8
+Other                                               partition   4.45 um²      0.09%   R8
+Partition total, 249 cells                          partition   18.15 um²     0.35%   R8
+Macro pins                                          top         0 um²         0%      R11
+Scan                                                top         181.38 um²    3.55%   R11
+Domain crossings                                    top         1.17 um²      0.02%   R11
+Other                                               top         9.11 um²      0.18%   R11
+Top total, 2,629 cells                              top         191.65 um²    3.75%   R11
 ==================================================  ==========  ============  ======  ==============
+
+The plan expected about 60 um² of scan padding at the top. The built top needs three times that, since its
+chains pass between branches whose arrivals differ by tens of ps at FF.
 
 The first plan expected 37 um² of capture-bus padding in the partition. Padding the 2,048 capture bits at
 the top instead would cost about 149 um² and bring the top to about 5.1% of its built area.
