@@ -3,7 +3,6 @@
 # ============================================================================
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
-source $flow_dir/cts_$level_tag.tcl
 source $flow_dir/grt_$level_tag.tcl
 suppress_message STA 1111
 

@@ -15,9 +15,3 @@ set layer_adjustments {
 }
 set congestion_rounds 10
 
-# Repair
-set route_setup_margin 5
-
-# Slew and capacitance repaired inside their limits, as in the partition
-set slew_margin_pct        20
-set capacitance_margin_pct 10
