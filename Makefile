@@ -34,6 +34,7 @@ ifeq ($(LEVEL),acq_part)
   CTS_SCRIPT       := flow/cts.tcl
   CTS_CORNERS      := ss ff
   GRT_SCRIPT       := flow/grt.tcl
+  GRT_CORNERS      := ss ff
   DRT_SCRIPT       := flow/drt.tcl
   EXTRA_GDS        :=
   GDS_EMPTY_CELLS  :=
@@ -48,6 +49,7 @@ else ifeq ($(LEVEL),acq_top)
   CTS_SCRIPT       := flow/clock_tree_top.tcl
   CTS_CORNERS      := ss
   GRT_SCRIPT       := flow/global_route_top.tcl
+  GRT_CORNERS      := ss
   DRT_SCRIPT       := flow/detailed_route_top.tcl
   EXTRA_GDS        := build/acq_part/6_final.gds
   GDS_EMPTY_CELLS  := fakeram.*
@@ -165,15 +167,15 @@ define run_route_stage
 	  > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-# The top repairs hold after the tree in one session a corner, fast first.
-# Its global route still overflows, and an incremental route in each hold
-# session took too long, so hold is not repaired again after it.
+# The top repairs hold in one session a mode and corner, fast first: after
+# the tree in the functional mode, and after global route in both modes.
 define run_hold_sessions
-@for corner in ff ss; do \
-  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$corner)"; \
-  HOLD_STAGE=$(1) CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) $(HOLD_SCRIPT) \
-    > $(LOGS)/$(1)_hold_$$corner.log 2>&1 || { tail -40 $(LOGS)/$(1)_hold_$$corner.log; exit 1; }; \
-done
+@for mode in $(2); do for corner in ff ss; do \
+  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$mode, $$corner)"; \
+  HOLD_STAGE=$(1) HOLD_MODE=$$mode CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) \
+    $(HOLD_SCRIPT) > $(LOGS)/$(1)_hold_$${mode}_$$corner.log 2>&1 \
+    || { tail -40 $(LOGS)/$(1)_hold_$${mode}_$$corner.log; exit 1; }; \
+done; done
 endef
 
 cts:   $(BUILD)/4_cts.odb
@@ -187,15 +189,17 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
 	$(call run_route_stage,$(CTS_SCRIPT),4_1_cts,$(THREADS),$(CTS_CORNERS))
-	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,4_1_cts))
+	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,4_1_cts,func))
 	$(call run_route_stage,flow/cts_shift.tcl,4_2_cts_shift,$(THREADS))
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $(ROUTE_SETTINGS) -- $(ROUTE_SESSION) $(GRT_SCRIPT) flow/grt_$(TAG).tcl \
-	  flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) $(BUILD)/4_cts.odb
+	@$(STAMP) $@ $(ROUTE_SETTINGS) $(if $(HOLD_SCRIPT),grt_corners="$(GRT_CORNERS)") -- $(ROUTE_SESSION) \
+	  $(GRT_SCRIPT) flow/grt_$(TAG).tcl flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) \
+	  $(if $(HOLD_SCRIPT),$(SDC_SHIFT)) $(BUILD)/4_cts.odb
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
-	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS))
+	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS),$(GRT_CORNERS))
+	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt,func shift))
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \

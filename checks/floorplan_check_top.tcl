@@ -38,6 +38,7 @@ proc um {value} {
 set partition_count 8
 set max_channel     12.0
 set sram_gap        1.5
+set corridor        8.0
 set keep_out        {30.0 25.0}
 set chain_count     32
 
@@ -46,7 +47,7 @@ set chain_count     32
 # ----------------------------------------------------------------------------
 switch -- $fault {
   "" {}
-  sram_into_keep_out {
+  sram_into_corridor {
     set sram [$block findInst u_sram3.u_ram]
     $sram setPlacementStatus PLACED
     lassign [$sram getLocation] x y
@@ -158,8 +159,8 @@ for {set k 0} {$k < 8} {incr k} {
   } else {
     set gap [um [expr {[$box xMin] - $keep_x1}]]
   }
-  if {$gap < $sram_gap} {
-    lappend sram_faults [format "u_sram%d %.3f um from the keep-out" $k $gap]
+  if {$gap < $corridor} {
+    lappend sram_faults [format "u_sram%d %.3f um from the keep-out, inside the %.1f um corridor" $k $gap $corridor]
   }
 }
 verdict sram_placement [expr {![llength $sram_faults]}] "[lrange $sram_faults 0 3]"

@@ -107,6 +107,9 @@ set centre_y     [expr {[dict get $columns 3 y] - 8.0}]
 # ----------------------------------------------------------------------------
 # The divider group takes its clock from the trunk. Flops and lockup latches
 # in logic column k take column k's clock, all other top flops the top branch.
+# The lockup latches behind the partitions' scan outputs drive the scan_out
+# ports. They take the top branch wherever they stand, because sign-off holds
+# port registers to the mean arrival of the top's own clk_dsp registers.
 set clock_net [[$block findBTerm clk_dsp] getNet]
 set divider_names {u_clock.div2_q_reg u_clock.u_div2_gate.u_cell u_clock.u_div2_mux.u_cell u_clock.u_pclk_mux.u_cell}
 set divider_pins {}
@@ -117,6 +120,26 @@ for {set k 0} {$k < 8} {incr k} {
   dict set groups $k sram {}
   dict set groups $k capture {}
 }
+
+# The partition that drives a net, through any buffers
+proc partition_driving {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_part(\d)$} [$inst getName]]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set exit_latches 0
 foreach iterm [net_loads $clock_net] {
   set inst [$iterm getInst]
   set name [$inst getName]
@@ -133,6 +156,11 @@ foreach iterm [net_loads $clock_net] {
     continue
   }
   lappend flop_pins $iterm
+  if {[string match lockup_* $name] && [partition_driving [[$inst findITerm D] getNet]] ne ""} {
+    lappend top_pins $iterm
+    incr exit_latches
+    continue
+  }
   lassign [location $iterm] x y
   set home top
   if {$y >= $strip_bottom} {
@@ -159,6 +187,9 @@ for {set k 0} {$k < 8} {incr k} {
     }
   }
   puts [format "column %d: %d capture sinks" $k [llength [dict get $groups $k capture]]]
+}
+if {$exit_latches != 32} {
+  error "clock tree: found $exit_latches scan exit latches, expected 32"
 }
 puts [format "top branch: %d sinks" [llength $top_pins]]
 
@@ -371,7 +402,10 @@ for {set k 0} {$k < 8} {incr k} {
 }
 pad_branch [driver_of clk_top] [list mean_arrival $top_pins] $latest
 
-# clk_div2 leaves just ahead of the read register
+# clk_div2 leaves just ahead of the read register, measured at the word
+# registers that capture it. Those stand beside the read register at the
+# far end of the clk_div2 tree, and balancing the whole tree's mean left
+# them up to 110 ps late after routing (R11).
 set read_register {}
 foreach iterm $flop_pins {
   if {[string match {u_readout.rd_data_q*} [[$iterm getInst] getName]] ||
@@ -382,9 +416,18 @@ foreach iterm $flop_pins {
 if {[llength $read_register] != 256} {
   error "clock tree: found [llength $read_register] read register flops"
 }
+set word_register {}
+foreach inst [$block getInsts] {
+  if {[string match {u_fine.u_fetch.capture_word\\\[*} [$inst getName]]} {
+    lappend word_register [$inst findITerm CLK]
+  }
+}
+if {[llength $word_register] != 256} {
+  error "clock tree: found [llength $word_register] capture word flops"
+}
 set read_arrival [mean_arrival $read_register]
 lassign $div2_lead_ps lead_low lead_high
-pad_branch [driver_of clk_divider] [list mean_arrival $div2_sinks] \
+pad_branch [driver_of clk_divider] [list mean_arrival $word_register] \
   [expr {$read_arrival - $lead_high * 1e-12}]
 
 # ----------------------------------------------------------------------------
@@ -407,6 +450,7 @@ puts $handle [format "%-24s %10.1f ps" "partition insertion" [expr {$partition_i
 puts $handle [format "%-24s %10.1f ps" "top branch" [expr {[mean_arrival $top_pins] * 1e12}]]
 puts $handle [format "%-24s %10.1f ps" "read register" [expr {[mean_arrival $read_register] * 1e12}]]
 puts $handle [format "%-24s %10.1f ps" "clk_div2 leaves" [expr {[mean_arrival $div2_sinks] * 1e12}]]
+puts $handle [format "%-24s %10.1f ps" "capture word register" [expr {[mean_arrival $word_register] * 1e12}]]
 puts $handle [format "%-24s %10d" "delay pads" $pads]
 close $handle
 detailed_placement

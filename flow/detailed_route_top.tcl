@@ -1,5 +1,5 @@
 # ============================================================================
-# detailed_route_top.tcl  Top detailed route, kept with its violations
+# detailed_route_top.tcl  Top detailed route
 # ============================================================================
 source [file join [file dirname [info script]] common.tcl]
 suppress_message STA 1111
@@ -13,11 +13,7 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Two rounds only (0 and 1): on the overflowing route the first round alone
-# takes about 25 minutes on 8 threads, and the first pass is kept for
-# sign-off to judge.
 detailed_route \
-  -droute_end_iter      1 \
   -output_drc           $report_dir/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose              1
@@ -35,9 +31,8 @@ puts $handle [format "%-22s %8d" antenna_violations $antenna_violations]
 close $handle
 report_stage 5_2_route_cells
 
-# The top's first pass goes on to the GDS and the sign-off run with any
-# violations left, so that they are counted there. The count stays in the
-# summary above.
+# Any violations left go on to the GDS and the sign-off run, so that they
+# are counted there. The count stays in the summary above.
 if {$violations} {
   puts "detailed route: $violations violations are left"
 }

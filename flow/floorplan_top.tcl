@@ -181,10 +181,13 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # ----------------------------------------------------------------------------
 # Top edges 1.5 um below the partition row. SRAMs 0 to 3 face west from
 # x = 4 um, each behind a logic column for its capture control and the
-# buffers of its pins. The columns share the half evenly, so that SRAM 3 ends
-# 1.5 um west of the keep-out. SRAMs 4 to 7 mirror them, pins facing east.
+# buffers of its pins. SRAMs 4 to 7 mirror them, pins facing east.
+# The band is cut in two by the keep-out, so every band net that crosses
+# it climbs beside the keep-out to the space above. An 8 um corridor on
+# each side carries them; with 1.9 um the route overflowed there (R11).
+set corridor    8.0
 set sram_y      [snap_down [expr {$part_y - 1.5 - $sram_height}] $sram_step_y]
-set sram_pitch  [snap_down [expr {($keepout_west - 1.5 - 4.0) / 4}] $block_step]
+set sram_pitch  [snap_down [expr {($keepout_west - $corridor - 4.0) / 4}] $block_step]
 set column      [expr {$sram_pitch - $sram_width}]
 for {set k 0} {$k < 4} {incr k} {
   set x [expr {4.0 + $column + $k * $sram_pitch}]
@@ -260,6 +263,21 @@ tapcell \
   -row_min_width   6.0
 
 # ----------------------------------------------------------------------------
+# Corridors
+# ----------------------------------------------------------------------------
+# The corridors hold no logic, so that their M2 and M3 tracks stay free
+# for the nets that climb them. The blockages are soft: global placement
+# keeps out, while the endcaps and taps beside the keep-out stay legal.
+# Hard ones left 280 endcaps outside a usable row (DPL-0004).
+set west_box [[dict get $srams 3] getBBox]
+set east_box [[dict get $srams 4] getBBox]
+foreach box [list [list [$west_box xMax] 0 [um $keepout_west] [um $keepout_height]] \
+                  [list [um $keepout_east] 0 [$east_box xMin] [um $keepout_height]]] {
+  set corridor_blockage [odb::dbBlockage_create $block {*}$box]
+  $corridor_blockage setSoft
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 proc snap_to_track {layer_name value direction} {
@@ -325,19 +343,34 @@ dict for {k inst} $partitions {
   }
 }
 
-# South, west of the keep-out: half of the scan ports, the result port under
-# the fine correlator, reset and test mode, and clk_dsp closest to the
-# keep-out, where the clock trunk turns north around it.
-set west_names [concat \
-  [lrange [bit_order {scan_in[*]}] 0 15] [lrange [bit_order {scan_out[*]}] 0 15] \
-  [bit_order {res_data[*]}] res_valid res_ready res_phase rst_dsp_n scan_mode]
-spread_pins $west_names south 6.0 [expr {$keepout_west - 6.0}] M5
-spread_pins clk_dsp south [expr {$keepout_west - 3.0}] [expr {$keepout_west - 3.0}] M5
+# South, west of the keep-out: the result port under the fine correlator,
+# reset and test mode, and clk_dsp just outside the west corridor, where the
+# clock trunk turns north around the keep-out.
+set west_names [concat [bit_order {res_data[*]}] res_valid res_ready res_phase rst_dsp_n scan_mode]
+spread_pins $west_names south 6.0 [expr {$keepout_west - $corridor - 6.0}] M5
+spread_pins clk_dsp south [expr {$keepout_west - $corridor - 3.0}] [expr {$keepout_west - $corridor - 3.0}] M5
+spread_pins scan_en south [expr {$keepout_east + $corridor + 3.0}] [expr {$keepout_east + $corridor + 3.0}] M5
 
-# South, east of the keep-out: the other half of the scan ports
-set east_names [concat scan_en [lrange [bit_order {scan_in[*]}] 16 31] \
-  [lrange [bit_order {scan_out[*]}] 16 31]]
-spread_pins $east_names south [expr {$keepout_east + 6.0}] [expr {$die_width - 6.0}] M5
+# South, under each partition: the four scan inputs and outputs of the top
+# chains that pass through it, on M3, clear of the keep-out and corridors.
+# A chain ends on a lockup latch at its partition's corner, and the latch
+# opens half a cycle before the port samples, so its output stays short.
+dict for {k inst} $partitions {
+  set low  [expr {[lindex [$inst getOrigin] 0] / double($dbu) + 3.0}]
+  set high [expr {$low + $part_width - 6.0}]
+  if {$high > $keepout_west - $corridor - 1.0 && $low < $keepout_east + $corridor + 1.0} {
+    if {$k < 4} {
+      set high [expr {$keepout_west - $corridor - 1.0}]
+    } else {
+      set low [expr {$keepout_east + $corridor + 1.0}]
+    }
+  }
+  set names {}
+  for {set chain [expr {4 * $k}]} {$chain < 4 * $k + 4} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  spread_pins $names south $low $high M3
+}
 
 # East: APB3 beside the strip, where the APB block sits
 set apb_names [concat pclk presetn apb_psel apb_penable apb_pwrite \

@@ -1,6 +1,9 @@
 # ============================================================================
-# global_route_top.tcl  Top global route
+# global_route_top.tcl  Top global route and its repair
 # ============================================================================
+# The session loads the slow corner alone, as the tree stage does, so that
+# clk_div2 keeps its own corner's latency. Hold follows in flow/hold_top.tcl,
+# one corner a session.
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
 source $flow_dir/grt_$level_tag.tcl
@@ -28,26 +31,36 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+# After the corridors the overflow that is left lies at the SRAM pin edges
+# of columns 3 and 4 and below the partition row, and each extra round
+# took up to two minutes. The route goes on after a bounded number of
+# rounds, and the detailed router clears what is left.
 pin_access
-# The top's first pass goes on with the overflow that is left after a
-# bounded number of rounds, around the keep-out and the centre above it. The
-# detailed router and sign-off then count what it could not clear.
 global_route -verbose -allow_congestion -congestion_iterations $congestion_rounds \
   -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_slack_figures 5_1_grt_unrepaired func
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# No repair follows at this stage. On the overflowing route repair_design
-# had made no step after 12 minutes, so the top keeps the repair of its
-# placement and clock tree stages.
 check_placement -verbose
 global_connect
 check_supplies
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
 check_antennas -report_file $report_dir/5_1_grt_antennas.txt
 
 # ----------------------------------------------------------------------------

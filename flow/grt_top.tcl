@@ -13,5 +13,9 @@ set layer_adjustments {
   M6 0.05
   M7 0.05
 }
-set congestion_rounds 10
+set congestion_rounds 15
 
+# Repair, with the partition's margins
+set route_setup_margin     5
+set slew_margin_pct        20
+set capacitance_margin_pct 10

@@ -7,11 +7,10 @@
 # ----------------------------------------------------------------------------
 # The read register and the fine correlator's word registers stand in the
 # space above the keep-out, where the west and east read chains meet, one
-# bit's four registers side by side on every other row. Left to the placer,
-# they went to the east band, and the west chain and the word buses then
-# crossed the centre and SRAM 4 and overflowed M6 there. They are fixed
-# here, once the scan swap has replaced them, so that placement starts with
-# them in place.
+# bit's four registers side by side. Left to the placer, they went to the
+# east band, and the west chain and the word buses then crossed the centre
+# and SRAM 4 and overflowed M6 there. They are fixed here, once the scan
+# swap has replaced them, so that placement starts with them in place.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -58,11 +57,14 @@ proc read_slot_free {x y width height} {
   return 1
 }
 
-set next_register 0
+# Every other row of the space takes an equal share of the bits, in groups
+# of four spread evenly across the row, so that the fixed flops leave the
+# same room for logic everywhere. Packed from the bottom, they filled the
+# lower half to 50% and global placement diverged there.
+set read_rows {}
 set row_index 0
 foreach row [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] {
   lassign [$row getOrigin] row_x row_y
-  set site_width [[$row getSite] getWidth]
   set height [[$row getSite] getHeight]
   if {$row_y < $read_y_min || $row_y + $height > $read_y_max} {
     continue
@@ -71,20 +73,39 @@ foreach row [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [li
     continue
   }
   incr row_index
-  if {$row_index % 2 == 0} {
-    continue
+  if {$row_index % 2 == 1} {
+    lappend read_rows $row
   }
-  set x [expr {$row_x + int(ceil(($read_x_min - $row_x) / double($site_width))) * $site_width}]
-  while {$x + $scan_width <= $read_x_max && $next_register < [llength $read_registers]} {
-    if {[read_slot_free $x $row_y $scan_width $height]} {
-      set inst [lindex $read_registers $next_register]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $x $row_y
-      $inst setPlacementStatus FIRM
-      incr next_register
-      set x [expr {$x + $scan_width + $site_width}]
-    } else {
-      incr x $site_width
+}
+set bits           [expr {[llength $read_registers] / 4}]
+set groups_per_row [expr {int(ceil($bits / double([llength $read_rows])))}]
+set site_width     [[[lindex $read_rows 0] getSite] getWidth]
+set group_width    [expr {4 * ($scan_width + $site_width)}]
+set group_pitch    [expr {($read_x_max - $read_x_min) / double($groups_per_row)}]
+if {$group_pitch < $group_width} {
+  error "read registers: $groups_per_row groups of four do not fit in a row above the keep-out"
+}
+
+set next_register 0
+foreach row $read_rows {
+  lassign [$row getOrigin] row_x row_y
+  set height [[$row getSite] getHeight]
+  for {set group 0} {$group < $groups_per_row && $next_register < [llength $read_registers]} {incr group} {
+    set start [expr {$read_x_min + ($group + 0.5) * $group_pitch - $group_width / 2.0}]
+    set x [expr {$row_x + int(ceil(($start - $row_x) / double($site_width))) * $site_width}]
+    set placed 0
+    while {$placed < 4 && $x + $scan_width <= $read_x_max} {
+      if {[read_slot_free $x $row_y $scan_width $height]} {
+        set inst [lindex $read_registers $next_register]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        incr next_register
+        incr placed
+        set x [expr {$x + $scan_width + $site_width}]
+      } else {
+        incr x $site_width
+      }
     }
   }
 }
@@ -133,9 +154,13 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 # SRAMs
 # ----------------------------------------------------------------------------
 # The SRAM supply pins are M4 rails across the macro. M5 straps over it
-# take them up to the top's M6.
+# take them up to the top's M6. The core straps run to the macro's bottom
+# edge. With a halo there, the band's top rows had no M5 strap and were fed
+# along their rails from the logic columns (3.7% drop under SRAM 4 in R11).
+# The halo stays on the pin sides and above the macro, under the partition
+# pins.
 define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {1.0 0.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -63,33 +63,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The first stage reaches its second stage's D pin through an inverter or
+# the synchronous reset gate, and any buffers that placement added. The
+# search goes one cell deeper at a time and stops at the first flop found.
 proc stage_after {first} {
-  set qn [[$first findITerm QN] getNet]
-  foreach iterm [$qn getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
-      foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D" &&
-            [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          return [$load getInst]
+  set nets [list [[$first findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set found {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
         }
       }
     }
+    if {[llength $found]} {
+      break
+    }
+    set nets $next
   }
-  error "scan_stitch_top: no second stage found after [$first getName]"
+  if {[llength $found] != 1} {
+    error "scan_stitch_top: [llength $found] second stages found after [$first getName]"
+  }
+  return [lindex $found 0]
+}
+
+# Instance names keep the escaped brackets of the netlist (sync_q\[0\]_reg).
+proc first_stage {inst} {
+  return [regexp {sync\.sync_q\\?\[0\\?\]_reg$} [$inst getName]]
 }
 
 set second_stages {}
 set units {}
 foreach inst $flops {
-  if {[regexp {sync\.sync_q\[0\]_reg} [$inst getName]]} {
+  if {[first_stage $inst]} {
     set second [stage_after $inst]
     dict set second_stages [$second getName] 1
     lappend units [list $inst $second]
   }
 }
 foreach inst $flops {
-  if {![regexp {sync\.sync_q\[0\]_reg} [$inst getName]] && ![dict exists $second_stages [$inst getName]]} {
+  if {![first_stage $inst] && ![dict exists $second_stages [$inst getName]]} {
     lappend units [list $inst]
   }
 }
