@@ -42,7 +42,7 @@ module acq_top_tb;
   localparam logic [11:0] ADDR_THRESH0 = 12'h040;
   localparam logic [11:0] ADDR_REF0    = 12'h100;
 
-  typedef enum int {FEED_FILLER, FEED_FRAMES, FEED_TRAIN, FEED_IDLE} feed_t;
+  typedef enum int {FEED_FILLER, FEED_FRAMES, FEED_TRAIN, FEED_PATTERN, FEED_IDLE} feed_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_PULSE} ready_t;
 
   // ==========================================================================
@@ -77,6 +77,7 @@ module acq_top_tb;
   // ==========================================================================
   logic         rst_dsp_n = 0;
   logic         presetn   = 0;
+  logic         scan_en   = 0;
   logic         rx_valid [LANES];
   logic [255:0] rx_data  [LANES];
   logic         res_ready = 0;
@@ -103,7 +104,7 @@ module acq_top_tb;
     .clk_dsp     (clk_dsp),
     .rst_dsp_n   (rst_dsp_n),
     .scan_mode   (1'b0),
-    .scan_en     (1'b0),
+    .scan_en     (scan_en),
     .scan_in     (32'd0),
     .scan_out    (scan_out),
     .rx0_valid   (rx_valid[0]),
@@ -184,6 +185,7 @@ module acq_top_tb;
     acq_channel   channel;
     acq_metric    metric;
     feed_t        feed;
+    acq_frame     pattern;
     int           lead_min;
     int           lead_max;
     int           train_period;
@@ -417,11 +419,72 @@ module acq_top_tb;
         send_frame(lane.number, random_range(lane.lead_min, lane.lead_max), 8);
       FEED_TRAIN:
         send_frame(lane.number, lane.train_period * 8 - HEADER_LENGTH, 0);
+      FEED_PATTERN:
+        void'(push_frame(lane, lane.pattern));
       default: begin
         frame = build_frame(reference, lane.channel, 64, 0, 0);
         void'(push_frame(lane, frame));
       end
     endcase
+  endfunction
+
+  // Steady stream in which every position has the same P and R. Symbol
+  // 32b + s is u(s) turned by j^(cb), c = s mod 4, so that
+  // conj(t(n)) t(n+32) = j^c |u(s)|^2 whatever the position. The period is
+  // 128 symbols. Components stay within -7 to 7, so a turn never overflows,
+  // and the low nibble that truncation drops is noise.
+  function automatic acq_frame build_steady(int p_re, int p_im, int r);
+    acq_frame frame;
+    int       spare;
+    int       total[4];
+    int       part[32][4];
+    int       turned[4];
+
+    spare    = r - distance(p_re, 0) - distance(p_im, 0);
+    if (spare < 0 || spare % 2 != 0)
+      fail($sformatf("no steady stream has P = (%0d, %0d) and R = %0d", p_re, p_im, r));
+    total[0] = ((p_re > 0) ? p_re : 0) + spare / 2;
+    total[2] = ((p_re < 0) ? -p_re : 0) + spare / 2;
+    total[1] = (p_im > 0) ? p_im : 0;
+    total[3] = (p_im < 0) ? -p_im : 0;
+
+    // Energy of each base symbol as four squares
+    for (int s = 0; s < 32; s++) begin
+      int energy;
+      bit found;
+      energy = total[s % 4] / 8 + ((s / 4 < total[s % 4] % 8) ? 1 : 0);
+      found  = 0;
+      for (int v = 0; v < 4096 && !found; v++)
+        if ((v % 8) ** 2 + (v / 8 % 8) ** 2 + (v / 64 % 8) ** 2 + (v / 512) ** 2 == energy) begin
+          part[s] = '{v % 8, v / 8 % 8, v / 64 % 8, v / 512};
+          found   = 1;
+        end
+      if (!found)
+        fail($sformatf("steady stream: no four squares give %0d", energy));
+    end
+
+    frame = new();
+    for (int n = 0; n < 128; n++) begin
+      int s;
+      int turn;
+      s    = n % 32;
+      turn = (s % 4) * (n / 32) % 4;
+      for (int p = 0; p < 2; p++) begin
+        int i;
+        int q;
+        i = part[s][2 * p];
+        q = part[s][2 * p + 1];
+        case (turn)
+          1:       begin turned[2 * p] = -q; turned[2 * p + 1] = i;  end
+          2:       begin turned[2 * p] = -i; turned[2 * p + 1] = -q; end
+          3:       begin turned[2 * p] = q;  turned[2 * p + 1] = -i; end
+          default: begin turned[2 * p] = i;  turned[2 * p + 1] = q;  end
+        endcase
+      end
+      frame.symbols.push_back(pack_symbol(8'(16 * turned[0] + random_range(0, 15)), 8'(16 * turned[1] + random_range(0, 15)),
+                                          8'(16 * turned[2] + random_range(0, 15)), 8'(16 * turned[3] + random_range(0, 15))));
+    end
+    return frame;
   endfunction
 
   // ==========================================================================
@@ -937,6 +1000,100 @@ module acq_top_tb;
   endtask
 
   // ==========================================================================
+  // References held while the correlator is enabled
+  // ==========================================================================
+  // The correlator reads the REF registers straight across the crossing, and
+  // only while its own copy of the enable is high. Seen from the ports, that
+  // time lies between the CTRL write that sets ENABLE and the first STATUS
+  // read with BUSY low after ENABLE is cleared or presetn. Over that time no
+  // REF write may be accepted and every REF read must return the value held
+  // when ENABLE was set. The monitor watches every completed transfer.
+  logic [31:0] ref_written[32];
+  logic [31:0] ref_held[32];
+  bit          ref_locked = 0;
+  bit          ref_unlocking = 0;
+  int          ref_locked_reads = 0;
+
+  always @(negedge pclk) begin
+    int          n;
+    logic [31:0] expected;
+    if (!presetn && ref_locked)
+      ref_unlocking = 1;
+    if (presetn && apb_psel && apb_penable && apb_pready === 1'b1) begin
+      n = int'(apb_paddr[6:2]);
+
+      // REF words
+      if (apb_paddr[11:7] == 5'd2 && apb_pslverr === 1'b0) begin
+        if (apb_pwrite) begin
+          if (ref_locked)
+            fail($sformatf("REF%0d took a write of 0x%08h while the correlator may be enabled", n, apb_pwdata));
+          ref_written[n] = apb_pwdata;
+        end else begin
+          expected = ref_locked ? ref_held[n] : ref_written[n];
+          if (ref_locked)
+            ref_locked_reads++;
+          if (!$isunknown(expected) && apb_prdata !== expected)
+            fail($sformatf("REF%0d reads 0x%08h, expected 0x%08h (%s)", n, apb_prdata, expected,
+                           ref_locked ? "held since ENABLE was set" : "last accepted write"));
+        end
+      end
+
+      // ENABLE set and cleared
+      if (apb_paddr[11:2] == 10'd0 && apb_pwrite) begin
+        if (apb_pwdata[0]) begin
+          if (!ref_locked)
+            foreach (ref_held[i])
+              ref_held[i] = ref_written[i];
+          ref_locked    = 1;
+          ref_unlocking = 0;
+        end else if (ref_locked)
+          ref_unlocking = 1;
+      end
+
+      // BUSY seen low
+      if (apb_paddr[11:2] == 10'd1 && !apb_pwrite && ref_unlocking && apb_prdata[2] === 1'b0) begin
+        ref_locked    = 0;
+        ref_unlocking = 0;
+      end
+    end
+  end
+
+  task automatic read_back_references();
+    logic [31:0] value;
+    int          reads_earlier;
+    reads_earlier = ref_locked_reads;
+    for (int n = 0; n < 32; n++)
+      apb_read(ADDR_REF0 + 12'(4 * n), value);
+    $display("REF read back %s", (ref_locked_reads > reads_earlier) ? "while the correlator may be enabled" : "with the block disabled");
+  endtask
+
+  // +fault=ref_write raises scan_en for one pclk cycle while the block is
+  // enabled. scan_en opens the clock gate of every REF word, so each takes
+  // apb_pwdata behind the write rule, and the checks above must fail the run.
+  string fault_name;
+
+  initial begin
+    if ($value$plusargs("fault=%s", fault_name)) begin
+      if (fault_name != "ref_write")
+        fail($sformatf("unknown fault %s", fault_name));
+      else begin
+        wait (ref_locked);
+        wait_cycles(300);
+        while (apb_lock)
+          @(negedge pclk);
+        apb_lock = 1;
+        @(negedge pclk);
+        apb_pwdata = 32'h5a5a_c3c3;
+        scan_en    = 1;
+        @(negedge pclk);
+        scan_en    = 0;
+        apb_lock   = 0;
+        note("fault ref_write: scan_en high for one pclk cycle with apb_pwdata 0x5a5ac3c3");
+      end
+    end
+  end
+
+  // ==========================================================================
   // Configuration
   // ==========================================================================
   task automatic load_references();
@@ -1164,6 +1321,7 @@ module acq_top_tb;
   endtask
 
   task automatic finish_test();
+    read_back_references();
     check_waiting(0);
     for (int k = 0; k < LANES; k++)
       $display("lane %0d: %0d results, %0d detections in the model", k, lanes[k].results, lanes[k].detections.size());
@@ -1404,6 +1562,54 @@ module acq_top_tb;
       $display("lane %0d: threshold %0d, %0d detections in the model", k, values[k], lanes[k].detections.size());
     if (lanes[0].detections.size() != 0 || lanes[7].detections.size() != 0)
       fail("the model detects at threshold 0");
+    test_comparator_edge();
+  endtask
+
+  // Every position of a steady stream sits exactly on the threshold (lanes 0
+  // and 4, so it passes) or just below it (the others, by 1 or 4 in
+  // 256 abs(P)^2 - thresh R^2), so no lane may detect. An error in abs(P)^2 or
+  // R^2 of a single metric lane then gives runs of one or three positions,
+  // which detect.
+  task automatic test_comparator_edge();
+    int steady[LANES][4] = '{'{-30, -40, 100, 64}, '{25, 42, 97, 65}, '{25, 42, 97, 65}, '{25, 42, 97, 65},
+                             '{30, 42, 96, 74}, '{-48, -30, 106, 73}, '{-48, -30, 106, 73}, '{-48, -30, 106, 73}};
+    int results_earlier;
+    int new_detections;
+
+    disable_block();
+    wait_not_busy();
+    results_earlier = results.size();
+    for (int k = 0; k < LANES; k++) begin
+      longint margin;
+      lanes[k].pattern = build_steady(steady[k][0], steady[k][1], steady[k][2]);
+      lanes[k].feed    = FEED_PATTERN;
+      thresh_regs[k]   = steady[k][3];
+      margin = 256 * longint'(steady[k][0] * steady[k][0] + steady[k][1] * steady[k][1])
+               - longint'(steady[k][3]) * steady[k][2] * steady[k][2];
+      $display("lane %0d: steady P = (%0d, %0d), R = %0d, threshold %0d, 256 abs(P)^2 - thresh R^2 = %0d",
+               k, steady[k][0], steady[k][1], steady[k][2], steady[k][3], margin);
+    end
+
+    // The 64 symbols before the enable are steady as well. A false detection
+    // would fill, freeze and search a window within about 2,300 cycles.
+    wait_cycles(20);
+    load_thresholds();
+    enable_block(8'hff);
+    wait_cycles(2600);
+    if (results.size() != results_earlier)
+      fail($sformatf("%0d results from the steady streams, which must not detect", results.size() - results_earlier));
+    new_detections = 0;
+    for (int k = 0; k < LANES; k++) begin
+      if (lanes[k].metric.last_p_re != steady[k][0] || lanes[k].metric.last_p_im != steady[k][1]
+          || lanes[k].metric.last_r != steady[k][2])
+        fail($sformatf("lane %0d: the model sees P = (%0d, %0d) and R = %0d in the steady stream", k,
+                       lanes[k].metric.last_p_re, lanes[k].metric.last_p_im, lanes[k].metric.last_r));
+      foreach (lanes[k].detections[i])
+        if (lanes[k].detections[i].epoch == epoch)
+          new_detections++;
+    end
+    if (new_detections != 0)
+      fail($sformatf("the model detects %0d times in the steady streams", new_detections));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1972,7 +2178,7 @@ module acq_top_tb;
       lanes[k].feed         = FEED_TRAIN;
       lanes[k].train_period = 16 + k;
     end
-    wait_results(11, 26);
+    wait_results(16, 40);
 
     // Where the re-arm lay, from the last detection that the window passed
     // over and the one that froze it, both read with the 64-word rule
@@ -1998,6 +2204,12 @@ module acq_top_tb;
                    k, low - results[r].transfer, high - results[r].transfer, passed);
           break;
         end
+
+    // Two rounds, so every window has been released by its own result
+    for (int k = 0; k < LANES; k++)
+      if (lane_results(k) < 2)
+        fail($sformatf("lane %0d: %0d results in two rounds, so its window was not re-armed after its result",
+                       k, lane_results(k)));
   endtask
 
   // --------------------------------------------------------------------------
