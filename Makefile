@@ -167,8 +167,9 @@ define run_route_stage
 	  > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-# The top repairs hold in one session a mode and corner, fast first: after
-# the tree in the functional mode, and after global route in both modes.
+# The top repairs hold after the tree in one session a corner, fast first.
+# Its global route still leaves overflow, and repair on it is too slow, so
+# hold is not repaired again after it.
 define run_hold_sessions
 @for mode in $(2); do for corner in ff ss; do \
   echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$mode, $$corner)"; \
@@ -199,7 +200,6 @@ $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
 	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS),$(GRT_CORNERS))
-	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt,func shift))
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \

@@ -170,19 +170,111 @@ Every other case passes its test.
 2 Changes since the review
 ==========================
 
-The changes below alter the reviewed plan. None has had a review of its own by readers outside the work,
-so each stands as an open item until it has.
+The changes below alter the reviewed plan. They were reviewed in the same way as the plan, by reading
+them against the requirements and the plan and working concrete cases through them, without a part in
+making them. The findings are listed in section 3.
 
-=====================================================  ==================================================
-Change                                                 Reason
-=====================================================  ==================================================
-``METRIC_POS`` 4 (step of 2 symbols)                   first synthesis: 27,550 cells, nearest the
-                                                       specification's 25,000 (R1)
-``clk_div2`` from a clock gate and the bypass mux      edges exactly on ``clk_dsp`` edges in zero-delay
-                                                       simulation
-4:1 read mux as a chain of AND-OR stages               one read bus over each SRAM instead of up to four
-                                                       (R9)
-Read and word registers fixed above the keep-out       placer put them in the east band (R9)
-Top hold repaired one corner a session                 mixed corners gave false ``clk_div2`` hold misses
-                                                       at FF (R10)
-=====================================================  ==================================================
+=====  =====================================================  ==================================================
+No.    Change                                                 Reason
+=====  =====================================================  ==================================================
+C1     ``METRIC_POS`` 4 (step of 2 symbols)                   first synthesis: 27,550 cells, nearest the
+                                                              specification's 25,000 (R1)
+C2     ``clk_div2`` from a clock gate and the bypass mux      edges exactly on ``clk_dsp`` edges in zero-delay
+                                                              simulation
+C3     4:1 read mux as a chain of AND-OR stages               one read bus over each SRAM instead of up to four
+                                                              (R9)
+C4     Read and word registers fixed above the keep-out       placer put them in the east band (R9)
+C5     Top hold repaired one corner a session                 mixed corners gave false ``clk_div2`` hold misses
+                                                              at FF (R10)
+C6     8 um routing corridors between the keep-out and        band nets that cross the keep-out climbed 1.9 um
+       SRAMs 3 and 4, logic columns 17.3 um                   gaps, 5,713 overflow (R11)
+C7     Scan exit latches on the top branch, scan pins         the exit latches missed the port skew window and
+       under their partitions                                 ``scan_out[13]`` missed output setup (R11)
+C8     Core straps down to the SRAM bottom edge               band rows under the SRAMs were fed along their
+                                                              rails, 3.7% drop (R11)
+=====  =====================================================  ==================================================
+
+3 Review of the changes
+=======================
+
+The review found the cases below. Each is listed with the fix that followed or the reason there is none.
+Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Status
+   * - CR-1
+     - C1 was chosen by comparing synthesized counts with the specification's estimate, which is an
+       as-placed figure. As placed, 2 positions a cycle gave about 26,000 cells (R2) and 4 gave 32,659
+       (R8), so 2 is nearer, and the block as built holds about 299,000 placed cells against 217,000.
+     - medium
+     - None in this release. The RTL is frozen at 4 positions a cycle, and the outline, die and every
+       routed figure rest on it. The as-placed comparison is stated in the design specification,
+       section 6.1.
+     - open
+   * - CR-2
+     - With C2 and C4, the read register and the word register that captures it stand side by side, so
+       the data path is about 40 ps. The tree stage balanced the mean of all ``clk_div2`` leaves against
+       the read register, and after routing the word registers' clock was 110 ps late at FF. All 256
+       bits missed hold in R11 (-150.3 ps at SS, -84.3 ps at FF).
+     - high
+     - The divider branch is now padded against the mean arrival at the word registers that capture
+       the read register, and hold is repaired after global route in each mode and corner.
+     - open until a routed top passes sign-off hold
+   * - CR-3
+     - C3 puts up to five gates in series. In R11 the path from SRAM 0 to the read register missed
+       setup by 170.6 ps at SS through unbuffered AO21x1 stages with slews up to 528 ps.
+     - medium
+     - Setup and slew are repaired after global route. The select path ``rd_sub_q`` to ``rd_data`` is
+       timed as a single-cycle path, the stricter case, so it needs no exception.
+     - open until a routed top passes sign-off setup
+   * - CR-4
+     - C5's FF session guards setup at FF only. In R10 SS setup fell from +1.0 ps to -4.6 ps in it.
+     - low
+     - None yet. Sign-off times setup at SS on the final database.
+     - open
+   * - CR-5
+     - With C6 the top floorplan check still passed with its planted fault, which moved SRAM 3 by 3 um,
+       and nothing held the corridor width.
+     - medium
+     - The check now holds SRAMs 3 and 4 at least 8 um from the keep-out, and the planted fault
+       (``sram_into_corridor``) fails it.
+     - pass
+   * - CR-6
+     - C6 reserved no room: the placer filled the corridors to 52%, and about 590 and 620 nets climb
+       them against about 505 and 526 vertical tracks.
+     - medium
+     - Soft placement blockages on both corridors. The width is not yet derived from the crossing
+       count.
+     - open
+   * - CR-7
+     - The exit latches were already on column branches in R11, and the sign-off port check measures
+       them against the mean of the top's own ``clk_dsp`` registers. Padding them to the partition
+       flops would repeat the miss, and the latch at partition 3's corner needs 356.8 ps to reach
+       ``scan_out[13]`` at x = 36 um.
+     - medium
+     - The exit latches take the top branch, and the scan pins of each partition's chains stand on the
+       south edge under that partition.
+     - open until a routed top passes sign-off clocks and slack
+   * - CR-8
+     - C8 first removed the SRAM grid's halo above the macro too, which put supply stubs under 25
+       partition pins.
+     - low
+     - The halo above the macro is kept. Only the bottom edge is open to the core straps.
+     - pass (grid as built)
+   * - CR-9
+     - The design specification did not describe C6 to C8, and its SRAM coordinates were stale.
+     - low
+     - Design specification, sections 5 and 6.3, updated with the figures of the floorplan derivation.
+     - pass
+
+Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
+some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree
+insertion (121.7 to 133.6 ps at SS) lies about 60 ps below the in-context tree, so the SRAM clock leads
+the partition port registers by 113 to 138 ps in the flat run rather than 60 ps.

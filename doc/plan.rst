@@ -227,9 +227,12 @@ acknowledge handshake on a held result register that has no reset. ``acq_apb`` l
 The thresholds and ``SC_EN`` are copied into ``clk_dsp`` registers while the synchronized enable is low
 and drive the partitions' ``cfg_`` ports from there. The fine correlator reads the reference registers
 directly, only while ``BUSY`` is high, and the write rule of the interface specification, section 8.1,
-keeps them constant over that time, so this crossing is static. The top testbench (``+test=apb``) checks
-that a reference write is refused while ``BUSY`` is high. An assertion on the correlator's own copy of the
-enable is not in the testbench yet.
+keeps them constant over that time, so this crossing is static. The top testbench checks it from the
+ports in every run: while the correlator may be enabled (from the ``CTRL`` write that sets ``ENABLE`` to
+the first ``STATUS`` read with ``BUSY`` low after it is cleared), an accepted reference write or a
+reference read that differs from its value at ``ENABLE`` fails the run, and all 32 words are read back at
+the end. The bench may not reach inside the design, so there is no assertion on the correlator's own copy
+of the enable. A value that changes and changes back between two reads is caught only through the results.
 
 4 Resets
 ========
@@ -245,7 +248,7 @@ interface specification, section 3.
 5 Clocking
 ==========
 
-``clk_dsp`` enters at the south edge, 3 um west of the keep-out. The root buffer drives a trunk north
+``clk_dsp`` enters at the south edge, 3 um west of the west routing corridor beside the keep-out. The root buffer drives a trunk north
 around the keep-out to the centre of the strip's north side. From there an H-tree of equal delay reaches
 eight column drivers, one under each partition. Column driver ``k`` drives partition ``k``'s ``clk_dsp``
 pin, the clock pin of SRAM ``k`` and the capture control of subcarrier ``k``. A separate branch from the
@@ -256,7 +259,9 @@ the keep-out, and the two levels under the centre in the band, each midway betwe
 both branches of each level have the same length. Each column driver stands in its logic column just
 under the partition row and feeds three branches of its own: the partition pin, the SRAM clock pin and
 the capture flops of that column. Flops placed in logic column ``k`` are taken as subcarrier ``k``'s
-capture control, and every other top ``clk_dsp`` flop hangs on the top branch. The tree builder makes only
+capture control, and every other top ``clk_dsp`` flop hangs on the top branch. So do the lockup latches
+behind the partitions' scan outputs, because they drive the ``scan_out`` ports and sign-off holds port
+registers to the mean arrival of the top's own ``clk_dsp`` registers. The tree builder makes only
 the leaf trees, under the capture branches, the top branch, ``clk_div2``, ``pclk`` and the ``pclk`` clock
 gates. Delay pads (BUFx4) are then added one at a time at the head of a branch until it reaches its
 target. The partition's flops are taken to lie behind its pin by the insertion that its slow-corner view
@@ -272,7 +277,9 @@ registers see values launched by ``clk_dsp`` at the same edge, while the gated c
 on ``clk_dsp`` edges.
 
 The gate and the bypass mux are placed at an early point of the tree, so that the ``clk_div2`` leaves
-arrive within 20 ps before the read register's ``clk_dsp`` arrival and never after it. The read register
+arrive within 20 ps before the read register's ``clk_dsp`` arrival and never after it. The divider branch
+is padded against the mean arrival at the word registers ``u_fine.u_fetch.capture_word`` that capture the
+read register, since those stand at the far end of the ``clk_div2`` tree. The read register
 then launches into ``clk_div2`` flops whose clock is no later than its own. The paths back from
 ``clk_div2`` to ``clk_dsp`` (read requests) see a capture clock up to 20 ps late, and their few hold
 buffers are counted as domain crossings. In ``shift`` the bypass mux gives the ``clk_div2`` flops
@@ -315,7 +322,10 @@ exception.
 The first floorplan was sized from 25,000 cells of 0.16 um² at ``METRIC_POS`` = 2 (46 x 161 um). The
 first synthesis (R1) gave 16,027 cells and 2,645.5 um² at 1 position a cycle, 19,977 cells and 3,185.3 um²
 at 2, and 27,550 cells and 4,238.3 um² (5,982 flops, SLVT 6.6%) at 4. ``METRIC_POS`` = 4 is the nearest to
-the specification's estimate of 25,000 cells, so it was set to 4 and the coarse resolution is 2 symbols.
+the specification's estimate of 25,000 cells among the synthesized counts, so it was set to 4 and the
+coarse resolution is 2 symbols. Note that the estimate is an as-placed figure. As placed, 2 positions a
+cycle gave about 26,000 cells (R2) and 4 gave 32,659 (R8), so 2 would have been nearer. The RTL stays at
+4, and the outline, the die and every routed figure below rest on it.
 The outline was then sized from the synthesized area with the allowances listed below (R3).
 
 ==================================  ================  ================================
@@ -395,34 +405,39 @@ Keep-out                    30 x 25 um, x = 214.959 to 244.959 um,        centre
 The SRAMs (33.25 x 46.8 um, every signal pin on the west side of the macro on M4, obstructions on M1 to M4)
 are placed by coordinate with their top edges 1.524 um below the partition row, at y = 11.616 to 58.416 um
 on the M4 pitch. SRAMs 0 to 3 stand in R0 with their pins facing west. From x = 4 um each takes a logic
-column of 19.022 um and then its macro, so SRAM 3's east edge lies 1.871 um west of the keep-out. SRAMs 4
-to 7 mirror them (MY) with their pins facing east, and SRAM 4 lies 1.871 um east of the keep-out. The
-placement is listed below.
+column of 17.294 um and then its macro, so SRAM 3's east edge lies 8.783 um west of the keep-out. SRAMs 4
+to 7 mirror them (MY) with their pins facing east, and SRAM 4 lies 8.783 um east of the keep-out. The
+placement is listed below (top floorplan derivation).
 
 ======  ===================  ================  ==============================
 SRAM    Macro x (um)         Orientation       Logic column x (um)
 ======  ===================  ================  ==============================
-0       23.022 to 56.272     R0                4.000 to 23.022
-1       75.294 to 108.544    R0                56.272 to 75.294
-2       127.566 to 160.816   R0                108.544 to 127.566
-3       179.838 to 213.088   R0                160.816 to 179.838
-4       246.830 to 280.080   MY                280.080 to 299.102
-5       299.102 to 332.352   MY                332.352 to 351.374
-6       351.374 to 384.624   MY                384.624 to 403.646
-7       403.646 to 436.896   MY                436.896 to 455.918
+0       21.294 to 54.544     R0                4.000 to 21.294
+1       71.838 to 105.088    R0                54.544 to 71.838
+2       122.382 to 155.632   R0                105.088 to 122.382
+3       172.926 to 206.176   R0                155.632 to 172.926
+4       253.742 to 286.992   MY                286.992 to 304.286
+5       304.286 to 337.536   MY                337.536 to 354.830
+6       354.830 to 388.080   MY                388.080 to 405.374
+7       405.374 to 438.624   MY                438.624 to 455.918
 ======  ===================  ================  ==============================
 
-No SRAM overlaps the keep-out and no SRAM pin faces it. Each SRAM lies within 6.3 um of the centre of its
-partition, so the capture bus drops south and makes a short horizontal jog over the macro on M6 to the
-pins. Each logic column holds the capture control of its subcarrier and the buffers of its capture bus.
+No SRAM overlaps the keep-out and no SRAM pin faces it. Each SRAM lies within 12.3 um of the centre of
+its partition, so the capture bus drops south and makes a short horizontal jog over the macro on M6 to the
+pins. Each logic column holds the buffers of its capture bus and the capture flops placed there.
 The keep-out gets a placement blockage and routing blockages on M1 to M7, and the power grid stops at its
-edge. The space above it, between SRAMs 3 and 4 (33.7 x 34.7 um), holds the read register and the last
-stage of the read mux, where the west and east read chains meet. The read register and the fine
-correlator's three word registers (1,024 flops) are fixed there before placement, one bit's four
-registers side by side on every other row, because the placer otherwise puts them in the east band and
-the buses overflow M6 around the keep-out (run R9). The band under the SRAMs (10.2 um) and the
-logic columns hold the rest: the fine correlator, divider and result port west of the keep-out, and the
-APB block east of it, near the east pins.
+edge. The band under the SRAMs (10.2 um) is cut in two by the keep-out, so every band net that crosses
+it climbs beside the keep-out to the space above. The 8.783 um between the keep-out and SRAMs 3 and 4
+forms a routing corridor on each side, with a soft placement blockage up to the keep-out's top edge.
+With 1.871 um gaps the global route left 5,713 overflow there and routed 3,166 of it through the
+keep-out (R11). The space above the keep-out, between SRAMs 3 and 4 (47.6 x 33.4 um), holds the read
+register and the last stage of the read mux, where the west and east read chains meet. The read register
+and the fine correlator's three word registers (1,024 flops) are fixed there before placement, one bit's
+four registers side by side, in groups spread evenly over every other row, because the placer otherwise
+puts them in the east band and the buses overflow M6 around the keep-out (run R9). The band under the
+SRAMs and the logic columns hold the rest: the fine correlator, divider and result port west of the
+keep-out, and the APB block east of it, near the east pins. The scan ports of the four top chains that
+pass through partition ``k`` stand on the south edge under that partition, on M3.
 
 7 Power grid
 ============
@@ -431,7 +446,9 @@ The partition has M1 and M2 rails, M5 straps at a pitch of 10.8 um and M6 straps
 which are its VDD and VSS pins. The top's own area has M1 and M2 rails, M5 straps every 10.8 um and M6
 straps every 5.4 um. M7 straps 0.544 um wide every 10.8 um run over the whole core and are the block's
 supply pins. The partitions' M6 pins are joined to the M7 straps with vias on a cut pitch of 0.078 um.
-M5 straps every 2.16 um over each SRAM reach its M4 supply pins. The grid has no shape in the keep-out.
+M5 straps every 2.16 um over each SRAM reach its M4 supply pins. The core straps run down to each SRAM's
+bottom edge, so that the band's top rows reach an M5 strap, and keep 1 um from its pin sides and top
+edge. The grid has no shape in the keep-out.
 
 The specification's static IR-drop limit of 2% per rail is shared between the levels, because their drops
 add. The shares at SS (0.63 V) are listed below.

@@ -2,8 +2,7 @@
 # global_route_top.tcl  Top global route and its repair
 # ============================================================================
 # The session loads the slow corner alone, as the tree stage does, so that
-# clk_div2 keeps its own corner's latency. Hold follows in flow/hold_top.tcl,
-# one corner a session.
+# clk_div2 keeps its own corner's latency.
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
 source $flow_dir/grt_$level_tag.tcl
@@ -49,11 +48,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_congestion_timing.rpt
+# No setup repair follows here. On the route with 674 overflow left,
+# repair_timing had not finished its first pass after 20 minutes (R14), so
+# the top keeps the setup repair of its clock tree stage.
 
 # ----------------------------------------------------------------------------
 # Checks

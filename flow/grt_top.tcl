@@ -13,7 +13,7 @@ set layer_adjustments {
   M6 0.05
   M7 0.05
 }
-set congestion_rounds 15
+set congestion_rounds 25
 
 # Repair, with the partition's margins
 set route_setup_margin     5

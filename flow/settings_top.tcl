@@ -13,11 +13,10 @@ set min_clock_layer    M4
 # registers fixed above the keep-out, global placement diverged (GPL-0305).
 set place_density      0.62
 # Routability-driven placement diverged here (GPL-0305 after 21 rounds), so
-# the top is placed for timing alone. The timing-driven rounds only weight
-# nets. Keeping their buffering at the second round, near 20% overflow,
-# made the placement diverge within 20 iterations (R12); the repair after
-# global placement buffers instead.
-set place_options      {-keep_resize_below_overflow 0}
+# the top is placed for timing alone. Global placement reverts to its best
+# snapshot near 20% overflow once the second timing-driven round has
+# buffered; without that buffering the snapshot had 20% more wire (R13).
+set place_options      {}
 
 # Timing setup
 # The reset pins have no input delay by design, and OpenSTA sees clk_dsp at
