@@ -167,9 +167,9 @@ define run_route_stage
 	  > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-# The top repairs hold after the tree in one session a corner, fast first.
-# Its global route still leaves overflow, and repair on it is too slow, so
-# hold is not repaired again after it.
+# The top repairs hold in one session a corner, fast first, after the tree
+# and again after global route. The shift mode's hold is repaired after the
+# tree only.
 define run_hold_sessions
 @for mode in $(2); do for corner in ff ss; do \
   echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$mode, $$corner)"; \
@@ -200,6 +200,7 @@ $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
 	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS),$(GRT_CORNERS))
+	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt,func))
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \
