@@ -47,7 +47,7 @@ R11    ab5dde8      n/a              10        5,713      1,768        routed wi
 R12    (before      397.2 mm         50        951        493          did not converge
        929f0da)
 R13    929f0da      477.7 mm         15        17,055     6,066        stopped
-R14    929f0da      412.3 mm         25        674        315          routed on
+R14    48ad566      412.3 mm         25        674        315          routed on
 =====  ===========  ===============  ========  =========  ===========  =====================
 
 Without the placement's buffering, the snapshot that global placement reverted to had 20% more wire,
@@ -65,4 +65,16 @@ paths.
 
 Setup repair on R14's global route had not finished its first pass after 20 minutes, with the read chain
 at -415.4 ps (``rd_data[150]``), so the stage was stopped and now keeps the setup repair of the clock
-tree stage. Hold is not repaired again after global route. Both are open.
+tree stage. Setup is open.
+
+On the global route the capture word registers' clock had moved from 25.9 ps ahead of the read register
+to late, and 256 bits missed hold by up to 67 ps at SS. The exit latches missed by up to 162 ps at FF,
+behind partition 7. Hold is therefore repaired again after global route, one corner a session
+(``flow/hold_top.tcl``), which took 3 minutes a session::
+
+    ff   hold   -162.3   -7031.8   333      before
+    ff   hold      5.8       0.0     0      after
+    ss   hold      6.2       0.0     0      after
+
+The shift mode's hold was repaired after the tree only. The detailed route of R14 was started on this
+database and is not recorded here.

@@ -33,6 +33,12 @@ R9    c8e4b72   acq_top   global route    n/a       n/a        n/a        10,334
                           (overflow)
 R10   cb343d1   acq_top   clock tree      -4.6      -7.9       +6.9       n/a     n/a         5,225.4      r06_top_first_pass.rst
 R11   ab5dde8   acq_top   detailed route  -423.9    -52,520    -84.3      5,713   9,575       5,225.4      r06_top_first_pass.rst
+R12   929f0da   acq_top   global route    n/a       n/a        n/a        951     n/a         n/a          r07_top_corridors.rst
+      (in part)           (50 rounds)
+R13   929f0da   acq_top   global route    n/a       n/a        n/a        17,055  n/a         n/a          r07_top_corridors.rst
+                          (15 rounds)
+R14   48ad566   acq_top   global route    -415.4    -70,247    +5.8       674     n/a         5,309.9      r07_top_corridors.rst
+                          (25 rounds)
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -47,3 +53,7 @@ global route on the placed top, and its area that of the placement. R10's figure
 for setup and at FF for hold, each from a session with that corner alone, on placement parasitics.
 R11's slacks are signoff's, with hold at FF. Its overflow is that left by the global route that it was
 detailed-routed from, and its DRC count is the router's after two rounds.
+R12 ran the corridors without placement blockages on a working tree that 929f0da then completed, and
+its global route was stopped at 50 rounds without converging. R14's slacks are the flow's on the global
+route at SS, with hold at FF after the hold sessions, and its area is that of the global route stage
+before them.

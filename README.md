@@ -13,8 +13,9 @@ The picture is the routed top of run R11 (commit ab5dde8). `make final LEVEL=acq
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8). The
-top has its clock tree and a first route that still overflows around the keep-out (R11), and its whole
-sign-off run is the next result. RTL freeze is not declared.
+top's whole sign-off run (R11) gives `SIGNOFF FAIL`. Its global route now leaves 674 overflow after 25
+rounds (R14, commit 48ad566), down from 5,713 (R11), since routing corridors were opened beside the
+keep-out, and the top's detailed route, GDS and sign-off run on that route are the next results.
 
 ## Documents
 
@@ -74,18 +75,18 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup -424 ps, hold -150 ps at SS (signoff) | R11, ab5dde8 | missed |
 | Hold in every mode and corner, flat | no violation | func SS -150.3 ps, FF -84.3 ps; shift SS -48.3, FF -68.8 ps; capture bus +68.2 ps at FF (estimate) | R11, ab5dde8 | missed |
-| Top routing | no overflow, no violation | 5,713 overflow, 9,575 router violations | R11, ab5dde8 | missed |
+| Top routing | no overflow, no violation | global route 674 overflow after 25 rounds (R14, 48ad566); detailed route 9,575 router violations (R11, ab5dde8) | R14, R11 | missed |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
 | Utilization, top | 52% | 52.2% routed | R11, ab5dde8 | missed by 0.2 points |
 | Channels | at most 12 um | 3.186 um | R11, ab5dde8 | met |
 | Keep-out free of cells and M1 to M7 | none inside | no cell, 348 signal wire shapes | R11, ab5dde8 | missed |
 | Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 660.1 ps, 700.0 ps (flat, late arrival at SS) | R11, ab5dde8 | `clk_dsp` missed |
 | Skew | 100 ps per domain | `clk_dsp` 511.9, `clk_div2` 139.4, `pclk` 280.7 ps (flat, SS) | R11, ab5dde8 | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.75% (both modes) | R8, R11 | met |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.75% (both modes) after routing (R11); 3.54% after the tree in R14 | R8, R11, R14 | met |
 | SLVT share | at most 35% per level | partition 7.7%, top 4.8% | R8, R11 | met |
 | Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 3.72% VDD, 2.88% VSS; sum 4.20% and 3.38% (`make ir-sum`) | R8, R11 | missed (top) |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 19/20; top 26/30, 15/20 | R8, c8e4b72 | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 19/20 (R8, c8e4b72); top 29/30, 16/20 (385de29) | R8, 385de29 | met |
 
 ## RTL freeze
 
@@ -96,30 +97,36 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed: the specification and review table; the reference models; the RTL of both levels, now frozen;
-both benches with coverage and mutants passing; the four-state and scan shift simulations; the
-constraints of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8);
-the top's clock tree of the plan, with the top's hold repaired one corner a session (3.75% of its cell
-area).
+Closed: the specification and review table, with the review of the eight changes since the plan
+(`doc/design_review.rst`, section 3); the reference models; the RTL of both levels, now frozen; both
+benches with coverage and mutants passing, the top bench checking from its ports that the reference words
+hold still while the correlator may be enabled; the four-state and scan shift simulations; the constraints
+of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8); the top's
+clock tree of the plan, with hold repaired one corner a session after the tree and after global route;
+routing corridors beside the keep-out (R14: 674 overflow after 25 global route rounds, against 5,713).
 
 Open:
 
-- the top's routing. The global route of the top does not converge around the keep-out and the centre
-  above it (5,713 overflow left), and the detailed router left 9,575 violations after two rounds and
-  put 348 wire shapes in the keep-out. The top's timing, slew and DRC misses follow from it (R11);
-- the top's whole sign-off run gives `SIGNOFF FAIL` (18 checks pass, 11 fail), with each failing check
-  listed in `signoff/pending`;
-- a scan chain of the top passes through the first stage of the `land_sync` synchronizer into a lockup
-  latch, which the crossings check rejects. The stitching script must keep it off chain ends;
-- the clk_div2 leaves arrive 27.5 ps before the read register, against the plan's window of 20 ps;
+- the top's routing. The global route of R14 leaves 674 overflow (315 on M4) at the corridors' upper ends,
+  at SRAM 4's pin edge under the partition row and between the read registers and SRAM 4. Its detailed
+  route, GDS and whole sign-off run have not been made yet, so R11's sign-off figures below still stand;
+- the top's whole sign-off run gives `SIGNOFF FAIL` (R11), with each failing check listed in
+  `signoff/pending`;
+- setup of the read chain: on R14's global route the select register to the read register misses by
+  415.4 ps at SS through the chain of AND-OR stages, and repair on the overflowing route made no pass
+  in 20 minutes (design review, CR-3);
+- the capture word registers' clock: the tree puts them 25.9 ps ahead of the read register, but on the
+  global route they were 67 ps late at SS and needed hold cells (CR-2);
+- the partition view's clock-tree insertion lies about 60 ps below the in-context tree, so the delay
+  pads balance the partitions against the top branch with that error;
+- capture flops are assigned to column branches by where they are placed, not by subcarrier;
 - the `pclk` tree's gated branches are not balanced with its free branch;
-- the reference registers' crossing into the fine correlator is listed as static on the write rule, and
-  the bench does not yet assert that they are stable while the correlator's enable is high;
 - flat timing: shift mode cannot be timed through the reference registers' clock gates in OpenSTA, whose
   gates pass no rising edge with the test enable held at 1, so its 1,024 scan inputs are reported as
   untimed;
 - a header whose plateau splits at its edge can give a detection 11 symbols off, outside the fine
   search (7 of 7,600 headers in the partition bench over 100 seeds);
-- the top's four surviving mutants and five control survivors need better tests;
-- the architecture changes since the plan (listed in `doc/design_review.rst`, section 2) have not had a
-  review of their own.
+- the top's surviving mutants (one in the draw of 30, four in the control draw) change nothing at the
+  top's ports; the partition bench catches three of them at its own ports;
+- `METRIC_POS` was chosen against the estimate on synthesized rather than placed counts (CR-1);
+- `make signoff` has not been run end to end from a clean checkout.
