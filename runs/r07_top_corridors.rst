@@ -76,5 +76,22 @@ behind partition 7. Hold is therefore repaired again after global route, one cor
     ff   hold      5.8       0.0     0      after
     ss   hold      6.2       0.0     0      after
 
-The shift mode's hold was repaired after the tree only. The detailed route of R14 was started on this
-database and is not recorded here.
+The shift mode's hold was repaired after the tree only.
+
+4 Detailed route of R14
+=======================
+
+The detailed route of R14 (8 threads, no round limit) took 21 minutes a round and was stopped in its
+third round, so it left no database. After two rounds it had 8,149 violations, against 9,575 in R11 from
+a route with 5,713 overflow. The router's own count by layer after the second round was::
+
+    Viol/Layer    M2     M3     M4     M5    M6
+    EOL          340    216    244     73    10
+    Metal Spc    168    481    234     91    20
+    Short        525    395    489    129    61
+    eolKeepOut  1320    729   1350    350    69
+
+Most are end-of-line keep-outs and shorts on M2 to M4, where the top reserves 25% of M2 and 5% of every
+other layer for the global router. The partition, which routes clean, reserves 45% of M2, 30% of M3,
+20% of M4 and 15% above. The lower global overflow therefore did not carry over to the detailed route,
+and the next run raises the top's reserves towards the partition's and judges them at global route.
