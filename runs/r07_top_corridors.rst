@@ -94,4 +94,9 @@ a route with 5,713 overflow. The router's own count by layer after the second ro
 Most are end-of-line keep-outs and shorts on M2 to M4, where the top reserves 25% of M2 and 5% of every
 other layer for the global router. The partition, which routes clean, reserves 45% of M2, 30% of M3,
 20% of M4 and 15% above. The lower global overflow therefore did not carry over to the detailed route,
-and the next run raises the top's reserves towards the partition's and judges them at global route.
+
+A global route of R14's tree database with the partition's reserves on M2 to M6 (and 15% on M7), in a
+session of its own outside the flow, left 5,418 overflow after 25 rounds (M6 2,155, M4 1,647, M2 1,147),
+against 674 with the top's. The strip has no room for those reserves everywhere, so the next run needs
+more horizontal room around the centre and SRAM 4's pin edge, or reserves set by region, judged at
+global route before the detailed route is started again.

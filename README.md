@@ -15,7 +15,8 @@ The picture is the routed top of run R11 (commit ab5dde8). `make final LEVEL=acq
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8). The
 top's whole sign-off run (R11) gives `SIGNOFF FAIL`. Its global route now leaves 674 overflow after 25
 rounds (R14, commit 48ad566), down from 5,713 (R11), since routing corridors were opened beside the
-keep-out, and the top's detailed route, GDS and sign-off run on that route are the next results.
+keep-out. Its detailed route still had 8,149 violations after two rounds and was stopped, so the top's
+GDS and sign-off run on the new floorplan are the next results.
 
 ## Documents
 
@@ -41,8 +42,7 @@ KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform of the installed
 It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
 --early` on the placed partition and the synthesized top, the four-state simulation and the IR-drop sum
-check, each with its planted fault. A run from a clean clone took 23 minutes on a loaded machine before
-coverage was added, 13 of them in the top's mutants.
+check, each with its planted fault. A run from a clean clone of commit 21db33e passed in 20 minutes.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
@@ -75,7 +75,7 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup -424 ps, hold -150 ps at SS (signoff) | R11, ab5dde8 | missed |
 | Hold in every mode and corner, flat | no violation | func SS -150.3 ps, FF -84.3 ps; shift SS -48.3, FF -68.8 ps; capture bus +68.2 ps at FF (estimate) | R11, ab5dde8 | missed |
-| Top routing | no overflow, no violation | global route 674 overflow after 25 rounds (R14, 48ad566); detailed route 9,575 router violations (R11, ab5dde8) | R14, R11 | missed |
+| Top routing | no overflow, no violation | global route 674 overflow after 25 rounds; detailed route 8,149 router violations after two rounds, stopped (R14, 48ad566) | R14 | missed |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
 | Utilization, top | 52% | 52.2% routed | R11, ab5dde8 | missed by 0.2 points |
 | Channels | at most 12 um | 3.186 um | R11, ab5dde8 | met |
@@ -109,7 +109,11 @@ Open:
 
 - the top's routing. The global route of R14 leaves 674 overflow (315 on M4) at the corridors' upper ends,
   at SRAM 4's pin edge under the partition row and between the read registers and SRAM 4. Its detailed
-  route, GDS and whole sign-off run have not been made yet, so R11's sign-off figures below still stand;
+  route had 8,149 violations after two rounds, mostly end-of-line keep-outs and shorts on M2 to M4, where
+  the top reserves far less for the global router than the partition. With the partition's reserves the
+  global route left 5,418 overflow, so the strip needs more horizontal room or reserves set by region
+  (`runs/r07_top_corridors.rst`). No GDS or sign-off run was made on R14, so R11's sign-off figures below
+  still stand;
 - the top's whole sign-off run gives `SIGNOFF FAIL` (R11), with each failing check listed in
   `signoff/pending`;
 - setup of the read chain: on R14's global route the select register to the read register misses by
