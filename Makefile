@@ -171,12 +171,11 @@ endef
 # and again after global route. The shift mode's hold is repaired after the
 # tree only.
 define run_hold_sessions
-@for mode in $(2); do for corner in ff ss; do \
-  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$mode, $$corner)"; \
-  HOLD_STAGE=$(1) HOLD_MODE=$$mode CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) \
-    $(HOLD_SCRIPT) > $(LOGS)/$(1)_hold_$${mode}_$$corner.log 2>&1 \
-    || { tail -40 $(LOGS)/$(1)_hold_$${mode}_$$corner.log; exit 1; }; \
-done; done
+@for corner in ff ss; do \
+  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$corner)"; \
+  HOLD_STAGE=$(1) CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) $(HOLD_SCRIPT) \
+    > $(LOGS)/$(1)_hold_$$corner.log 2>&1 || { tail -40 $(LOGS)/$(1)_hold_$$corner.log; exit 1; }; \
+done
 endef
 
 cts:   $(BUILD)/4_cts.odb
@@ -190,17 +189,16 @@ $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
 	$(call run_route_stage,$(CTS_SCRIPT),4_1_cts,$(THREADS),$(CTS_CORNERS))
-	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,4_1_cts,func))
+	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,4_1_cts))
 	$(call run_route_stage,flow/cts_shift.tcl,4_2_cts_shift,$(THREADS))
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) $(if $(HOLD_SCRIPT),grt_corners="$(GRT_CORNERS)") -- $(ROUTE_SESSION) \
-	  $(GRT_SCRIPT) flow/grt_$(TAG).tcl flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) \
-	  $(if $(HOLD_SCRIPT),$(SDC_SHIFT)) $(BUILD)/4_cts.odb
+	  $(GRT_SCRIPT) flow/grt_$(TAG).tcl flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) $(BUILD)/4_cts.odb
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
 	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS),$(GRT_CORNERS))
-	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt,func))
+	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt))
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \

@@ -134,8 +134,8 @@ verdict rx_over_partition [expr {$rx_faults == 0}] "$rx_faults rx pins outside t
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
-# Top edges 1.5 um below the partition row, none over the keep-out and at
-# least 1.5 um from it, 0 to 3 west of it and 4 to 7 east.
+# Top edges 1.5 um below the partition row, none over the keep-out and a
+# corridor of at least 8 um from it, 0 to 3 west of it and 4 to 7 east.
 lassign $keep_out keep_width keep_height
 set centre  [expr {([$die xMin] + [$die xMax]) / 2}]
 set keep_x0 [expr {$centre - round($keep_width * $dbu / 2)}]

@@ -265,10 +265,10 @@ tapcell \
 # ----------------------------------------------------------------------------
 # Corridors
 # ----------------------------------------------------------------------------
-# The corridors hold no logic, so that their M2 and M3 tracks stay free
-# for the nets that climb them. The blockages are soft: global placement
-# keeps out, while the endcaps and taps beside the keep-out stay legal.
-# Hard ones left 280 endcaps outside a usable row (DPL-0004).
+# Global placement keeps logic out of the corridors, so that their M2 and
+# M3 tracks stay free for the nets that climb them. The blockages are soft,
+# because hard ones left 280 endcaps beside the keep-out outside a usable
+# row (DPL-0004). Legalization and repair may still put cells there.
 set west_box [[dict get $srams 3] getBBox]
 set east_box [[dict get $srams 4] getBBox]
 foreach box [list [list [$west_box xMax] 0 [um $keepout_west] [um $keepout_height]] \

@@ -15,7 +15,6 @@ set layer_adjustments {
 }
 set congestion_rounds 25
 
-# Repair, with the partition's margins
-set route_setup_margin     5
+# Electrical repair, with the partition's margins
 set slew_margin_pct        20
 set capacitance_margin_pct 10

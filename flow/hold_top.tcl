@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_top.tcl  Top hold repair, one mode and corner a session
+# hold_top.tcl  Top hold repair, one corner a session
 # ============================================================================
 # With both corners loaded, clk_div2 takes the slow corner's latency up to
 # its clock gate at the fast corner too. The fast corner's hold then shows
@@ -11,23 +11,14 @@ source $flow_dir/cts_top.tcl
 suppress_message STA 1111
 
 set stage  $::env(HOLD_STAGE)
-set mode   $::env(HOLD_MODE)
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   error "hold_top: one corner a session, not $corners"
 }
 
-# In the shift mode scan enable is free, so the SI paths of every chain are
-# timed and repaired.
-switch $mode {
-  func    { set sdc $::env(SDC_FUNC) }
-  shift   { set sdc $::env(SDC_SHIFT) }
-  default { error "hold_top: mode must be func or shift, not $mode" }
-}
-
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
-read_constraints $sdc
+read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 apply_dont_use
 apply_parasitics
@@ -39,7 +30,7 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-report_slack_figures ${stage}_hold_${mode}_${corner}_unrepaired $mode
+report_slack_figures ${stage}_hold_${corner}_unrepaired func
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -49,7 +40,7 @@ if {$routed} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/${stage}_hold_${mode}_${corner}_congestion.rpt
+    -congestion_report_file $report_dir/${stage}_hold_${corner}_congestion.rpt
 } else {
   detailed_placement
 }
@@ -65,5 +56,5 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-report_slack_figures ${stage}_hold_${mode}_${corner} $mode
+report_slack_figures ${stage}_hold_${corner} func
 write_db $build_dir/$stage.odb

@@ -24,8 +24,10 @@ climb beside the keep-out to the space above it. SRAMs 3 and 4 stood 1.871 um fr
 =======
 
 SRAMs 3 and 4 now stand 8.783 um clear of the keep-out (logic columns 17.294 um), and a soft placement
-blockage keeps the cells out of each corridor up to the keep-out's top edge (``flow/floorplan_top.tcl``).
-A hard blockage left 280 endcaps beside the keep-out outside a usable row (DPL-0004), so it is soft.
+blockage on each corridor, up to the keep-out's top edge, keeps global placement out
+(``flow/floorplan_top.tcl``). A hard blockage left 280 endcaps beside the keep-out outside a usable row
+(DPL-0004), so it is soft, and legalization and repair still put cells there: 194 and 191 um² in R13,
+against 283 and 254 um² in R12 without the blockages.
 The same runs took in the findings of the review of the changes (design review, section 3): the exit
 latches on the top branch and the scan pins under their partitions, the divider branch padded against
 the word registers, the core straps down to the SRAM bottom edge, the read registers spread over every
