@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  Four-state and scan shift simulations
+# checks.mk  Four-state and scan shift simulations, proofs
 # ============================================================================
 # Neither target builds its inputs. A missing netlist, database or chain
 # file fails the check, so run the flow first.
@@ -7,7 +7,7 @@ CHECKS_BUILD   := build/checks
 CHECKS_PYTHON  := $(or $(PYTHON),python3)
 CHECKS_THREADS := $(or $(THREADS),4)
 
-.PHONY: four-state four-state-fault scan-shift scan-shift-top scan-shift-fault
+.PHONY: four-state four-state-fault scan-shift scan-shift-top scan-shift-fault proof proof-fault
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
@@ -43,3 +43,27 @@ scan-shift-fault:
 	  echo "scan-shift-fault: the swapped scan inputs passed the check"; exit 1; \
 	fi
 	@echo "scan-shift-fault: swapped scan inputs caught"
+
+# ----------------------------------------------------------------------------
+# Proofs of timing exceptions
+# ----------------------------------------------------------------------------
+# The read register's two-cycle select path. With the phase taken from a
+# free input the proof must fail.
+PROOF_BUILD := $(abspath $(CHECKS_BUILD))/proof
+
+proof:
+	@mkdir -p $(PROOF_BUILD)
+	cd checks/formal && sby -f -d $(PROOF_BUILD)/readout_select readout_select.sby proof > $(PROOF_BUILD)/readout_select.log 2>&1 \
+	  || { tail -20 $(PROOF_BUILD)/readout_select.log; exit 1; }
+	@grep -q "DONE (PASS" $(PROOF_BUILD)/readout_select.log
+	@echo "proof: readout_select passed"
+
+proof-fault:
+	@mkdir -p $(PROOF_BUILD)
+	@if (cd checks/formal && sby -f -d $(PROOF_BUILD)/readout_select_fault readout_select.sby fault \
+	    > $(PROOF_BUILD)/readout_select_fault.log 2>&1); then \
+	  echo "proof-fault: the free phase passed the proof"; exit 1; \
+	fi
+	@grep -q "DONE (FAIL" $(PROOF_BUILD)/readout_select_fault.log \
+	  || { echo "proof-fault: the proof did not run"; tail -20 $(PROOF_BUILD)/readout_select_fault.log; exit 1; }
+	@echo "proof-fault: free phase caught"

@@ -19,6 +19,14 @@ create_clock -name clk_dsp -period 1000 [get_ports clk_dsp]
 set_clock_uncertainty -setup 30 [get_clocks clk_dsp]
 set_clock_uncertainty -hold  10 [get_clocks clk_dsp]
 
+# Read select. rd_sub_q is loaded one cycle after a read request and the
+# read register two cycles after it, and rd_sub_q never changes at the edge
+# in between, because requests are taken only on alternate cycles
+# (checks/formal/readout_select.sby proves it). Setup moves to the second
+# edge and hold stays at the launch edge.
+set_multicycle_path -setup 2 -from [get_cells {u_readout.rd_sub_q[*]_reg}] -to [get_cells {rd_data[*]_reg}]
+set_multicycle_path -hold  1 -from [get_cells {u_readout.rd_sub_q[*]_reg}] -to [get_cells {rd_data[*]_reg}]
+
 # ----------------------------------------------------------------------------
 # clk_div2
 # ----------------------------------------------------------------------------

@@ -231,8 +231,10 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - C3 puts up to five gates in series. In R11 the path from SRAM 0 to the read register missed
        setup by 170.6 ps at SS through unbuffered AO21x1 stages with slews up to 528 ps.
      - medium
-     - Setup and slew are repaired after global route. The select path ``rd_sub_q`` to ``rd_data`` is
-       timed as a single-cycle path, the stricter case, so it needs no exception.
+     - Setup and slew are repaired after global route. The select path ``rd_sub_q`` to ``rd_data``
+       missed by 415.4 ps at SS on R14's global route, through the select's fanout of 2,048 and the
+       chain. It has two ``clk_dsp`` cycles by the read sequence, and now carries a multicycle path of 2,
+       proved on the RTL (plan, section 3.3). The SRAM read to the read register stays single-cycle.
      - open until a routed top passes sign-off setup
    * - CR-4
      - C5's FF session guards setup at FF only. In R10 SS setup fell from +1.0 ps to -4.6 ps in it.

@@ -216,6 +216,16 @@ first word of the next offset during the last positions of the current one. One 
 so the read path has 8 ``clk_div2`` cycles per word and the 144 reads of a search hide behind the position
 cycles.
 
+A read request is taken in the first ``clk_dsp`` cycle of a ``clk_div2`` cycle. The SRAM select and address
+registers load at the next edge, the SRAM reads at the edge after, and the read register loads at the third
+edge. Requests are taken only on alternate ``clk_dsp`` cycles, so the select register ``rd_sub_q`` never
+changes at the edge before a load of the read register. The path from ``rd_sub_q`` through the read chains
+to the read register therefore has two ``clk_dsp`` cycles, and the top's functional constraints give it a
+multicycle path of 2 for setup, with hold kept at the launch edge. The formal proof
+``checks/formal/readout_select.sby`` (``make proof``) shows the property on the RTL of ``acq_clock`` and
+``acq_readout`` from any state after a reset, and fails when the read side's phase is taken from a free
+input (``make proof-fault``). The SRAM's read output to the read register stays a single-cycle path.
+
 3.4 Scheduling, results and configuration
 -----------------------------------------
 

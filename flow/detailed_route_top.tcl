@@ -13,9 +13,14 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router stops after a bounded number of rounds, so that a route that
+# does not converge still gives a database whose violations sign-off counts.
+# Each round writes its violations, to map where they lie.
+set route_rounds 10
 detailed_route \
   -output_drc           $report_dir/5_2_route_drc.rpt \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter      $route_rounds \
   -verbose              1
 set violations [drt::detailed_route_num_drvs]
 

@@ -118,7 +118,11 @@ set core_rows [expr {int(ceil(($own_area + 8 * $part_width * $part_height + $kee
 set strip_rows [expr {$core_rows - $fixed_rows}]
 
 # The strip must hold an SRAM under the row with a band of rows below it.
-set min_strip_rows [expr {int(ceil(($sram_height + 1.5 + 9.0) / $row_height))}]
+# The band is 15 um, above what the utilization alone gives. With 10.2 um,
+# 46% of the detailed route's violations lay in the band (R14), where the
+# fine correlator spreads along it and the read chains pass under the SRAMs.
+set band_height    15.0
+set min_strip_rows [expr {int(ceil(($sram_height + 1.5 + $band_height) / $row_height))}]
 if {$strip_rows < $min_strip_rows} {
   set strip_rows $min_strip_rows
   set core_rows  [expr {$strip_rows + $fixed_rows}]

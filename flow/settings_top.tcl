@@ -8,15 +8,13 @@ set max_routing_layer  M7
 set min_clock_layer    M4
 
 # Placement
-# The strip's own cell density is low (its area is mostly SRAM), so the
-# target density only spreads the logic columns. At 0.55, with the read
-# registers fixed above the keep-out, global placement diverged (GPL-0305).
-set place_density      0.62
-# Routability-driven placement diverged here (GPL-0305 after 21 rounds), so
-# the top is placed for timing alone. Global placement reverts to its best
-# snapshot near 20% overflow once the second timing-driven round has
-# buffered; without that buffering the snapshot had 20% more wire (R13).
-set place_options      {}
+# Global placement diverged near 20% overflow in every run up to R14, just
+# after its second timing-driven round, and kept a snapshot with the centre
+# above the keep-out packed full. With that round moved to 35% overflow and
+# bins of 1.8 x 1.0 um it converged to 10% (trials on R14's floorplan), and a
+# density of 0.55 then gave the space above the keep-out 0.58 against 0.64.
+set place_density      0.55
+set place_options      {-timing_driven_net_reweight_overflow {64 35} -bin_grid_count 256}
 
 # Timing setup
 # The reset pins have no input delay by design, and OpenSTA sees clk_dsp at
