@@ -33,7 +33,8 @@ GDS and sign-off run on the new floorplan are the next results.
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off: only
 `SIGNOFF PASS` at every level is signed off. It also needs Yosys with `read_slang`, OpenROAD, Verilator,
 KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform of the installed OpenROAD flow under
-`$FLOW_HOME` (default `/opt/orfs/flow`). Icarus Verilog comes from Debian's `iverilog` package.
+`$FLOW_HOME` (default `/opt/orfs/flow`), and SymbiYosys (`sby`) with Yices for the proofs. Icarus Verilog
+comes from Debian's `iverilog` package.
 
 ## Test command
 
@@ -41,8 +42,8 @@ KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform of the installed
 
 It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
---early` on the placed partition and the synthesized top, the four-state simulation and the IR-drop sum
-check, each with its planted fault. A run from a clean clone of commit 21db33e passed in 20 minutes.
+--early` on the placed partition and the synthesized top, the four-state simulation, the proof of the
+read select's two-cycle path and the IR-drop sum check, each with its planted fault. A run from a clean clone of commit 21db33e passed in 20 minutes.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
@@ -55,6 +56,7 @@ checks; it takes hours. The own checks outside CI are listed below.
 | `make ir-sum` | the two levels' static drops added per rail, from their sign-off reports | `make ir-sum-fault` |
 | `make flat-timing` | flat OpenSTA timing of both levels' final netlists and SPEF, func and shift, SS and FF, skew and insertion per domain | `make flat-timing-fault` |
 | `make four-state` | Icarus four-state simulation, no unknown control output after reset | `make four-state-fault` |
+| `make proof` | k-induction proof that the read select never changes at the edge before a read register load, the reason for its multicycle path | `make proof-fault` |
 | `make scan-shift`, `make scan-shift-top` | a flush through every scan chain of the final netlists (about 4 and 27 minutes) | `make scan-shift-fault` |
 
 ## Targets and results
