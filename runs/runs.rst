@@ -39,6 +39,8 @@ R13   929f0da   acq_top   global route    n/a       n/a        n/a        17,055
                           (15 rounds)
 R14   48ad566   acq_top   global route    -415.4    -70,247    +5.8       674     n/a         5,309.9      r07_top_corridors.rst
                           (25 rounds)
+R15   76534d5   acq_top   global route    -83.8     n/a        -28.8      0       n/a         n/a          r08_top_band.rst
+                          (11 rounds)
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -57,3 +59,6 @@ R12 ran the corridors without placement blockages on a working tree that 929f0da
 its global route was stopped at 50 rounds without converging. R14's slacks are the flow's on the global
 route at SS, with hold at FF after the hold sessions, and its area is that of the global route stage
 before them.
+R15's slacks are the flow's on the global route at SS after its repair, with hold at SS before the hold
+sessions, which were cut off when the machine was replaced. Its total negative slack and area were not
+read before then.
