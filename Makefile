@@ -324,7 +324,8 @@ CI_OUT  := build/ci
 CI_JOBS ?= 12
 
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow check-floorplan-faults four-state four-state-fault proof proof-fault ir-sum-fault ci-early
+ci: ci-function ci-flow check-floorplan-faults four-state four-state-fault proof proof-fault \
+    proof-reference proof-reference-fault ir-sum-fault ci-early
 	@echo "ci: all steps passed"
 
 ci-function:

@@ -7,7 +7,8 @@ CHECKS_BUILD   := build/checks
 CHECKS_PYTHON  := $(or $(PYTHON),python3)
 CHECKS_THREADS := $(or $(THREADS),4)
 
-.PHONY: four-state four-state-fault scan-shift scan-shift-top scan-shift-fault proof proof-fault
+.PHONY: four-state four-state-fault scan-shift scan-shift-top scan-shift-fault proof proof-fault \
+        proof-reference proof-reference-fault
 
 # ----------------------------------------------------------------------------
 # Four-state simulation
@@ -67,3 +68,22 @@ proof-fault:
 	@grep -q "DONE (FAIL" $(PROOF_BUILD)/readout_select_fault.log \
 	  || { echo "proof-fault: the proof did not run"; tail -20 $(PROOF_BUILD)/readout_select_fault.log; exit 1; }
 	@echo "proof-fault: free phase caught"
+
+# The reference words into the fine correlator, static by the write lock.
+# With the correlator on a free enable the bounded search must find a write.
+proof-reference:
+	@mkdir -p $(PROOF_BUILD)
+	cd checks/formal && sby -f -d $(PROOF_BUILD)/reference_crossing reference_crossing.sby proof > $(PROOF_BUILD)/reference_crossing.log 2>&1 \
+	  || { tail -20 $(PROOF_BUILD)/reference_crossing.log; exit 1; }
+	@grep -q "DONE (PASS" $(PROOF_BUILD)/reference_crossing.log
+	@echo "proof-reference: reference_crossing passed"
+
+proof-reference-fault:
+	@mkdir -p $(PROOF_BUILD)
+	@if (cd checks/formal && sby -f -d $(PROOF_BUILD)/reference_crossing_fault reference_crossing.sby fault \
+	    > $(PROOF_BUILD)/reference_crossing_fault.log 2>&1); then \
+	  echo "proof-reference-fault: the free enable passed the proof"; exit 1; \
+	fi
+	@grep -q "DONE (FAIL" $(PROOF_BUILD)/reference_crossing_fault.log \
+	  || { echo "proof-reference-fault: the proof did not run"; tail -20 $(PROOF_BUILD)/reference_crossing_fault.log; exit 1; }
+	@echo "proof-reference-fault: free enable caught"

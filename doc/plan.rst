@@ -241,8 +241,12 @@ keeps them constant over that time, so this crossing is static. The top testbenc
 ports in every run: while the correlator may be enabled (from the ``CTRL`` write that sets ``ENABLE`` to
 the first ``STATUS`` read with ``BUSY`` low after it is cleared), an accepted reference write or a
 reference read that differs from its value at ``ENABLE`` fails the run, and all 32 words are read back at
-the end. The bench may not reach inside the design, so there is no assertion on the correlator's own copy
-of the enable. A value that changes and changes back between two reads is caught only through the results.
+the end. The bench may not reach inside the design, so a k-induction proof on ``acq_apb`` and ``acq_fine``
+covers the correlator's own side (``make proof-reference``). No reference word changes while its
+synchronized enable, a running search, a held result or its busy flag is high. The proof assumes at
+least two ``clk_div2`` edges between ``pclk`` edges and an APB3 master that holds its access, and it
+covers the functional mode only. After a ``PRESETn`` the busy synchronizer is cleared, so the lock then
+rests on that clock ratio alone, and the proof fails with one edge per ``pclk`` period.
 
 4 Resets
 ========

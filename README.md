@@ -42,8 +42,9 @@ comes from Debian's `iverilog` package.
 
 It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
---early` on the placed partition and the synthesized top, the four-state simulation, the proof of the
-read select's two-cycle path and the IR-drop sum check, each with its planted fault. A run from a clean clone of commit 21db33e passed in 20 minutes.
+--early` on the placed partition and the synthesized top, the four-state simulation, the proofs of the
+read select's two-cycle path and of the reference crossing, and the IR-drop sum check, each with its
+planted fault. A run from a clean clone of commit 21db33e passed in 20 minutes.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
@@ -57,6 +58,7 @@ checks; it takes hours. The own checks outside CI are listed below.
 | `make flat-timing` | flat OpenSTA timing of both levels' final netlists and SPEF, func and shift, SS and FF, skew and insertion per domain | `make flat-timing-fault` |
 | `make four-state` | Icarus four-state simulation, no unknown control output after reset | `make four-state-fault` |
 | `make proof` | k-induction proof that the read select never changes at the edge before a read register load, the reason for its multicycle path | `make proof-fault` |
+| `make proof-reference` | k-induction proof that no reference word changes while the fine correlator's synchronized enable, search, held result or busy flag is high, the reason for the reference words' bounded crossing with no hold check | `make proof-reference-fault` |
 | `make scan-shift`, `make scan-shift-top` | a flush through every scan chain of the final netlists (about 4 and 27 minutes) | `make scan-shift-fault` |
 
 ## Targets and results
@@ -102,7 +104,8 @@ RTL change needs a reason from a report, a review or a failing test.
 Closed: the specification and review table, with the review of the eight changes since the plan
 (`doc/design_review.rst`, section 3); the reference models; the RTL of both levels, now frozen; both
 benches with coverage and mutants passing, the top bench checking from its ports that the reference words
-hold still while the correlator may be enabled; the four-state and scan shift simulations; the constraints
+hold still while the correlator may be enabled, and a proof of the same at the correlator's own
+synchronized enable (`make proof-reference`); the four-state and scan shift simulations; the constraints
 of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8); the top's
 clock tree of the plan, with hold repaired one corner a session after the tree and after global route;
 routing corridors beside the keep-out (R14: 674 overflow after 25 global route rounds, against 5,713).
@@ -134,5 +137,11 @@ Open:
   search (7 of 7,600 headers in the partition bench over 100 seeds);
 - the top's surviving mutants (one in the draw of 30, four in the control draw) change nothing at the
   top's ports; the partition bench catches three of them at its own ports;
+- the reference words' write lock holds after an APB reset only through the clock ratio. The reset
+  also clears the busy synchronizer, so a write can complete two `pclk` edges after it. The proof
+  assumes at least two `clk_div2` edges between `pclk` edges, and fails with one, so the margin at the
+  specified clocks is about two. The proof also assumes an APB3 master that holds its address and
+  controls through the access, models the clock gate as a latch and an AND, and covers the functional
+  mode only;
 - `METRIC_POS` was chosen against the estimate on synthesized rather than placed counts (CR-1);
 - `make signoff` has not been run end to end from a clean checkout.
