@@ -39,6 +39,7 @@ ifeq ($(LEVEL),acq_part)
   EXTRA_GDS        :=
   GDS_EMPTY_CELLS  :=
   HOLD_SCRIPT      :=
+  ECO_SCRIPT       :=
 else ifeq ($(LEVEL),acq_top)
   DESIGN_JSON      := design.json
   SYNTH_STUBS      := $(PLATFORM)/verilog/fakeram7_64x256.sv
@@ -54,6 +55,7 @@ else ifeq ($(LEVEL),acq_top)
   EXTRA_GDS        := build/acq_part/6_final.gds
   GDS_EMPTY_CELLS  := fakeram.*
   HOLD_SCRIPT      := flow/hold_top.tcl
+  ECO_SCRIPT       := flow/eco_top.tcl
 else
   $(error LEVEL is acq_part or acq_top)
 endif
@@ -81,7 +83,7 @@ define run_openroad
 	@$(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn place cts grt route final count ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final count ci-flow check-floorplan check-floorplan-faults early clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -207,10 +209,38 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/route | $(LIBS)
 	$(call run_route_stage,$(DRT_SCRIPT),5_2_route,$(ROUTE_THREADS))
 
-$(STAMPS)/final: $(BUILD)/5_2_route.odb FORCE
+# The top's routed database gets a timing ECO, one corner a session, fast
+# first: hold at FF, then setup and hold at SS, each on extracted parasitics
+# with an incremental route of the nets that it changed.
+ifneq ($(ECO_SCRIPT),)
+FINAL_INPUT := $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_3_eco.odb
+
+$(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) $(ECO_SCRIPT) \
+	  flow/cts_$(TAG).tcl $(SDC_FUNC) $(BUILD)/5_2_route.odb
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(BUILD)/5_3_eco_in.odb
+	@cp $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_in.odb
+	@for corner in ff ss; do \
+	  echo "openroad $(ECO_SCRIPT) ($(LEVEL), $$corner, $(ROUTE_THREADS) threads)"; \
+	  ECO_INPUT=$(BUILD)/5_3_eco_in.odb CORNERS=$$corner THREADS=$(ROUTE_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_SCRIPT) \
+	    > $(LOGS)/5_3_eco_$$corner.log 2>&1 || { tail -40 $(LOGS)/5_3_eco_$$corner.log; exit 1; }; \
+	  mv $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_in.odb; \
+	done
+	@mv $(BUILD)/5_3_eco_in.odb $(BUILD)/5_3_eco.odb
+else
+FINAL_INPUT := $(BUILD)/5_2_route.odb
+endif
+export FINAL_INPUT
+
+$(STAMPS)/final: $(FINAL_INPUT) FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) python="$(PYTHON_EXE)" -- $(ROUTE_SESSION) flow/final.tcl \
 	  flow/final_shift.tcl flow/layout_image.py $(SDC_FUNC) $(SDC_SHIFT) $(KLAYOUT_TECH) \
-	  $(CELL_GDS) $(EXTRA_GDS) $(BUILD)/5_2_route.odb
+	  $(CELL_GDS) $(EXTRA_GDS) $(FINAL_INPUT)
 
 # The GDS is streamed from the DEF with the platform's layer map, the cells
 # kept as instances of the kit's layouts and the partition's GDS. The SRAM

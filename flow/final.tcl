@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
 suppress_message STA 1111
 
-read_db $build_dir/5_2_route.odb
+read_db $::env(FINAL_INPUT)
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -1,0 +1,307 @@
+# ============================================================================
+# eco_top.tcl  Top post-route timing ECO, one corner a session
+# ============================================================================
+# Each corner is repaired alone, as in the hold sessions, because with both
+# loaded the fast corner takes the slow corner's clk_div2 latency.
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/stage_reports.tcl
+source $flow_dir/cts_top.tcl
+suppress_message STA 1111
+
+set corner [lindex $corners 0]
+if {[llength $corners] != 1} {
+  error "eco_top: one corner a session, not $corners"
+}
+set stage 5_3_eco_$corner
+
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+apply_dont_use
+apply_parasitics
+apply_routing_layers
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# OpenRCX reorders every wire and drops the router's patches on the way.
+# The wires are copied aside and put back once the SPEF is written, and the
+# extracted segments are taken out of the database again.
+proc extract_routed {spef} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend saved $net $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  set nets {}
+  foreach {net copy} $saved {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    lappend nets $net
+  }
+  $block destroyParasitics $nets
+  read_spef -corner $::corner $spef
+}
+
+# Worst and total negative slack at the session's corner, in ps
+proc slack_figures {} {
+  set scene [lindex [sta::scenes] 0]
+  set figures {}
+  foreach {check side} {setup max hold min} {
+    dict set figures ${check}_wns [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+    dict set figures ${check}_tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+  }
+  return $figures
+}
+
+proc placement_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] \
+      [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+# The pins of each net by instance, master, location and pin. The pin name
+# is part of it because a pin swap moves a net within one instance.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getOrigin] \
+        [$inst getOrient] [[$iterm getMTerm] getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc write_summary {figures} {
+  set handle [open $::report_dir/${::stage}_summary.txt w]
+  dict for {name value} $figures {
+    if {[string is double -strict $value]} {
+      set value [format %.1f $value]
+    }
+    puts $handle [format "%-24s %12s" $name $value]
+  }
+  close $handle
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing before repair
+# ----------------------------------------------------------------------------
+set unrouted [unrouted_nets]
+if {$unrouted} {
+  error "$::env(ECO_INPUT) is not detail-routed: $unrouted signal nets have no wire"
+}
+
+define_process_corner -ext_model_index 0 X
+extract_routed $build_dir/${stage}_unrepaired.spef
+report_slack_figures ${stage}_unrepaired func
+set before [slack_figures]
+
+set repair_setup [expr {$corner eq "ss" && [dict get $before setup_wns] < 0}]
+set repair_hold  [expr {[dict get $before hold_wns] < 0}]
+if {!$repair_setup && !$repair_hold} {
+  puts "eco_top: nothing misses at $corner, the database is written unchanged"
+  write_summary [dict create \
+    cells_added          0 \
+    cells_removed        0 \
+    cells_resized        0 \
+    nets_rerouted        0 \
+    access_nets_rerouted 0 \
+    drc_violations       not_routed \
+    setup_wns_before_ps  [dict get $before setup_wns] \
+    setup_wns_after_ps   [dict get $before setup_wns] \
+    setup_tns_before_ps  [dict get $before setup_tns] \
+    setup_tns_after_ps   [dict get $before setup_tns] \
+    hold_wns_before_ps   [dict get $before hold_wns] \
+    hold_wns_after_ps    [dict get $before hold_wns] \
+    hold_tns_before_ps   [dict get $before hold_tns] \
+    hold_tns_after_ps    [dict get $before hold_tns]]
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+set instances_before [placement_state]
+set nets_before      [net_signatures]
+
+if {$corner eq "ss"} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that the repair left as they were are locked, not those it resized,
+# since a resized cell that cannot move would overlap its neighbours.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name]} {
+    continue
+  }
+  lassign [dict get $instances_before $name] master origin status
+  if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getOrigin] eq $origin} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+set instances_after [placement_state]
+set cells_added   0
+set cells_resized 0
+dict for {name state} $instances_after {
+  if {![dict exists $instances_before $name]} {
+    incr cells_added
+  } elseif {[lindex [dict get $instances_before $name] 0] ne [lindex $state 0]} {
+    incr cells_resized
+  }
+}
+set cells_removed [expr {[dict size $instances_before] + $cells_added - [dict size $instances_after]}]
+
+set nets_after [net_signatures]
+set nets_rerouted 0
+dict for {name pins} $nets_after {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+    continue
+  }
+  incr nets_rerouted
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_top: $cells_added cells added, $cells_resized resized, $cells_removed removed, $nets_rerouted nets to reroute"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $report_dir/${stage}_congestion.rpt
+
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the repair did not touch. The wires of the nets named are destroyed
+# and the route is run again, at most twice.
+set route_rounds 10
+set route_log    $report_dir/${stage}_route.log
+set route_command [list detailed_route \
+  -output_drc      $report_dir/${stage}_drc.rpt \
+  -droute_end_iter $route_rounds \
+  -verbose         1]
+set access_nets_rerouted 0
+set attempts 0
+while {[catch {tee -file $route_log $route_command} message]} {
+  incr attempts
+  if {$message ne "DRT-1231" || $attempts > 2} {
+    error "eco_top: detailed route failed ($message) after $attempts attempts"
+  }
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {[string match PIN/* $pin]} {
+      set term [$block findBTerm [string range $pin 4 end]]
+    } else {
+      set split [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set term  [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "eco_top: DRT-1231 names $pin, which has no net"
+    }
+    lappend nets [$term getNet]
+  }
+  if {![llength $nets]} {
+    error "eco_top: DRT-1231 without a pin name in $route_log"
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr access_nets_rerouted
+    }
+  }
+  puts "eco_top: DRT-1231, $access_nets_rerouted nets rerouted for pin access"
+}
+set violations [drt::detailed_route_num_drvs]
+
+set unrouted [unrouted_nets]
+if {$unrouted} {
+  error "eco_top: $unrouted signal nets have no wire after the detailed route"
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_placement -verbose
+global_connect
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Extracted timing after repair
+# ----------------------------------------------------------------------------
+extract_routed $build_dir/${stage}.spef
+report_slack_figures $stage func
+set after [slack_figures]
+
+write_summary [dict create \
+  cells_added          $cells_added \
+  cells_removed        $cells_removed \
+  cells_resized        $cells_resized \
+  nets_rerouted        $nets_rerouted \
+  access_nets_rerouted $access_nets_rerouted \
+  drc_violations       $violations \
+  setup_wns_before_ps  [dict get $before setup_wns] \
+  setup_wns_after_ps   [dict get $after setup_wns] \
+  setup_tns_before_ps  [dict get $before setup_tns] \
+  setup_tns_after_ps   [dict get $after setup_tns] \
+  hold_wns_before_ps   [dict get $before hold_wns] \
+  hold_wns_after_ps    [dict get $after hold_wns] \
+  hold_tns_before_ps   [dict get $before hold_tns] \
+  hold_tns_after_ps    [dict get $after hold_tns]]
+if {$violations} {
+  puts "eco_top: $violations routing violations are left"
+}
+write_db $build_dir/5_3_eco.odb
