@@ -391,9 +391,12 @@ specification's 12 um. Partition ``k`` lies at x = 6.912 + 56.16·``k`` um, so t
 56.16 + 52.974 = 459.918 um wide. The height follows from the area. The core width of 457.758 um needs
 (33,828 + 8 × 9,811.8 + 718) / (457.758 × 0.27) = 915 rows, where 718 um² is the part of the keep-out inside
 the core. They are the 686 rows of the partition row, a north band of 11 rows (2.97 um) for the rx port
-buffers and a strip of 218 rows (58.86 um). With the inset of 1.08 um the die is 459.918 x 249.210 um, and
-the partition row sits at y = 59.94 um. The core less the partitions and the keep-out gives the top
-33,877 um², so the expected utilization is 51.9%.
+buffers and a strip of 218 rows (58.86 um). The strip must also hold an SRAM (46.8 um) above a gap of
+1.5 um and a band of 15 um, which takes 235 rows (63.45 um), so the band sets the strip. With the inset of
+1.08 um the die is 459.918 x 253.800 um, and the partition row sits at y = 64.53 um. The core less the
+partitions and the keep-out gives the top 35,978 um², so the expected utilization is 48.9%. The band was
+10.2 um, from the area alone, until R15. It held 46% of the detailed route's violations in R14, so it
+was widened.
 
 The floorplan figures are listed below.
 
@@ -403,12 +406,13 @@ Item                        Figure                                        Source
 Partition cells and area    27,550 cells, 4,238.3 um² synthesized         R1
 Partition outline           52.974 x 185.22 um, core 50.814 x 183.06 um   R3
 Partition utilization       54.7% placed, 55.8% after global route        R3, R5
-Partition row               R0, x = 6.912 + 56.16·k um, y = 59.94 um      top floorplan derivation
+Partition row               R0, x = 6.912 + 56.16·k um, y = 64.53 um      top floorplan derivation
 Channels                    3.186 um                                      top floorplan derivation
 Top own area                5,142 um² cells, 12,449 um² SRAMs             top floorplan derivation
-Die                         459.918 x 249.210 um                          top floorplan derivation
-Top utilization             52.0% expected, 51.3% placed                  first top placement
-South strip                 58.86 um (218 rows), full width               top floorplan derivation
+Die                         459.918 x 253.800 um                          top floorplan derivation
+Top utilization             48.9% expected                                top floorplan derivation
+South strip                 63.45 um (235 rows), full width               top floorplan derivation
+SRAMs                       y = 16.224 to 63.024 um                       top floorplan derivation
 Keep-out                    30 x 25 um, x = 214.959 to 244.959 um,        centred on the south edge
                             y = 0 to 25 um
 ==========================  ============================================  ====================================
@@ -440,7 +444,7 @@ No SRAM overlaps the keep-out and no SRAM pin faces it. Each SRAM lies within 12
 its partition, so the capture bus drops south and makes a short horizontal jog over the macro on M6 to the
 pins. Each logic column holds the buffers of its capture bus and the capture flops placed there.
 The keep-out gets a placement blockage and routing blockages on M1 to M7, and the power grid stops at its
-edge. The band under the SRAMs (10.2 um) is cut in two by the keep-out, so every band net that crosses
+edge. The band under the SRAMs (15.1 um) is cut in two by the keep-out, so every band net that crosses
 it climbs beside the keep-out to the space above. The 8.783 um between the keep-out and SRAMs 3 and 4
 forms a routing corridor on each side, with a soft placement blockage up to the keep-out's top edge.
 With 1.871 um gaps the global route left 5,713 overflow there and routed 3,166 of it through the
@@ -677,7 +681,8 @@ Item                              First plan                      As built
 ``METRIC_POS``                    2 (coarse resolution 4)         4 (coarse resolution 2), nearest the
                                                                   estimate at first synthesis (R1)
 Partition outline                 46 x 161 um                     52.974 x 185.22 um (R3)
-Die                               403 x 221 um                    459.918 x 249.210 um
+Die                               403 x 221 um                    459.918 x 253.800 um (249.210 um at
+                                                                  RTL freeze, band widened in R15)
 Top own cells                     17,000 cells, 2,700 um²         31,616 cells, 4,112 um² at RTL freeze
 ``clk_div2`` source               divider register output         ICG opened by the divider register, then the
                                                                   bypass mux
