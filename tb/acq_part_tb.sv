@@ -617,8 +617,8 @@ module acq_part_tb;
   // the length limit and stretches that truncate to zero
   task automatic test_thresholds();
     acq_frame frame;
-    int       runs[8]     = '{1, 2, RUN_LIMIT - 1, RUN_LIMIT, RUN_LIMIT + 1, RUN_LIMIT + 8,
-                              2 * RUN_LIMIT + 1, 4 * RUN_LIMIT + 1};
+    int       runs[9]     = '{1, 2, RUN_LIMIT - 1, RUN_LIMIT, RUN_LIMIT + 1, RUN_LIMIT + 8,
+                              2 * RUN_LIMIT + 1, 4 * RUN_LIMIT + 1, 5 * RUN_LIMIT + 12};
     int       silences[7] = '{64, 76, 92, 100, 200, 600, 1100};
 
     strays_allowed = 0;
@@ -648,7 +648,10 @@ module acq_part_tb;
     run_until_empty(20);
 
     // Threshold 250: run lengths around the limit and past the width of a
-    // counter that would wrap, centre halfway along
+    // counter that would wrap, centre halfway along. A counter that missed the
+    // saturation in one lane only would climb by one a word past the limit
+    // and wrap after about 157 positions, so a run of 172 would end on a
+    // small count, whatever the lane and the alignment.
     enable_cycle(2, 250);
     foreach (runs[i]) begin
       frame = plateau_frame(aligned_lead(80, 160, 0), 100, HEADER_LENGTH + STEP * (runs[i] - 1), 250);

@@ -90,7 +90,7 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | SLVT share | at most 35% per level | partition 7.7%, top 4.8% | R8, R11 | met |
 | Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 3.72% VDD, 2.88% VSS; sum 4.20% and 3.38% (`make ir-sum`) | R8, R11 | missed (top) |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 19/20 (R8, c8e4b72); top 29/30, 16/20 (385de29) | R8, 385de29 | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20 (`signoff --only mutants` with the 172-position plateau run); top 29/30, 16/20 (385de29) | see result | met |
 
 ## RTL freeze
 
@@ -136,7 +136,11 @@ Open:
 - a header whose plateau splits at its edge can give a detection 11 symbols off, outside the fine
   search (7 of 7,600 headers in the partition bench over 100 seeds);
 - the top's surviving mutants (one in the draw of 30, four in the control draw) change nothing at the
-  top's ports; the partition bench catches three of them at its own ports;
+  top's ports. Two are redundant clears (the partition's delay line at the enable, whose stale sums
+  leave the history exactly, and the fine fetch's capture flag, which the next start resets before any
+  use). The other three only change positions whose window straddles a partition's enable, and a
+  detection there comes long before the 64th word that a freeze needs. The partition bench catches
+  those three at its own ports;
 - the reference words' write lock holds after an APB reset only through the clock ratio. The reset
   also clears the busy synchronizer, so a write can complete two `pclk` edges after it. The proof
   assumes at least two `clk_div2` edges between `pclk` edges, and fails with one, so the margin at the
