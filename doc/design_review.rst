@@ -225,8 +225,10 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        bits missed hold in R11 (-150.3 ps at SS, -84.3 ps at FF).
      - high
      - The divider branch is now padded against the mean arrival at the word registers that capture
-       the read register, and hold is repaired after global route in each mode and corner.
-     - open until a routed top passes sign-off hold
+       the read register, and hold is repaired after global route in each mode and corner and again
+       by the post-route ECO. In R16 sign-off met functional hold at SS, TT and FF, and the flat run
+       gave the capture bus +152.8 ps at SS (an estimate on the SRAM's typical-only view).
+     - closed for the capture bus by R16; shift-mode hold elsewhere is open
    * - CR-3
      - C3 puts up to five gates in series. In R11 the path from SRAM 0 to the read register missed
        setup by 170.6 ps at SS through unbuffered AO21x1 stages with slews up to 528 ps.
@@ -235,7 +237,8 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        missed by 415.4 ps at SS on R14's global route, through the select's fanout of 2,048 and the
        chain. It has two ``clk_dsp`` cycles by the read sequence, and now carries a multicycle path of 2,
        proved on the RTL (plan, section 3.3). The SRAM read to the read register stays single-cycle.
-     - open until a routed top passes sign-off setup
+       In R16 sign-off no read register endpoint missed setup.
+     - closed by R16 for the read chain; the top's one setup miss (-6.3 ps) is elsewhere
    * - CR-4
      - C5's FF session guards setup at FF only. In R10 SS setup fell from +1.0 ps to -4.6 ps in it.
      - low

@@ -41,6 +41,10 @@ R14   48ad566   acq_top   global route    -415.4    -70,247    +5.8       674   
                           (25 rounds)
 R15   76534d5   acq_top   global route    -83.8     n/a        -28.8      0       n/a         n/a          r08_top_band.rst
                           (11 rounds)
+R16   ea59d69   acq_part  whole signoff   +14.1     0.0        +3.0       0       0           5,167.0      r09_top_route.rst
+R16   ea59d69   acq_top   whole signoff   -6.3      -6.3       -16.4      0       792         5,204.7      r09_top_route.rst
+R17   (not      acq_top   global route    n/a       n/a        n/a        733     n/a         n/a          r09_top_route.rst
+      kept)                (stopped)
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -62,3 +66,7 @@ before them.
 R15's slacks are the flow's on the global route at SS after its repair, with hold at SS before the hold
 sessions, which were cut off when the machine was replaced. Its total negative slack and area were not
 read before then.
+R16's slacks and areas are signoff's (``runs/signoff.csv``). The top's setup figure is the functional
+mode at SS, and its hold figure the shift mode at FF, since functional hold was met at every corner. Its
+DRC column counts the router's violations left after the ECO, and its overflow is that of its global
+route. R17 changed the global route of R16's tree database outside the flow and was dropped.

@@ -9,14 +9,14 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R11 (commit ab5dde8). `make final LEVEL=acq_top` writes it as
+The picture is the routed top of run R16 (commit ea59d69). `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
-The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8). The
-top's whole sign-off run (R11) gives `SIGNOFF FAIL`. Its global route now leaves 674 overflow after 25
-rounds (R14, commit 48ad566), down from 5,713 (R11), since routing corridors were opened beside the
-keep-out. Its detailed route still had 8,149 violations after two rounds and was stopped, so the top's
-GDS and sign-off run on the new floorplan are the next results.
+The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8, and
+again with the same figures in R16). The top's whole sign-off run on R16 gives `SIGNOFF FAIL`, with 20
+checks passed and 7 open. Its functional hold is met at every corner, setup misses by 6.3 ps on one
+endpoint, and 792 router violations are left, 751 of them within 6 um of the keep-out's two top corners.
+Those violations are the cause of the open routing, DRC and LVS checks and of the keep-out miss.
 
 ## Documents
 
@@ -75,28 +75,29 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620 | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 18 checks passed, 11 failed (routing, DRC, LVS, IR, slack, clocks, electrical, crossings, rtl, and structure and equiv, which pass with the entries added since) | R11, ab5dde8 | open |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 20 checks passed, 7 open (routing, DRC, LVS, IR, slack, clocks, electrical) | R16, ea59d69 | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
-| Top setup and hold | no violation, both modes, SS and FF | setup -424 ps, hold -150 ps at SS (signoff) | R11, ab5dde8 | missed |
-| Hold in every mode and corner, flat | no violation | func SS -150.3 ps, FF -84.3 ps; shift SS -48.3, FF -68.8 ps; capture bus +68.2 ps at FF (estimate) | R11, ab5dde8 | missed |
-| Top routing | no overflow, no violation | global route 674 overflow after 25 rounds; detailed route 8,149 router violations after two rounds, stopped (R14, 48ad566) | R14 | missed |
+| Top setup and hold | no violation, both modes, SS and FF | func setup -6.3 ps at SS (1 endpoint), -12.0 ps at 4 `scan_out` ports; func hold met; shift hold -16.4 ps at FF (signoff) | R16, ea59d69 | missed |
+| Hold in every mode and corner, flat | no violation | func SS +3.2 ps, FF -12.2 ps (7 endpoints); shift SS -5.8 ps, FF -16.4 ps; capture bus +152.8 ps at SS (estimate) | R16, ea59d69 | missed |
+| Top routing | no overflow, no violation | global route 0 overflow after 11 rounds; 792 router violations after 10 detailed route rounds and the ECO | R16, ea59d69 | missed |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
-| Utilization, top | 52% | 52.2% routed | R11, ab5dde8 | missed by 0.2 points |
-| Channels | at most 12 um | 3.186 um | R11, ab5dde8 | met |
-| Keep-out free of cells and M1 to M7 | none inside | no cell, 348 signal wire shapes | R11, ab5dde8 | missed |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 660.1 ps, 700.0 ps (flat, late arrival at SS) | R11, ab5dde8 | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 511.9, `clk_div2` 139.4, `pclk` 280.7 ps (flat, SS) | R11, ab5dde8 | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.75% (both modes) after routing (R11); 3.54% after the tree in R14 | R8, R11, R14 | met |
-| SLVT share | at most 35% per level | partition 7.7%, top 4.8% | R8, R11 | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 3.72% VDD, 2.88% VSS; sum 4.20% and 3.38% (`make ir-sum`) | R8, R11 | missed (top) |
+| Utilization, top | 52% | 49.4% routed | R16, ea59d69 | met |
+| Channels | at most 12 um | 3.186 um | R16, ea59d69 | met |
+| Keep-out free of cells and M1 to M7 | none inside | no cell, 4 signal wire shapes at its top edge | R16, ea59d69 | missed |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 711.6 ps, 599.5 ps (flat, late arrival at SS) | R16, ea59d69 | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 589.8, `clk_div2` 79.5, `pclk` 131.0 ps (flat, SS) | R16, ea59d69 | `clk_div2` met, others missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 4.00% (both modes) after routing and the ECO | R8, R16 (ea59d69) | met |
+| SLVT share | at most 35% per level | partition 7.7%, top 4.7% | R8, R16 (ea59d69) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 1.28% VDD, 1.34% VSS; sum 1.75% and 1.84% (`make ir-sum`) | R8, R16 (ea59d69) | sum met, top share missed |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20 (`signoff --only mutants` with the 172-position plateau run); top 29/30, 16/20 (385de29) | see result | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 16/20 | `signoff --only mutants`, partition 350ec96, top 385de29 | met |
 
 ## RTL freeze
 
 RTL is frozen at commit c8e4b72. At freeze the partition synthesizes to 27,566 cells (4,237 um²) and the
 top to 31,616 cells (4,112 um²). The partition's die is 52.974 x 185.220 um with a core of 50.814 x
-183.060 um, and the top's die is 459.918 x 249.210 um with a core of 457.758 x 247.050 um. After freeze an
+183.060 um, and the top's die was 459.918 x 249.210 um with a core of 457.758 x 247.050 um. The band under the SRAMs
+was widened after freeze (R15), so the top's die is now 459.918 x 253.800 um. After freeze an
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
@@ -106,26 +107,26 @@ Closed: the specification and review table, with the review of the eight changes
 benches with coverage and mutants passing, the top bench checking from its ports that the reference words
 hold still while the correlator may be enabled, and a proof of the same at the correlator's own
 synchronized enable (`make proof-reference`); the four-state and scan shift simulations; the constraints
-of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8); the top's
-clock tree of the plan, with hold repaired one corner a session after the tree and after global route;
-routing corridors beside the keep-out (R14: 674 overflow after 25 global route rounds, against 5,713).
+of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16); the
+top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
+route; a converged top placement and a global route with no overflow (R15, R16); a post-route timing
+ECO, one corner a session, which met functional hold at every corner (R16); the top's equivalence, RTL
+and crossing checks; the two levels' summed IR drop (`make ir-sum`, R16).
 
 Open:
 
-- the top's routing. The global route of R14 leaves 674 overflow (315 on M4) at the corridors' upper ends,
-  at SRAM 4's pin edge under the partition row and between the read registers and SRAM 4. Its detailed
-  route had 8,149 violations after two rounds, mostly end-of-line keep-outs and shorts on M2 to M4, where
-  the top reserves far less for the global router than the partition. With the partition's reserves the
-  global route left 5,418 overflow, so the strip needs more horizontal room or reserves set by region
-  (`runs/r07_top_corridors.rst`). No GDS or sign-off run was made on R14, so R11's sign-off figures below
-  still stand;
-- the top's whole sign-off run gives `SIGNOFF FAIL` (R11), with each failing check listed in
+- the top's routing. The detailed route of R16 stalls near 730 violations after its fourth round, and
+  the ECO's bounded routes leave 792, nearly all at the keep-out's top corners, where every net that
+  climbs a corridor turns. Reserving tracks there for the global router gave 733 overflow (R17) and was
+  dropped. Demand must be taken away from the corners, for example by starting the fixed read registers
+  higher above the keep-out (`runs/r09_top_route.rst`);
+- the top's whole sign-off run gives `SIGNOFF FAIL` (R16), with each open check listed in
   `signoff/pending`;
-- setup of the read chain: on R14's global route the select register to the read register misses by
-  415.4 ps at SS through the chain of AND-OR stages, and repair on the overflowing route made no pass
-  in 20 minutes (design review, CR-3);
-- the capture word registers' clock: the tree puts them 25.9 ps ahead of the read register, but on the
-  global route they were 67 ps late at SS and needed hold cells (CR-2);
+- the ECO repairs the functional mode only, so shift-mode hold misses by up to 16.4 ps at FF on the
+  configuration and held-result crossings, and the slew misses (124 pins at SS) are not repaired after
+  global route;
+- the scan exit lockup latches put the port-register skew at 194 ps against 50, and set the flat
+  `clk_dsp` insertion (711.6 ps against 600);
 - the partition view's clock-tree insertion lies about 60 ps below the in-context tree, so the delay
   pads balance the partitions against the top branch with that error;
 - capture flops are assigned to column branches by where they are placed, not by subcarrier;
@@ -148,4 +149,7 @@ Open:
   controls through the access, models the clock gate as a latch and an AND, and covers the functional
   mode only;
 - `METRIC_POS` was chosen against the estimate on synthesized rather than placed counts (CR-1);
-- `make signoff` has not been run end to end from a clean checkout.
+- `make signoff` has not been run end to end as one command from a clean checkout. In R16 every stage
+  was rebuilt on a new machine from an empty build folder through its own make target, and the sign-off
+  runs, `make targets`, `make ir-sum`, `make flat-timing` and the scan shift simulations were run on the
+  results.
