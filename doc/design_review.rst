@@ -227,7 +227,7 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - The divider branch is now padded against the mean arrival at the word registers that capture
        the read register, and hold is repaired after global route in each mode and corner and again
        by the post-route ECO. In R16 sign-off met functional hold at SS, TT and FF, and the flat run
-       gave the capture bus +152.8 ps at SS (an estimate on the SRAM's typical-only view).
+       gave the capture bus +69.2 ps at FF (an estimate on the SRAM's typical-only view).
      - closed for the capture bus by R16; shift-mode hold elsewhere is open
    * - CR-3
      - C3 puts up to five gates in series. In R11 the path from SRAM 0 to the read register missed

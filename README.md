@@ -14,9 +14,10 @@ The picture is the routed top of run R16 (commit ea59d69). `make final LEVEL=acq
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8, and
 again with the same figures in R16). The top's whole sign-off run on R16 gives `SIGNOFF FAIL`, with 20
-checks passed and 7 open. Its functional hold is met at every corner, setup misses by 6.3 ps on one
-endpoint, and 792 router violations are left, 751 of them within 6 um of the keep-out's two top corners.
-Those violations are the cause of the open routing, DRC and LVS checks and of the keep-out miss.
+checks passed and 7 open. Sign-off meets the top's functional hold at every corner, setup misses by
+6.3 ps on one endpoint, and 792 router violations are left, 751 of them within 6 um of the keep-out's two
+top corners. Those violations are the cause of the open routing, DRC and LVS checks and of the keep-out
+miss.
 
 ## Documents
 
@@ -78,7 +79,7 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 20 checks passed, 7 open (routing, DRC, LVS, IR, slack, clocks, electrical) | R16, ea59d69 | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
 | Top setup and hold | no violation, both modes, SS and FF | func setup -6.3 ps at SS (1 endpoint), -12.0 ps at 4 `scan_out` ports; func hold met; shift hold -16.4 ps at FF (signoff) | R16, ea59d69 | missed |
-| Hold in every mode and corner, flat | no violation | func SS +3.2 ps, FF -12.2 ps (7 endpoints); shift SS -5.8 ps, FF -16.4 ps; capture bus +152.8 ps at SS (estimate) | R16, ea59d69 | missed |
+| Hold in every mode and corner, flat | no violation | func SS +3.2 ps, FF -12.2 ps (7 endpoints); shift SS -5.8 ps, FF -16.4 ps; capture bus +69.2 ps at FF (estimate); the FF misses are 7 `clk_div2` endpoints in the fine correlator, which sign-off passes | R16, ea59d69 | missed |
 | Top routing | no overflow, no violation | global route 0 overflow after 11 rounds; 792 router violations after 10 detailed route rounds and the ECO | R16, ea59d69 | missed |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
 | Utilization, top | 52% | 49.4% routed | R16, ea59d69 | met |
@@ -96,9 +97,9 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 
 RTL is frozen at commit c8e4b72. At freeze the partition synthesizes to 27,566 cells (4,237 um²) and the
 top to 31,616 cells (4,112 um²). The partition's die is 52.974 x 185.220 um with a core of 50.814 x
-183.060 um, and the top's die was 459.918 x 249.210 um with a core of 457.758 x 247.050 um. The band under the SRAMs
-was widened after freeze (R15), so the top's die is now 459.918 x 253.800 um. After freeze an
-RTL change needs a reason from a report, a review or a failing test.
+183.060 um, and the top's die was 459.918 x 249.210 um with a core of 457.758 x 247.050 um. The band
+under the SRAMs was widened after freeze (R15), so the top's die is now 459.918 x 253.800 um. After
+freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
@@ -110,8 +111,8 @@ synchronized enable (`make proof-reference`); the four-state and scan shift simu
 of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16); the
 top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
 route; a converged top placement and a global route with no overflow (R15, R16); a post-route timing
-ECO, one corner a session, which met functional hold at every corner (R16); the top's equivalence, RTL
-and crossing checks; the two levels' summed IR drop (`make ir-sum`, R16).
+ECO, one corner a session, after which sign-off meets functional hold at every corner (R16); the top's
+equivalence, RTL and crossing checks; the two levels' summed IR drop (`make ir-sum`, R16).
 
 Open:
 
@@ -125,6 +126,8 @@ Open:
 - the ECO repairs the functional mode only, so shift-mode hold misses by up to 16.4 ps at FF on the
   configuration and held-result crossings, and the slew misses (124 pins at SS) are not repaired after
   global route;
+- the own flat run finds 7 `clk_div2` endpoints in the fine correlator that miss hold by up to 12.2 ps
+  at FF, where sign-off finds none. The cause of the difference was not looked into;
 - the scan exit lockup latches put the port-register skew at 194 ps against 50, and set the flat
   `clk_dsp` insertion (711.6 ps against 600);
 - the partition view's clock-tree insertion lies about 60 ps below the in-context tree, so the delay
