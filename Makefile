@@ -171,12 +171,20 @@ endef
 
 # The top repairs hold in one session a corner, fast first, after the tree
 # and again after global route. The shift mode's hold is repaired after the
-# tree only.
+# tree in both corners at once, and after global route one corner a session.
 define run_hold_sessions
 @for corner in ff ss; do \
   echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$corner)"; \
   HOLD_STAGE=$(1) CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) $(HOLD_SCRIPT) \
     > $(LOGS)/$(1)_hold_$$corner.log 2>&1 || { tail -40 $(LOGS)/$(1)_hold_$$corner.log; exit 1; }; \
+done
+endef
+
+define run_shift_hold_sessions
+@for corner in ff ss; do \
+  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1) shift, $$corner)"; \
+  HOLD_STAGE=$(1) HOLD_MODE=shift CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) \
+    $(HOLD_SCRIPT) > $(LOGS)/$(1)_shift_hold_$$corner.log 2>&1 || { tail -40 $(LOGS)/$(1)_shift_hold_$$corner.log; exit 1; }; \
 done
 endef
 
@@ -196,11 +204,13 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) $(if $(HOLD_SCRIPT),grt_corners="$(GRT_CORNERS)") -- $(ROUTE_SESSION) \
-	  $(GRT_SCRIPT) flow/grt_$(TAG).tcl flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) $(BUILD)/4_cts.odb
+	  $(GRT_SCRIPT) flow/grt_$(TAG).tcl flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) $(if $(HOLD_SCRIPT),$(SDC_SHIFT)) \
+	  $(BUILD)/4_cts.odb
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
 	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS),$(GRT_CORNERS))
 	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt))
+	$(if $(HOLD_SCRIPT),$(call run_shift_hold_sessions,5_1_grt))
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \
@@ -209,26 +219,30 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/route | $(LIBS)
 	$(call run_route_stage,$(DRT_SCRIPT),5_2_route,$(ROUTE_THREADS))
 
-# The top's routed database gets a timing ECO, one corner a session, fast
-# first: hold at FF, then setup and hold at SS, each on extracted parasitics
+# The top's routed database gets a timing ECO, one corner and mode a
+# session, fast first: functional hold at FF, then slew, setup and hold at
+# SS, then the shift mode's hold at FF and SS, each on extracted parasitics
 # with an incremental route of the nets that it changed.
 ifneq ($(ECO_SCRIPT),)
-FINAL_INPUT := $(BUILD)/5_3_eco.odb
+FINAL_INPUT  := $(BUILD)/5_3_eco.odb
+ECO_SESSIONS := func:ff func:ss shift:ff shift:ss
 eco: $(BUILD)/5_3_eco.odb
 
 $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) $(ECO_SCRIPT) \
-	  flow/cts_$(TAG).tcl $(SDC_FUNC) $(BUILD)/5_2_route.odb
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) eco_sessions="$(ECO_SESSIONS)" -- \
+	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	  $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS)
 	@rm -f $(BUILD)/5_3_eco_in.odb
 	@cp $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_in.odb
-	@for corner in ff ss; do \
-	  echo "openroad $(ECO_SCRIPT) ($(LEVEL), $$corner, $(ROUTE_THREADS) threads)"; \
-	  ECO_INPUT=$(BUILD)/5_3_eco_in.odb CORNERS=$$corner THREADS=$(ROUTE_THREADS) \
+	@for session in $(ECO_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  echo "openroad $(ECO_SCRIPT) ($(LEVEL), $$mode, $$corner, $(ROUTE_THREADS) threads)"; \
+	  ECO_INPUT=$(BUILD)/5_3_eco_in.odb ECO_MODE=$$mode CORNERS=$$corner THREADS=$(ROUTE_THREADS) \
 	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_SCRIPT) \
-	    > $(LOGS)/5_3_eco_$$corner.log 2>&1 || { tail -40 $(LOGS)/5_3_eco_$$corner.log; exit 1; }; \
+	    > $(LOGS)/5_3_eco_$${mode}_$$corner.log 2>&1 || { tail -40 $(LOGS)/5_3_eco_$${mode}_$$corner.log; exit 1; }; \
 	  mv $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_in.odb; \
 	done
 	@mv $(BUILD)/5_3_eco_in.odb $(BUILD)/5_3_eco.odb
@@ -286,8 +300,9 @@ $(PART_VIEWS) &: $(STAMPS)/views | $(LIBS)
 	    $(OPENROAD) flow/abstract.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -40 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 else
+# The partition is built in its own folder, whatever BUILD the top is given.
 $(PART_VIEWS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=acq_part views
+	@$(MAKE) --no-print-directory LEVEL=acq_part BUILD=build/acq_part views
 endif
 
 # ----------------------------------------------------------------------------

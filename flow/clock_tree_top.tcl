@@ -108,8 +108,11 @@ set centre_y     [expr {[dict get $columns 3 y] - 8.0}]
 # The divider group takes its clock from the trunk. Flops and lockup latches
 # in logic column k take column k's clock, all other top flops the top branch.
 # The lockup latches behind the partitions' scan outputs drive the scan_out
-# ports. They take the top branch wherever they stand, because sign-off holds
-# port registers to the mean arrival of the top's own clk_dsp registers.
+# ports, and sign-off holds port registers to within 50 ps of the mean
+# arrival of the top's own clk_dsp registers. On the top branch, whose leaf
+# trees reach them across the whole die, they came 150 to 190 ps late (R16),
+# so each takes the capture branch of its own partition's column, which the
+# pads bring to the top branch's arrival.
 set clock_net [[$block findBTerm clk_dsp] getNet]
 set divider_names {u_clock.div2_q_reg u_clock.u_div2_gate.u_cell u_clock.u_div2_mux.u_cell u_clock.u_pclk_mux.u_cell}
 set divider_pins {}
@@ -156,8 +159,8 @@ foreach iterm [net_loads $clock_net] {
     continue
   }
   lappend flop_pins $iterm
-  if {[string match lockup_* $name] && [partition_driving [[$inst findITerm D] getNet]] ne ""} {
-    lappend top_pins $iterm
+  if {[string match lockup_* $name] && [regexp {^u_part(\d)$} [partition_driving [[$inst findITerm D] getNet]] -> k]} {
+    dict set groups $k capture [linsert [dict get $groups $k capture] end $iterm]
     incr exit_latches
     continue
   }

@@ -2,22 +2,42 @@
 # eco_top.tcl  Top post-route timing ECO, one corner a session
 # ============================================================================
 # Each corner is repaired alone, as in the hold sessions, because with both
-# loaded the fast corner takes the slow corner's clk_div2 latency.
+# loaded the fast corner takes the slow corner's clk_div2 latency. The
+# functional sessions repair hold, and at SS also slew and setup. The shift
+# sessions repair hold only, guarding setup at the shift period, since in
+# shift the configuration and held-result crossings are timed on clk_dsp.
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
 source $flow_dir/cts_top.tcl
+source $flow_dir/grt_top.tcl
 suppress_message STA 1111
 
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   error "eco_top: one corner a session, not $corners"
 }
-set stage 5_3_eco_$corner
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "eco_top: mode $mode is not func or shift"
+}
+set stage [expr {$mode eq "func" ? "5_3_eco_$corner" : "5_3_eco_shift_$corner"}]
 
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 set_propagated_clock [all_clocks]
+
+# The partition's FF timing view is optimistic on its inputs from top
+# registers: on R16 it gave +32.0 ps of hold slack from cfg_thresh[4]_reg
+# into u_part0, where the flat run through the partition's own netlist and
+# SPEF gave -12.2 ps, about 44 ps less, on all seven such misses. Until the
+# view is right, the FF sessions hold the partitions' clock pins to a hold
+# uncertainty of 55 ps in place of 10 ps. This is the flow's own setting;
+# the constraints are unchanged.
+set partition_hold_uncertainty_ps 55
+if {$corner eq "ff"} {
+  set_clock_uncertainty -hold $partition_hold_uncertainty_ps [get_pins u_part*/clk_dsp]
+}
 apply_dont_use
 apply_parasitics
 apply_routing_layers
@@ -128,12 +148,14 @@ if {$unrouted} {
 
 define_process_corner -ext_model_index 0 X
 extract_routed $build_dir/${stage}_unrepaired.spef
-report_slack_figures ${stage}_unrepaired func
+report_slack_figures ${stage}_unrepaired $mode
 set before [slack_figures]
 
-set repair_setup [expr {$corner eq "ss" && [dict get $before setup_wns] < 0}]
+set slew_before  [sta::max_slew_violation_count]
+set repair_slew  [expr {$mode eq "func" && $corner eq "ss" && $slew_before > 0}]
+set repair_setup [expr {$mode eq "func" && $corner eq "ss" && [dict get $before setup_wns] < 0}]
 set repair_hold  [expr {[dict get $before hold_wns] < 0}]
-if {!$repair_setup && !$repair_hold} {
+if {!$repair_slew && !$repair_setup && !$repair_hold} {
   puts "eco_top: nothing misses at $corner, the database is written unchanged"
   write_summary [dict create \
     cells_added          0 \
@@ -149,7 +171,9 @@ if {!$repair_setup && !$repair_hold} {
     hold_wns_before_ps   [dict get $before hold_wns] \
     hold_wns_after_ps    [dict get $before hold_wns] \
     hold_tns_before_ps   [dict get $before hold_tns] \
-    hold_tns_after_ps    [dict get $before hold_tns]]
+    hold_tns_after_ps    [dict get $before hold_tns] \
+    slew_violations_before $slew_before \
+    slew_violations_after  $slew_before]
   write_db $build_dir/5_3_eco.odb
   exit
 }
@@ -161,10 +185,17 @@ global_route -start_incremental
 set instances_before [placement_state]
 set nets_before      [net_signatures]
 
-if {$corner eq "ss"} {
+if {$repair_slew} {
+  repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct
+}
+if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$mode eq "func"} {
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+}
 
 # Cells that the repair left as they were are locked, not those it resized,
 # since a resized cell that cannot move would overlap its neighbours.
@@ -283,8 +314,9 @@ check_supplies
 # Extracted timing after repair
 # ----------------------------------------------------------------------------
 extract_routed $build_dir/${stage}.spef
-report_slack_figures $stage func
+report_slack_figures $stage $mode
 set after [slack_figures]
+set slew_after [sta::max_slew_violation_count]
 
 write_summary [dict create \
   cells_added          $cells_added \
@@ -300,7 +332,9 @@ write_summary [dict create \
   hold_wns_before_ps   [dict get $before hold_wns] \
   hold_wns_after_ps    [dict get $after hold_wns] \
   hold_tns_before_ps   [dict get $before hold_tns] \
-  hold_tns_after_ps    [dict get $after hold_tns]]
+  hold_tns_after_ps    [dict get $after hold_tns] \
+  slew_violations_before $slew_before \
+  slew_violations_after  $slew_after]
 if {$violations} {
   puts "eco_top: $violations routing violations are left"
 }

@@ -222,36 +222,75 @@ close $handle
 # Rows
 # ----------------------------------------------------------------------------
 # The partition row and its channels hold no top cells: every row between
-# the strip and the band goes. Rows through the keep-out are split at its
-# edges, and the tap step then cuts the rows around the blocks.
-set part_top [expr {$part_y + $part_height}]
+# the strip and the band goes. Between SRAMs 3 and 4, rows are cut out of
+# the corridors and out of a turning zone above the keep-out, so that no
+# cell stands where the corridor nets climb and turn. The tap step then
+# cuts the rows around the blocks.
+# With soft corridor blockages, legalization and repair left about 90 cells
+# in each corridor, and the fixed read registers started 1 um above the
+# keep-out; 719 of the 792 router violations of R16 lay in the corridors
+# and the 4 um above the keep-out, where every corridor net turns.
+# The rows in the 1.5 um between the SRAMs' top edges and the partition row
+# are cut over each SRAM as well. The core's M5 straps stop 1 um short of
+# an SRAM's top edge, so these rails are fed from the logic columns only;
+# in R16 a clk_div2 leaf buffer there over SRAM 3 gave the top's worst
+# static drop, 1.28% against 1.2%, and every node over the limit lay in
+# that row.
+set turn_zone    4.0
+set part_top     [expr {$part_y + $part_height}]
+set cut_west     [[[dict get $srams 3] getBBox] xMax]
+set cut_east     [[[dict get $srams 4] getBBox] xMin]
+set cut_top      [expr {$keepout_height + $turn_zone}]
+set sram_top     [expr {[[[dict get $srams 0] getBBox] yMax] / double($dbu)}]
+set sram_spans   {}
+dict for {k inst} $srams {
+  lappend sram_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+}
+
+# Replace a row by its pieces outside the given x spans (in DBU)
+proc cut_row {row spans} {
+  set site    [$row getSite]
+  set orient  [$row getOrient]
+  set name    [$row getName]
+  lassign [$row getOrigin] x_start y_start
+  set step    [$site getWidth]
+  set x_end   [expr {$x_start + [$row getSiteCount] * $step}]
+  odb::dbRow_destroy $row
+  set from  $x_start
+  set piece 0
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    set last  [expr {$from + int(floor(($low - $from) / double($step))) * $step}]
+    if {$last > $from} {
+      odb::dbRow_create $::block ${name}_$piece $site $from $y_start $orient HORIZONTAL \
+        [expr {($last - $from) / $step}] $step
+      incr piece
+    }
+    set from [expr {max($from, $x_start + int(ceil(($high - $x_start) / double($step))) * $step)}]
+  }
+  if {$x_end > $from} {
+    odb::dbRow_create $::block ${name}_$piece $site $from $y_start $orient HORIZONTAL \
+      [expr {($x_end - $from) / $step}] $step
+  }
+}
+
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y_min [expr {[$box yMin] / double($dbu)}]
   set y_max [expr {[$box yMax] / double($dbu)}]
   if {$y_min >= $part_y - 1e-3 && $y_max <= $part_top + 1e-3} {
     odb::dbRow_destroy $row
-    continue
+  } elseif {$y_min < $cut_top - 1e-3} {
+    cut_row $row [list [list $cut_west $cut_east]]
+  } elseif {$y_max > $sram_top + 1e-3 && $y_max <= $part_y + 1e-3} {
+    cut_row $row $sram_spans
   }
-  if {$y_min >= $keepout_height - 1e-3} {
-    continue
-  }
-  set site    [$row getSite]
-  set orient  [$row getOrient]
-  set name    [$row getName]
-  set origin  [$row getOrigin]
-  set x_start [lindex $origin 0]
-  set y_start [lindex $origin 1]
-  set step    [$site getWidth]
-  set sites   [$row getSiteCount]
-  set west_sites [expr {([lindex $keepout_box 0] - $x_start) / $step}]
-  set east_first [expr {int(ceil(([lindex $keepout_box 2] - $x_start) / double($step)))}]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block ${name}_west $site $x_start $y_start $orient HORIZONTAL \
-    $west_sites $step
-  odb::dbRow_create $block ${name}_east $site [expr {$x_start + $east_first * $step}] $y_start \
-    $orient HORIZONTAL [expr {$sites - $east_first}] $step
 }
+set handle [open $report_dir/floorplan_derivation.txt a]
+puts $handle [format "%-28s %10.3f to %.3f um, y below %.3f um" "rows cut" \
+  [expr {$cut_west / double($dbu)}] [expr {$cut_east / double($dbu)}] $cut_top]
+puts $handle [format "%-28s %10.3f to %.3f um, over each SRAM" "rows cut" $sram_top $part_y]
+close $handle
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -265,21 +304,6 @@ tapcell \
   -halo_width_x    1.08 \
   -halo_width_y    0.27 \
   -row_min_width   6.0
-
-# ----------------------------------------------------------------------------
-# Corridors
-# ----------------------------------------------------------------------------
-# Global placement keeps logic out of the corridors, so that their M2 and
-# M3 tracks stay free for the nets that climb them. The blockages are soft,
-# because hard ones left 280 endcaps beside the keep-out outside a usable
-# row (DPL-0004). Legalization and repair may still put cells there.
-set west_box [[dict get $srams 3] getBBox]
-set east_box [[dict get $srams 4] getBBox]
-foreach box [list [list [$west_box xMax] 0 [um $keepout_west] [um $keepout_height]] \
-                  [list [um $keepout_east] 0 [$east_box xMin] [um $keepout_height]]] {
-  set corridor_blockage [odb::dbBlockage_create $block {*}$box]
-  $corridor_blockage setSoft
-}
 
 # ----------------------------------------------------------------------------
 # Pins

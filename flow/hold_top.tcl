@@ -10,15 +10,23 @@ source $flow_dir/stage_reports.tcl
 source $flow_dir/cts_top.tcl
 suppress_message STA 1111
 
+# The mode is func or shift. In shift every flop is on clk_dsp, so the
+# configuration and held-result crossings are timed for hold; their repair
+# only guards setup, at the shift period.
 set stage  $::env(HOLD_STAGE)
+set mode   [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   error "hold_top: one corner a session, not $corners"
 }
+if {$mode ni {func shift}} {
+  error "hold_top: mode $mode is not func or shift"
+}
+set name [expr {$mode eq "func" ? "${stage}_hold_${corner}" : "${stage}_shift_hold_${corner}"}]
 
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
+read_constraints [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
 set_propagated_clock [all_clocks]
 apply_dont_use
 apply_parasitics
@@ -30,17 +38,21 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-report_slack_figures ${stage}_hold_${corner}_unrepaired func
+report_slack_figures ${name}_unrepaired $mode
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_timing -hold -hold_margin $hold_margin
+if {$mode eq "func"} {
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+}
 if {$routed} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/${stage}_hold_${corner}_congestion.rpt
+    -congestion_report_file $report_dir/${name}_congestion.rpt
 } else {
   detailed_placement
 }
@@ -56,5 +68,5 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-report_slack_figures ${stage}_hold_${corner} func
+report_slack_figures $name $mode
 write_db $build_dir/$stage.odb

@@ -38,6 +38,8 @@ foreach blockage [$block getBlockages] {
 }
 set read_x_min [expr {[$west_sram xMax] + [um 1.5]}]
 set read_x_max [expr {[$east_sram xMin] - [um 1.5]}]
+# The rows of the turning zone above the keep-out are cut in the floorplan,
+# so the first row that spans the space lies above it.
 set read_y_min [expr {$keepout_top + [um 1.0]}]
 set read_y_max [expr {[$west_sram yMax] - [um 0.5]}]
 set scan_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
@@ -87,6 +89,7 @@ if {$group_pitch < $group_width} {
 }
 
 set next_register 0
+set first_read_y [lindex [[lindex $read_rows 0] getOrigin] 1]
 foreach row $read_rows {
   lassign [$row getOrigin] row_x row_y
   set height [[$row getSite] getHeight]
@@ -109,7 +112,7 @@ foreach row $read_rows {
     }
   }
 }
-puts [format "read registers: %d placed from y = %.3f um" $next_register [expr {$read_y_min / double($dbu)}]]
+puts [format "read registers: %d placed from y = %.3f um" $next_register [expr {$first_read_y / double($dbu)}]]
 if {$next_register < [llength $read_registers]} {
   error "read registers: only $next_register of [llength $read_registers] read registers fit above the keep-out"
 }
