@@ -255,9 +255,12 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - C6 reserved no room: the placer filled the corridors to 52%, and about 590 and 620 nets climb
        them against about 505 and 526 vertical tracks.
      - medium
-     - Soft placement blockages on both corridors. The width is not yet derived from the crossing
-       count.
-     - open
+     - Soft placement blockages first. Legalization still left about 90 cells in each corridor, and
+       719 of R16's 792 router violations lay in the corridors and the 4 um above the keep-out, where
+       every corridor net turns. The rows are now cut out of both corridors and a 4 um turning zone
+       above the keep-out (R19, commit ebdb5f7), and the detailed route ends with one violation. The
+       width is still not derived from the crossing count.
+     - closed for the detailed route by R19
    * - CR-7
      - The exit latches were already on column branches in R11, and the sign-off port check measures
        them against the mean of the top's own ``clk_dsp`` registers. Padding them to the partition

@@ -273,9 +273,11 @@ the keep-out, and the two levels under the centre in the band, each midway betwe
 both branches of each level have the same length. Each column driver stands in its logic column just
 under the partition row and feeds three branches of its own: the partition pin, the SRAM clock pin and
 the capture flops of that column. Flops placed in logic column ``k`` are taken as subcarrier ``k``'s
-capture control, and every other top ``clk_dsp`` flop hangs on the top branch. So do the lockup latches
-behind the partitions' scan outputs, because they drive the ``scan_out`` ports and sign-off holds port
-registers to the mean arrival of the top's own ``clk_dsp`` registers. The tree builder makes only
+capture control, and every other top ``clk_dsp`` flop hangs on the top branch. The lockup latches
+behind the partitions' scan outputs drive the ``scan_out`` ports, and sign-off holds port registers to
+within 50 ps of the mean arrival of the top's own ``clk_dsp`` registers. Each takes the capture branch
+of its own partition's column, which the delay pads bring to the top branch's arrival; on the top
+branch, whose leaf trees reached them across the die, they came 150 to 190 ps late (R16). The tree builder makes only
 the leaf trees, under the capture branches, the top branch, ``clk_div2``, ``pclk`` and the ``pclk`` clock
 gates. Delay pads (BUFx4) are then added one at a time at the head of a branch until it reaches its
 target. The partition's flops are taken to lie behind its pin by the insertion that its slow-corner view
@@ -421,7 +423,7 @@ Keep-out                    30 x 25 um, x = 214.959 to 244.959 um,        centre
 -------------------------------
 
 The SRAMs (33.25 x 46.8 um, every signal pin on the west side of the macro on M4, obstructions on M1 to M4)
-are placed by coordinate with their top edges 1.524 um below the partition row, at y = 11.616 to 58.416 um
+are placed by coordinate with their top edges 1.506 um below the partition row, at y = 16.224 to 63.024 um
 on the M4 pitch. SRAMs 0 to 3 stand in R0 with their pins facing west. From x = 4 um each takes a logic
 column of 17.294 um and then its macro, so SRAM 3's east edge lies 8.783 um west of the keep-out. SRAMs 4
 to 7 mirror them (MY) with their pins facing east, and SRAM 4 lies 8.783 um east of the keep-out. The
@@ -446,13 +448,18 @@ pins. Each logic column holds the buffers of its capture bus and the capture flo
 The keep-out gets a placement blockage and routing blockages on M1 to M7, and the power grid stops at its
 edge. The band under the SRAMs (15.1 um) is cut in two by the keep-out, so every band net that crosses
 it climbs beside the keep-out to the space above. The 8.783 um between the keep-out and SRAMs 3 and 4
-forms a routing corridor on each side, with a soft placement blockage up to the keep-out's top edge.
-With 1.871 um gaps the global route left 5,713 overflow there and routed 3,166 of it through the
-keep-out (R11). The space above the keep-out, between SRAMs 3 and 4 (47.6 x 33.4 um), holds the read
-register and the last stage of the read mux, where the west and east read chains meet. The read register
-and the fine correlator's three word registers (1,024 flops) are fixed there before placement, one bit's
-four registers side by side, in groups spread evenly over every other row, because the placer otherwise
-puts them in the east band and the buses overflow M6 around the keep-out (run R9). The band under the
+forms a routing corridor on each side. With 1.871 um gaps the global route left 5,713 overflow there and
+routed 3,166 of it through the keep-out (R11). The rows are cut out of both corridors and out of a 4 um
+turning zone above the keep-out, from SRAM 3 to SRAM 4 and up to y = 29 um, so that no cell stands where
+the corridor nets climb and turn. Before, with soft blockages in the corridors only, legalization left
+about 90 cells in each corridor and the read registers started 1 um above the keep-out, and 719 of the
+792 router violations of R16 lay in the corridors and the 4 um above the keep-out. The space above the
+zone, between SRAMs 3 and 4 (47.6 x 34.0 um), holds the read register and the last stage of the read
+mux, where the west and east read chains meet. The read register and the fine correlator's three word
+registers (1,024 flops) are fixed there before placement, from the first row above the zone
+(y = 29.16 um), one bit's four registers side by side, in groups spread evenly over every other row,
+because the placer otherwise puts them in the east band and the buses overflow M6 around the keep-out
+(run R9). The band under the
 SRAMs and the logic columns hold the rest: the fine correlator, divider and result port west of the
 keep-out, and the APB block east of it, near the east pins. The scan ports of the four top chains that
 pass through partition ``k`` stand on the south edge under that partition, on M3.
@@ -466,7 +473,9 @@ straps every 5.4 um. M7 straps 0.544 um wide every 10.8 um run over the whole co
 supply pins. The partitions' M6 pins are joined to the M7 straps with vias on a cut pitch of 0.078 um.
 M5 straps every 2.16 um over each SRAM reach its M4 supply pins. The core straps run down to each SRAM's
 bottom edge, so that the band's top rows reach an M5 strap, and keep 1 um from its pin sides and top
-edge. The grid has no shape in the keep-out.
+edge. The rows in the 1.5 um between an SRAM's top edge and the partition row are cut over the SRAM,
+since their rails reach no M5 strap there: in R16 a ``clk_div2`` leaf buffer in that row over SRAM 3
+gave the top's worst drop, 1.28% against 1.2%. The grid has no shape in the keep-out.
 
 The specification's static IR-drop limit of 2% per rail is shared between the levels, because their drops
 add. The shares at SS (0.63 V) are listed below.

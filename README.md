@@ -79,7 +79,7 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 20 checks passed, 7 open (routing, DRC, LVS, IR, slack, clocks, electrical) | R16, ea59d69 | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
 | Top setup and hold | no violation, both modes, SS and FF | func setup -6.3 ps at SS (1 endpoint), -12.0 ps at 4 `scan_out` ports; func hold met; shift hold -16.4 ps at FF (signoff) | R16, ea59d69 | missed |
-| Hold in every mode and corner, flat | no violation | func SS +3.2 ps, FF -12.2 ps (7 endpoints); shift SS -5.8 ps, FF -16.4 ps; capture bus +69.2 ps at FF (estimate); the FF misses are 7 `clk_div2` endpoints in the fine correlator, which sign-off passes | R16, ea59d69 | missed |
+| Hold in every mode and corner, flat | no violation | func SS +3.2 ps, FF -12.2 ps (7 endpoints); shift SS -5.8 ps, FF -16.4 ps; capture bus +69.2 ps at FF (estimate); the FF misses are 7 configuration paths from the top's `cfg_thresh` registers into partitions 0, 2 and 3, where the partition's FF view is about 44 ps optimistic, so sign-off passes them | R16, ea59d69 | missed |
 | Top routing | no overflow, no violation | global route 0 overflow after 11 rounds; 792 router violations after 10 detailed route rounds and the ECO | R16, ea59d69 | missed |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
 | Utilization, top | 52% | 49.4% routed | R16, ea59d69 | met |
@@ -126,8 +126,11 @@ Open:
 - the ECO repairs the functional mode only, so shift-mode hold misses by up to 16.4 ps at FF on the
   configuration and held-result crossings, and the slew misses (124 pins at SS) are not repaired after
   global route;
-- the own flat run finds 7 `clk_div2` endpoints in the fine correlator that miss hold by up to 12.2 ps
-  at FF, where sign-off finds none. The cause of the difference was not looked into;
+- the own flat run of R16 finds 7 configuration paths from the top's `cfg_thresh` registers into the
+  `thresh` registers of partitions 0, 2 and 3 that miss hold by up to 12.2 ps at FF, where sign-off
+  finds none. Sign-off times them on the partition's FF view, which gave +32.0 ps where the flat run
+  gave -12.2 ps, so the view is about 44 ps optimistic on these inputs. The ECO now holds the
+  partitions' clock pins to 55 ps of hold uncertainty at FF; the view itself is not corrected;
 - the scan exit lockup latches put the port-register skew at 194 ps against 50, and set the flat
   `clk_dsp` insertion (711.6 ps against 600);
 - the partition view's clock-tree insertion lies about 60 ps below the in-context tree, so the delay
