@@ -267,9 +267,12 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        flops would repeat the miss, and the latch at partition 3's corner needs 356.8 ps to reach
        ``scan_out[13]`` at x = 36 um.
      - medium
-     - The exit latches take the top branch, and the scan pins of each partition's chains stand on the
-       south edge under that partition.
-     - open until a routed top passes sign-off clocks and slack
+     - The exit latches took the top branch, and the scan pins of each partition's chains stand on the
+       south edge under that partition. On the top branch the latches came 150 to 190 ps late and the
+       port skew was 194 ps (R16). Each now takes its own partition's column capture branch, padded to
+       the top branch's arrival, and the port skew is 134 ps, with ``lockup_24_157`` at 639 ps against
+       a mean of 504 ps (R19); the ``scan_out`` ports meet setup.
+     - open (port skew 134 ps against 50)
    * - CR-8
      - C8 first removed the SRAM grid's halo above the macro too, which put supply stubs under 25
        partition pins.
@@ -281,6 +284,21 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - low
      - Design specification, sections 5 and 6.3, updated with the figures of the floorplan derivation.
      - pass
+   * - CR-10
+     - The partition's FF timing view is optimistic for hold on inputs from top registers. On R16 it gave
+       +32.0 ps from ``cfg_thresh[4]_reg`` into ``u_part0``, where the flat run through the partition's
+       netlist and SPEF gave -12.2 ps; sign-off, which times the view, passed the 7 flat misses.
+     - medium
+     - The ECO's FF sessions hold the partitions' clock pins to a hold uncertainty of 55 ps in place
+       of 10 ps (R19). The view itself is not corrected.
+     - closed for the flat run by R19 (FF hold +0.6 ps); the view is open
+   * - CR-11
+     - The ECO's SS session repairs slew and setup on estimated parasitics for the nets that it changes.
+       In R19 it took setup from -110.5 to -245.6 ps (the read chains from SRAM 7) and slew misses from
+       205 to 242, and cloned the ``pclk`` clock mux, whose clone then drove 130 fF with a 1.26 ns slew.
+     - high
+     - None yet. The ECO must keep off the clock network and re-time on extracted parasitics.
+     - open
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

@@ -34,7 +34,7 @@ R9    c8e4b72   acq_top   global route    n/a       n/a        n/a        10,334
 R10   cb343d1   acq_top   clock tree      -4.6      -7.9       +6.9       n/a     n/a         5,225.4      r06_top_first_pass.rst
 R11   ab5dde8   acq_top   detailed route  -423.9    -52,520    -84.3      5,713   9,575       5,225.4      r06_top_first_pass.rst
 R12   929f0da   acq_top   global route    n/a       n/a        n/a        951     n/a         n/a          r07_top_corridors.rst
-      (in part)           (50 rounds)
+      (partly)            (50 rounds)
 R13   929f0da   acq_top   global route    n/a       n/a        n/a        17,055  n/a         n/a          r07_top_corridors.rst
                           (15 rounds)
 R14   48ad566   acq_top   global route    -415.4    -70,247    +5.8       674     n/a         5,309.9      r07_top_corridors.rst
@@ -45,6 +45,9 @@ R16   ea59d69   acq_part  whole signoff   +14.1     0.0        +3.0       0     
 R16   ea59d69   acq_top   whole signoff   -6.3      -6.3       -16.4      0       792         5,204.7      r09_top_route.rst
 R17   (not      acq_top   global route    n/a       n/a        n/a        733     n/a         n/a          r09_top_route.rst
       kept)                (stopped)
+R18   (working  acq_top   detailed route  -96.3     -832.2     n/a        0       75          n/a          r10_top_rows.rst
+      tree)               (ECO stopped)
+R19   ebdb5f7   acq_top   whole signoff   -245.6    -8,266     +4.5       0       0           5,370.1      r10_top_rows.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -70,3 +73,8 @@ R16's slacks and areas are signoff's (``runs/signoff.csv``). The top's setup fig
 mode at SS, and its hold figure the shift mode at FF, since functional hold was met at every corner. Its
 DRC column counts the router's violations left after the ECO, and its overflow is that of its global
 route. R17 changed the global route of R16's tree database outside the flow and was dropped.
+R18 ran the corridor rows and turning zone on a working tree between 5169ce5 and ebdb5f7, without the
+exit latch and SRAM-top changes. Its slacks are the flow's on the global route at SS before the hold
+sessions, and its DRC column counts the detailed route's violations. It was stopped in its ECO's second
+session. R19's slacks and area are signoff's (``runs/signoff.csv``); its hold figure is the worst of both
+modes at FF, and its DRC column counts the router's violations left after the ECO.

@@ -9,15 +9,16 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R16 (commit ea59d69). `make final LEVEL=acq_top` writes it as
+The picture is the routed top of run R19 (commit ebdb5f7). `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8, and
-again with the same figures in R16). The top's whole sign-off run on R16 gives `SIGNOFF FAIL`, with 20
-checks passed and 7 open. Sign-off meets the top's functional hold at every corner, setup misses by
-6.3 ps on one endpoint, and 792 router violations are left, 751 of them within 6 um of the keep-out's two
-top corners. Those violations are the cause of the open routing, DRC and LVS checks and of the keep-out
-miss.
+again with the same figures in R16). The top's whole sign-off run on R19 gives `SIGNOFF FAIL`, with
+22 checks passed and 4 open (IR, slack, clocks, electrical); routing, DRC and LVS reported a fail
+only for their pending rows, which are no longer needed and were removed. Routing and LVS now pass: with the rows cut out of the keep-out's corridors and a 4 um
+turning zone above it, the detailed route ends with one violation and the ECO's routes with none, against
+792 in R16. Hold is met in both modes at every corner. Setup misses by 245.6 ps at SS on 113 endpoints,
+the read chains from SRAM 7, which the post-route ECO made worse (R16: -6.3 ps on one endpoint).
 
 ## Documents
 
@@ -76,20 +77,20 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620 | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 20 checks passed, 7 open (routing, DRC, LVS, IR, slack, clocks, electrical) | R16, ea59d69 | open |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 22 checks passed, 4 open (IR, slack, clocks, electrical); routing, DRC and LVS pass | R19, ebdb5f7 | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
-| Top setup and hold | no violation, both modes, SS and FF | func setup -6.3 ps at SS (1 endpoint), -12.0 ps at 4 `scan_out` ports; func hold met; shift hold -16.4 ps at FF (signoff) | R16, ea59d69 | missed |
-| Hold in every mode and corner, flat | no violation | func SS +3.2 ps, FF -12.2 ps (7 endpoints); shift SS -5.8 ps, FF -16.4 ps; capture bus +69.2 ps at FF (estimate); the FF misses are 7 configuration paths from the top's `cfg_thresh` registers into partitions 0, 2 and 3, where the partition's FF view is about 44 ps optimistic, so sign-off passes them | R16, ea59d69 | missed |
-| Top routing | no overflow, no violation | global route 0 overflow after 11 rounds; 792 router violations after 10 detailed route rounds and the ECO | R16, ea59d69 | missed |
+| Top setup and hold | no violation, both modes, SS and FF | func setup -245.6 ps at SS (113 endpoints, read chains from SRAM 7); hold met in both modes at SS, TT and FF (signoff) | R19, ebdb5f7 | setup missed, hold met |
+| Hold in every mode and corner, flat | no violation | func SS +11.5 ps, FF +0.6 ps; shift SS +16.1 ps, FF +0.6 ps; capture bus +70.2 ps at FF (estimate) | R19, ebdb5f7 | met |
+| Top routing | no overflow, no violation | global route 0 overflow; 1 router violation after 11 detailed route rounds, 0 after the ECO; sign-off routing and LVS pass | R19, ebdb5f7 | met |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
-| Utilization, top | 52% | 49.4% routed | R16, ea59d69 | met |
-| Channels | at most 12 um | 3.186 um | R16, ea59d69 | met |
-| Keep-out free of cells and M1 to M7 | none inside | no cell, 4 signal wire shapes at its top edge | R16, ea59d69 | missed |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 711.6 ps, 599.5 ps (flat, late arrival at SS) | R16, ea59d69 | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 589.8, `clk_div2` 79.5, `pclk` 131.0 ps (flat, SS) | R16, ea59d69 | `clk_div2` met, others missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 4.00% (both modes) after routing and the ECO | R8, R16 (ea59d69) | met |
-| SLVT share | at most 35% per level | partition 7.7%, top 4.7% | R8, R16 (ea59d69) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 1.28% VDD, 1.34% VSS; sum 1.75% and 1.84% (`make ir-sum`) | R8, R16 (ea59d69) | sum met, top share missed |
+| Utilization, top | 52% | 49.85% routed | R19, ebdb5f7 | met |
+| Channels | at most 12 um | 3.186 um | R19, ebdb5f7 | met |
+| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R19, ebdb5f7 | met |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 682.6 ps, 606.9 ps (flat, late arrival at SS) | R19, ebdb5f7 | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 516.3, `clk_div2` 104.5, `pclk` 334.1 ps (flat, SS) | R19, ebdb5f7 | missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 6.95% (both modes) after routing and the ECO | R8, R19 (ebdb5f7) | met |
+| SLVT share | at most 35% per level | partition 7.7%, top 4.8% | R8, R19 (ebdb5f7) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 1.56% VDD, 1.66% VSS; sum 2.03% and 2.16% (`make ir-sum`) | R8, R19 (ebdb5f7) | missed |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 16/20 | `signoff --only mutants`, partition 350ec96, top 385de29 | met |
 
@@ -110,29 +111,35 @@ hold still while the correlator may be enabled, and a proof of the same at the c
 synchronized enable (`make proof-reference`); the four-state and scan shift simulations; the constraints
 of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16); the
 top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
-route; a converged top placement and a global route with no overflow (R15, R16); a post-route timing
-ECO, one corner a session, after which sign-off meets functional hold at every corner (R16); the top's
-equivalence, RTL and crossing checks; the two levels' summed IR drop (`make ir-sum`, R16).
+route in both modes; a converged top placement and a global route with no overflow (R15 to R19); the
+top's detailed route, which passes sign-off's routing and LVS checks (R19), with its keep-out free of
+cells and shapes; a post-route ECO, one corner and mode a session, after which sign-off and the flat run
+meet hold in both modes at every corner (R19); the top's equivalence, RTL and crossing checks; the
+utilization, channel, keep-out, SLVT and hold-fix targets at both levels (R8, R19).
 
 Open:
 
-- the top's routing. The detailed route of R16 stalls near 730 violations after its fourth round, and
-  the ECO's bounded routes leave 792, nearly all at the keep-out's top corners, where every net that
-  climbs a corridor turns. Reserving tracks there for the global router gave 733 overflow (R17) and was
-  dropped. Demand must be taken away from the corners, for example by starting the fixed read registers
-  higher above the keep-out (`runs/r09_top_route.rst`);
-- the top's whole sign-off run gives `SIGNOFF FAIL` (R16), with each open check listed in
+- setup at SS misses by 245.6 ps on 113 endpoints (R19), the read chains from SRAM 7, the SRAM farthest
+  east. They missed by 110.5 ps after the detailed route, and the ECO's SS session made them worse: its
+  slew and setup repair works on estimated parasitics for the nets it changes, and it cloned the `pclk`
+  clock mux. The ECO must keep off the clock network and re-time on extracted parasitics
+  (`runs/r10_top_rows.rst`);
+- the top's whole sign-off run gives `SIGNOFF FAIL` (R19), with each open check listed in
   `signoff/pending`;
-- the ECO repairs the functional mode only, so shift-mode hold misses by up to 16.4 ps at FF on the
-  configuration and held-result crossings, and the slew misses (124 pins at SS) are not repaired after
-  global route;
-- the own flat run of R16 finds 7 configuration paths from the top's `cfg_thresh` registers into the
-  `thresh` registers of partitions 0, 2 and 3 that miss hold by up to 12.2 ps at FF, where sign-off
-  finds none. Sign-off times them on the partition's FF view, which gave +32.0 ps where the flat run
-  gave -12.2 ps, so the view is about 44 ps optimistic on these inputs. The ECO now holds the
-  partitions' clock pins to 55 ps of hold uncertainty at FF; the view itself is not corrected;
-- the scan exit lockup latches put the port-register skew at 194 ps against 50, and set the flat
-  `clk_dsp` insertion (711.6 ps against 600);
+- slew: 242 pins over the limit at SS after the ECO (205 before its SS session), the worst at the clone
+  of the `pclk` clock mux (1.263 ns);
+- the top's static drop is 1.56% on VDD and 1.66% on VSS against its 1.2% share (R19; 1.28% and 1.34%
+  in R16): the worst nodes are clock buffers at rail ends, a capture clock buffer in the rows between
+  the SRAM tops and the partition row beside SRAM 4, and a `clk_dsp` trunk buffer at the east end of the
+  band rows under SRAM 3, where the corridor rows are now cut;
+- the partition's FF view is about 44 ps optimistic for hold on its inputs from top registers: on R16
+  it gave +32.0 ps where the flat run gave -12.2 ps on `cfg_thresh` paths into partitions 0, 2 and 3.
+  The ECO's FF sessions hold the partitions' clock pins to 55 ps of hold uncertainty, and the flat run
+  of R19 meets hold (+0.6 ps at FF); the view itself is not corrected;
+- clocks: the exit lockup latches now take their column's capture branch, and the port-register skew
+  fell from 194 to 134 ps against 50 (R19). The flat `clk_dsp` skew is 516.3 ps and its insertion
+  682.6 ps against 600, `clk_div2` skew 104.5 ps against 100, and the clone of the `pclk` clock mux
+  puts the `pclk` skew at 334.1 ps and its clock slew at 615 ps against 60;
 - the partition view's clock-tree insertion lies about 60 ps below the in-context tree, so the delay
   pads balance the partitions against the top branch with that error;
 - capture flops are assigned to column branches by where they are placed, not by subcarrier;
@@ -155,7 +162,8 @@ Open:
   controls through the access, models the clock gate as a latch and an AND, and covers the functional
   mode only;
 - `METRIC_POS` was chosen against the estimate on synthesized rather than placed counts (CR-1);
-- `make signoff` has not been run end to end as one command from a clean checkout. In R16 every stage
-  was rebuilt on a new machine from an empty build folder through its own make target, and the sign-off
-  runs, `make targets`, `make ir-sum`, `make flat-timing` and the scan shift simulations were run on the
-  results.
+- `make signoff` has not been run end to end as one command from a clean checkout. R19 rebuilt the
+  top from synthesis through `make final LEVEL=acq_top` (in a folder of its own, then moved to
+  `build/acq_top`) on the partition of R16, and the sign-off run, `make targets`, `make ir-sum` and
+  `make flat-timing` were run on it. The top's scan shift simulation was not repeated on R19's netlist
+  (it passed on R16's).
