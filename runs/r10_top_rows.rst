@@ -154,6 +154,8 @@ The own checks on R19::
                                  insertion clk_dsp 682.6 ps, clk_div2 606.9 ps
     make ir-sum                  FAIL: VDD 2.030% (0.472% + 1.558%), VSS 2.164% (0.500% + 1.664%), limit 2.0%
 
+``make scan-shift-top`` passed through all 32 chains of R19's final netlist (52,816 flops, 0 wrong).
+
 The flat run meets FF hold on the configuration inputs that missed in R16 (-12.2 ps), with the ECO's
 55 ps clock-pin uncertainty on the partitions.
 

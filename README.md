@@ -165,5 +165,5 @@ Open:
 - `make signoff` has not been run end to end as one command from a clean checkout. R19 rebuilt the
   top from synthesis through `make final LEVEL=acq_top` (in a folder of its own, then moved to
   `build/acq_top`) on the partition of R16, and the sign-off run, `make targets`, `make ir-sum` and
-  `make flat-timing` were run on it. The top's scan shift simulation was not repeated on R19's netlist
-  (it passed on R16's).
+  `make flat-timing` and `make scan-shift-top` were run on it. The scan shift passes through all 32
+  chains (52,816 flops) of R19's final netlist.
