@@ -172,19 +172,13 @@ endef
 # The top repairs hold in one session a corner, fast first, after the tree
 # and again after global route. The shift mode's hold is repaired after the
 # tree in both corners at once, and after global route one corner a session.
+# $(1) is the stage, $(2) is empty for the functional mode or "shift".
 define run_hold_sessions
 @for corner in ff ss; do \
-  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1), $$corner)"; \
-  HOLD_STAGE=$(1) CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) $(HOLD_SCRIPT) \
-    > $(LOGS)/$(1)_hold_$$corner.log 2>&1 || { tail -40 $(LOGS)/$(1)_hold_$$corner.log; exit 1; }; \
-done
-endef
-
-define run_shift_hold_sessions
-@for corner in ff ss; do \
-  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1) shift, $$corner)"; \
-  HOLD_STAGE=$(1) HOLD_MODE=shift CORNERS=$$corner openroad -no_init -no_splash -exit -threads $(THREADS) \
-    $(HOLD_SCRIPT) > $(LOGS)/$(1)_shift_hold_$$corner.log 2>&1 || { tail -40 $(LOGS)/$(1)_shift_hold_$$corner.log; exit 1; }; \
+  log=$(LOGS)/$(1)$(if $(2),_$(2))_hold_$$corner.log; \
+  echo "openroad $(HOLD_SCRIPT) ($(LEVEL) $(1)$(if $(2), $(2)), $$corner)"; \
+  HOLD_STAGE=$(1) HOLD_MODE=$(or $(2),func) CORNERS=$$corner openroad -no_init -no_splash -exit \
+    -threads $(THREADS) $(HOLD_SCRIPT) > $$log 2>&1 || { tail -40 $$log; exit 1; }; \
 done
 endef
 
@@ -210,7 +204,7 @@ $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
 	$(call run_route_stage,$(GRT_SCRIPT),5_1_grt,$(THREADS),$(GRT_CORNERS))
 	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt))
-	$(if $(HOLD_SCRIPT),$(call run_shift_hold_sessions,5_1_grt))
+	$(if $(HOLD_SCRIPT),$(call run_hold_sessions,5_1_grt,shift))
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) \
