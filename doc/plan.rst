@@ -270,14 +270,24 @@ centre drives the other top ``clk_dsp`` flops, balanced to the arrival at the pa
 
 The tree is built by ``flow/clock_tree_top.tcl``. The root buffer sits at the pin, the centre buffer above
 the keep-out, and the two levels under the centre in the band, each midway between its children, so that
-both branches of each level have the same length. Each column driver stands in its logic column just
-under the partition row and feeds three branches of its own: the partition pin, the SRAM clock pin and
-the capture flops of that column. Flops placed in logic column ``k`` are taken as subcarrier ``k``'s
-capture control, and every other top ``clk_dsp`` flop hangs on the top branch. The lockup latches
-behind the partitions' scan outputs drive the ``scan_out`` ports, and sign-off holds port registers to
-within 50 ps of the mean arrival of the top's own ``clk_dsp`` registers. Each takes the capture branch
-of its own partition's column, which the delay pads bring to the top branch's arrival; on the top
-branch, whose leaf trees reached them across the die, they came 150 to 190 ps late (R16). The tree builder makes only
+both branches of each level have the same length. From R22 each side branch first passes a buffer at the
+head of its corridor, 5 um above the keep-out: driven straight from the centre, the east side net's
+Steiner tree ran through the keep-out, the clock net repair set its buffers on that line, and the routed
+branch went up the corridor, over the keep-out and down again (225 um, 160 ps at SS against 92 ps
+estimated; SRAMs 4 to 7 were clocked up to 68 ps after the read register in R21). Each column driver
+stands in its logic column just under the partition row and feeds up to four branches of its own: the
+partition pin, the SRAM clock pin, the capture flops of that column and the partition's four scan exit
+latches. Flops placed in logic column ``k`` are taken as subcarrier ``k``'s capture control, and every
+other top ``clk_dsp`` flop hangs on the top branch. The lockup latches behind the partitions' scan
+outputs drive the ``scan_out`` ports, and sign-off holds port registers to within 50 ps of the mean
+arrival of the top's own ``clk_dsp`` registers. On the top branch, whose leaf trees reached them across
+the die, they came 150 to 190 ps late (R16); as the latest leaves of their column's capture tree they
+still came 102 to 116 ps late (R20). From R22 they take a branch of their own, one buffer beside the
+column driver, which the delay pads bring to the top branch's arrival. After the tree builder, a flop,
+latch or clock gate more than 40 um from its leaf buffer moves to the nearest leaf of the same tree if
+that one is less than half as far (R21 had a ``clk_div2`` flop 81 um from its leaf, across the
+keep-out). The two clock muxes' shared select inverter is sized to INVx4 and set between the muxes,
+since both modes hold ``scan_mode`` constant and no repair reaches that net. The tree builder makes only
 the leaf trees, under the capture branches, the top branch, ``clk_div2``, ``pclk`` and the ``pclk`` clock
 gates. Delay pads (BUFx4) are then added one at a time at the head of a branch until it reaches its
 target. The partition's flops are taken to lie behind its pin by the insertion that its slow-corner view
@@ -459,7 +469,10 @@ mux, where the west and east read chains meet. The read register and the fine co
 registers (1,024 flops) are fixed there before placement, from the first row above the zone
 (y = 29.16 um), one bit's four registers side by side, in groups spread evenly over every other row,
 because the placer otherwise puts them in the east band and the buses overflow M6 around the keep-out
-(run R9). The band under the
+(run R9). From R22 each bit's joining gate (the OA21 behind the read register's load mux, where the two
+chains meet) is fixed as well, in the free row beside its read register; left to the placer, 42 of the 256
+went below that space in R20 and R21, and their east chains crossed above the keep-out and came back
+down (the worst setup paths of R21). The band under the
 SRAMs and the logic columns hold the rest: the fine correlator, divider and result port west of the
 keep-out, and the APB block east of it, near the east pins. The scan ports of the four top chains that
 pass through partition ``k`` stand on the south edge under that partition, on M3.

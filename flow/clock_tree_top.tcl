@@ -111,8 +111,11 @@ set centre_y     [expr {[dict get $columns 3 y] - 8.0}]
 # ports, and sign-off holds port registers to within 50 ps of the mean
 # arrival of the top's own clk_dsp registers. On the top branch, whose leaf
 # trees reach them across the whole die, they came 150 to 190 ps late (R16),
-# so each takes the capture branch of its own partition's column, which the
-# pads bring to the top branch's arrival.
+# so each took the capture branch of its own partition's column. As the
+# latest leaves of that branch's tree, at the top of the column, they still
+# came 102 to 116 ps after the mean on R20's global route and set the port
+# skew (148 ps against 50). Each column's exit latches now take a branch of
+# their own, one buffer beside the column driver, padded like the others.
 set clock_net [[$block findBTerm clk_dsp] getNet]
 set divider_names {u_clock.div2_q_reg u_clock.u_div2_gate.u_cell u_clock.u_div2_mux.u_cell u_clock.u_pclk_mux.u_cell}
 set divider_pins {}
@@ -122,6 +125,7 @@ for {set k 0} {$k < 8} {incr k} {
   dict set groups $k part {}
   dict set groups $k sram {}
   dict set groups $k capture {}
+  dict set groups $k exit {}
 }
 
 # The partition that drives a net, through any buffers
@@ -160,7 +164,7 @@ foreach iterm [net_loads $clock_net] {
   }
   lappend flop_pins $iterm
   if {[string match lockup_* $name] && [regexp {^u_part(\d)$} [partition_driving [[$inst findITerm D] getNet]] -> k]} {
-    dict set groups $k capture [linsert [dict get $groups $k capture] end $iterm]
+    dict set groups $k exit [linsert [dict get $groups $k exit] end $iterm]
     incr exit_latches
     continue
   }
@@ -216,6 +220,37 @@ foreach iterm $divider_pins {
 }
 set divider [split_net $trunk $divider_pins clk_divider $divider_x $divider_y]
 set divider_input [[$block findInst clk_divider_buffer] findITerm A]
+
+# The clock muxes' shared select inverter (B2 of both muxes, from scan_mode)
+# is an INVx1 from synthesis. The placer left it beside the clock gate in
+# the west band, 26 and 90 um from the two muxes, and its 0.54 ns slew at
+# SS was the top's worst (R21). Both modes hold scan_mode by case analysis,
+# so no repair ever reaches it, and from global route on it is dont-touch
+# with the clock network. It is sized and set between the muxes here.
+set select_muxes [list [$block findInst u_clock.u_div2_mux.u_cell] [$block findInst u_clock.u_pclk_mux.u_cell]]
+if {"NULL" in $select_muxes} {
+  error "clock tree: a clock mux is missing"
+}
+set select_net [[lindex $select_muxes 0] findITerm B2]
+set select_net [$select_net getNet]
+set select_inverter [[$select_net getFirstOutput] getInst]
+if {![string match INV* [[$select_inverter getMaster] getName]] ||
+    [[[$select_inverter findITerm A] getNet] getName] ne "scan_mode" ||
+    [[[lindex $select_muxes 1] findITerm B2] getNet] ne $select_net} {
+  error "clock tree: the clock muxes' select inverter is not where it was expected"
+}
+$select_inverter swapMaster [[ord::get_db] findMaster $select_inverter_cell]
+set select_x 0
+set select_y 0
+foreach mux $select_muxes {
+  lassign [$mux getLocation] x y
+  set select_x [expr {$select_x + $x / 2}]
+  set select_y [expr {$select_y + $y / 2}]
+}
+$select_inverter setLocation $select_x $select_y
+$select_inverter setPlacementStatus PLACED
+puts [format "clock tree: select inverter %s as %s at (%.1f, %.1f)" [$select_inverter getName] \
+  $select_inverter_cell [microns $select_x] [microns $select_y]]
 set centre [split_net $trunk [lsearch -all -inline -not -exact [net_loads $trunk] $divider_input] \
   clk_centre $centre_x $centre_y]
 
@@ -227,28 +262,57 @@ proc midpoint {values} {
   return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
 }
 
+set keepout_west 1e9
+set keepout_east -1e9
+set keepout_top  -1e9
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set keepout_west [expr {min($keepout_west, [microns [$box xMin]])}]
+  set keepout_east [expr {max($keepout_east, [microns [$box xMax]])}]
+  set keepout_top  [expr {max($keepout_top, [microns [$box yMax]])}]
+}
+if {$keepout_top < 0} {
+  error "clock tree: no keep-out blockage"
+}
+set corridor_offset 4.0
+set corridor_y      [expr {$keepout_top + 5.0}]
+
 set top_net [split_net $centre $top_pins clk_top $centre_x [expr {$centre_y + 4.0}]]
 foreach {side first} {west 0 east 4} {
   set side_pins {}
   for {set k $first} {$k < $first + 4} {incr k} {
-    lappend side_pins {*}[dict get $groups $k part] {*}[dict get $groups $k sram] {*}[dict get $groups $k capture]
+    lappend side_pins {*}[dict get $groups $k part] {*}[dict get $groups $k sram] {*}[dict get $groups $k capture] \
+      {*}[dict get $groups $k exit]
   }
   set side_net [split_net $centre $side_pins clk_$side \
     [midpoint [lrange $column_x $first [expr {$first + 3}]]] $band_y]
+  # The centre lies above the keep-out, which blocks M1 to M7. Driven from
+  # there, the side net's Steiner tree ran along the band straight through
+  # the keep-out, the clock net repair put its buffers on that line, and
+  # the router took the east branch up the corridor, over the keep-out and
+  # down again: 225 um of wire, 160 ps at SS against 92 ps estimated, which
+  # clocked SRAMs 4 to 7 up to 68 ps after the read register (R21). A
+  # buffer at the head of each corridor, just above the keep-out, gives
+  # both legs of the branch a path clear of it.
+  set corridor_x [expr {$side eq "west" ? $keepout_west - $corridor_offset : $keepout_east + $corridor_offset}]
+  split_net $centre [list [[$block findInst clk_${side}_buffer] findITerm A]] clk_${side}_corridor \
+    $corridor_x $corridor_y
   foreach pair [list $first [expr {$first + 2}]] {
     set pair_pins {}
     for {set k $pair} {$k < $pair + 2} {incr k} {
-      lappend pair_pins {*}[dict get $groups $k part] {*}[dict get $groups $k sram] {*}[dict get $groups $k capture]
+      lappend pair_pins {*}[dict get $groups $k part] {*}[dict get $groups $k sram] {*}[dict get $groups $k capture] \
+        {*}[dict get $groups $k exit]
     }
     set pair_net [split_net $side_net $pair_pins clk_pair$pair[expr {$pair + 1}] \
       [midpoint [lrange $column_x $pair [expr {$pair + 1}]]] $band_y]
     for {set k $pair} {$k < $pair + 2} {incr k} {
       set x [dict get $columns $k x]
       set y [dict get $columns $k y]
-      set column_pins [concat [dict get $groups $k part] [dict get $groups $k sram] [dict get $groups $k capture]]
+      set column_pins [concat [dict get $groups $k part] [dict get $groups $k sram] \
+        [dict get $groups $k capture] [dict get $groups $k exit]]
       set column_net [split_net $pair_net $column_pins clk_column$k $x $y]
       dict set nets $k column $column_net
-      foreach group {part sram capture} {
+      foreach group {part sram capture exit} {
         if {[llength [dict get $groups $k $group]]} {
           split_net $column_net [dict get $groups $k $group] clk_${group}$k $x [expr {$y - 1.0}]
         }
@@ -290,6 +354,56 @@ clock_tree_synthesis \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_um \
   -repair_clock_nets
+
+# Stray sinks
+# The tree builder's clusters leave a few sinks far from their leaf buffer:
+# in R21 u_fine.u_mac.product[0][15]_reg in the west band hung on a clk_div2
+# leaf 81 um away in the east band, across the keep-out, and had 147.5 ps
+# of clock slew at TT against 60. A flop, latch or clock gate more than two
+# cluster diameters from its leaf buffer moves to the nearest leaf of the
+# same tree, if that one is less than half as far.
+set leaves {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    dict lappend leaves $root [list $net $x $y]
+  }
+}
+set rehung 0
+dict for {root entries} $leaves {
+  foreach entry $entries {
+    lassign $entry net driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= [dbu [expr {2 * $clock_cluster_um}]]} {
+        continue
+      }
+      set best $net
+      set best_distance $distance
+      foreach other $entries {
+        lassign $other other_net other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne $net && $best_distance < $distance / 2} {
+        $iterm disconnect
+        $iterm connect $best
+        incr rehung
+        puts [format "clock tree: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
+          [$net getName] [microns $distance] [$best getName] [microns $best_distance]]
+      }
+    }
+  }
+}
+puts "clock tree: $rehung stray sinks moved to a nearer leaf"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -332,12 +446,13 @@ proc group_arrival {k group} {
     part    { return [expr {[arrival [lindex $iterms 0]] + $::partition_insertion}] }
     sram    { return [expr {[arrival [lindex $iterms 0]] + $::sram_lead_ps * 1e-12}] }
     capture { return [mean_arrival $iterms] }
+    exit    { return [mean_arrival $iterms] }
   }
 }
 
 proc column_groups {k} {
   set found {}
-  foreach group {part sram capture} {
+  foreach group {part sram capture exit} {
     if {[llength [dict get $::groups $k $group]]} {
       lappend found $group
     }
@@ -437,7 +552,7 @@ pad_branch [driver_of clk_divider] [list mean_arrival $word_register] \
 # Tree figures
 # ----------------------------------------------------------------------------
 set handle [open $report_dir/4_1_clock_plan.txt w]
-puts $handle [format "%-10s %10s %10s %10s %10s" column part_ps sram_ps capture_ps sram_lead_ps]
+puts $handle [format "%-10s %10s %10s %10s %10s %10s" column part_ps sram_ps capture_ps exit_ps sram_lead_ps]
 for {set k 0} {$k < 8} {incr k} {
   set part    [group_arrival $k part]
   set sram    [expr {[group_arrival $k sram] - $sram_lead_ps * 1e-12}]
@@ -445,8 +560,9 @@ for {set k 0} {$k < 8} {incr k} {
   if {[llength [dict get $groups $k capture]]} {
     set capture [format %.1f [expr {[group_arrival $k capture] * 1e12}]]
   }
-  puts $handle [format "%-10d %10.1f %10.1f %10s %10.1f" $k [expr {$part * 1e12}] \
-    [expr {$sram * 1e12}] $capture [expr {($part - $sram) * 1e12}]]
+  set exit [format %.1f [expr {[group_arrival $k exit] * 1e12}]]
+  puts $handle [format "%-10d %10.1f %10.1f %10s %10s %10.1f" $k [expr {$part * 1e12}] \
+    [expr {$sram * 1e12}] $capture $exit [expr {($part - $sram) * 1e12}]]
 }
 puts $handle ""
 puts $handle [format "%-24s %10.1f ps" "partition insertion" [expr {$partition_insertion * 1e12}]]

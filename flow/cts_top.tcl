@@ -5,6 +5,8 @@
 # Hand-built levels of the clk_dsp tree
 set trunk_buffer       BUFx12_ASAP7_75t_L
 set pad_buffer         BUFx4_ASAP7_75t_L
+# Shared select inverter of the two clock muxes
+set select_inverter_cell INVx4_ASAP7_75t_R
 
 # Leaf trees built by the tree builder
 set clock_root_buffer  BUFx12_ASAP7_75t_L

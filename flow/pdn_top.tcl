@@ -64,6 +64,7 @@ proc read_slot_free {x y width height} {
 # same room for logic everywhere. Packed from the bottom, they filled the
 # lower half to 50% and global placement diverged there.
 set read_rows {}
+set space_rows {}
 set row_index 0
 foreach row [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} [$block getRows]] {
   lassign [$row getOrigin] row_x row_y
@@ -75,6 +76,7 @@ foreach row [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [li
     continue
   }
   incr row_index
+  dict set space_rows $row_y $row
   if {$row_index % 2 == 1} {
     lappend read_rows $row
   }
@@ -103,6 +105,7 @@ foreach row $read_rows {
         $inst setOrient [$row getOrient]
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
+        lappend ::taken [$inst getBBox]
         incr next_register
         incr placed
         set x [expr {$x + $scan_width + $site_width}]
@@ -116,6 +119,76 @@ puts [format "read registers: %d placed from y = %.3f um" $next_register [expr {
 if {$next_register < [llength $read_registers]} {
   error "read registers: only $next_register of [llength $read_registers] read registers fit above the keep-out"
 }
+
+# ----------------------------------------------------------------------------
+# Joining gates
+# ----------------------------------------------------------------------------
+# Each read register bit loads through a load mux (AO21) whose B input comes,
+# through any buffers, from the OA21 that joins the west and east read
+# chains. The design specification puts that gate with the read register.
+# Left to the placer, 42 of the 256 went below the space above the keep-out
+# (27 at the east end of the west band under SRAM 3), and each such bit's
+# east chain climbed the east corridor, crossed above the keep-out and came
+# down again: up to 35 fF on one buffer and 191 ps in the gate, the worst
+# setup paths of R21 (SRAM 7 to rd_data[190], -97.8 ps). Each joining gate
+# is fixed here in the free row beside its read register.
+proc driver_inst {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  return [[$net getFirstOutput] getInst]
+}
+set joins_placed 0
+for {set bit 0} {$bit < 256} {incr bit} {
+  set register [$block findInst "rd_data\\\[$bit\\\]_reg"]
+  set load_mux [driver_inst [$register findITerm D]]
+  if {$load_mux eq "NULL"} {
+    error "joining gates: rd_data\[$bit\]_reg has no driver"
+  }
+  set joins {}
+  foreach iterm [$load_mux getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set source [driver_inst $iterm]
+    while {$source ne "NULL" && [string match BUF* [[$source getMaster] getName]]} {
+      set source [driver_inst [$source findITerm A]]
+    }
+    if {$source ne "NULL" && [string match OA21* [[$source getMaster] getName]]} {
+      lappend joins $source
+    }
+  }
+  if {[llength $joins] != 1} {
+    error "joining gates: rd_data\[$bit\]_reg has [llength $joins] joining gates behind its load mux"
+  }
+  set join [lindex $joins 0]
+  set width [[$join getMaster] getWidth]
+  lassign [$register getLocation] register_x register_y
+  set row_height [[[lindex $read_rows 0] getSite] getHeight]
+  set placed 0
+  foreach row_y [list [expr {$register_y + $row_height}] [expr {$register_y - $row_height}]] {
+    if {$placed || ![dict exists $space_rows $row_y] || [dict get $space_rows $row_y] in $read_rows} {
+      continue
+    }
+    set row [dict get $space_rows $row_y]
+    for {set x $register_x} {$x + $width <= $read_x_max} {incr x $site_width} {
+      if {[read_slot_free $x $row_y $width $row_height]} {
+        $join setOrient [$row getOrient]
+        $join setLocation $x $row_y
+        $join setPlacementStatus FIRM
+        lappend ::taken [$join getBBox]
+        set placed 1
+        break
+      }
+    }
+  }
+  if {!$placed} {
+    error "joining gates: no free slot beside rd_data\[$bit\]_reg"
+  }
+  incr joins_placed
+}
+puts "joining gates: $joins_placed placed beside their read registers"
 
 # ----------------------------------------------------------------------------
 # Supply nets
