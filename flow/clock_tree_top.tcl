@@ -421,9 +421,20 @@ if {[llength $tree_paths] != 4} {
 }
 set partition_insertion [expr {([lindex $tree_paths 1] + [lindex $tree_paths 3]) / 2e12}]
 
+# Each sink is measured at its active edge, as the mean arrival that the
+# port budgets and sign-off's port check use measures it. The exit latches (DLLx1) open on the falling edge,
+# whose latency through the tree's buffers is about 55 ps longer than the
+# rising edge's: measured at the rising edge, they were padded to their
+# column's latest and still stood 26 to 66 ps after the mean of the top's
+# clk_dsp registers on R22's global route.
 proc arrival {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    set edge rise
+  }
+  set times [::clock_arrival::at_vertex $vertex $edge]
   dict for {clock corners} $times {
     if {[dict exists $corners ss]} {
       return [dict get $corners ss]
