@@ -310,10 +310,11 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        under SRAM 3, so their east bus crosses above the keep-out and back down: the worst setup paths
        (up to 42.7 fF on one buffer, 111 ps of wire delay).
      - high
-     - None yet. The joining gates are to be placed with the read registers before global placement.
-       Moving them after routing (a trial on R20's ECO database) left the route of the space above the
-       keep-out with about 3,000 violations.
-     - open
+     - R22: each joining gate is fixed, before global placement, in the free row beside its read
+       register. Moving them after routing (a trial on R20's ECO database) had left the route of the
+       space above the keep-out with about 3,000 violations, and was not landed. In R22 the read
+       chains from SRAM 7 meet setup at sign-off (worst path now in ``u_fine.u_select``, -27.4 ps).
+     - fixed (R22)
    * - CR-13
      - Both modes hold ``scan_en`` by case analysis, and repair_design passes over constant nets, so
        after placement no stage repaired the slew of its fanout, and the ECO could not lower the slew
@@ -322,6 +323,34 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - R20: the global route stage and the ECO repair and count ``scan_en``'s nets with the case
        lifted (320 slew misses found at global route, 576 buffers).
      - fixed in the flow; sign-off figure in R20's record
+   * - CR-14
+     - The centre of the ``clk_dsp`` tree lies above the keep-out, which blocks M1 to M7, and the side
+       branches' buffers lie in the band on either side of it. The east side net's Steiner tree ran
+       through the keep-out, the tree builder's net repair set its two buffers on that line (one at the
+       west band's east end), and the router took the branch up the corridor, over the keep-out and
+       down again: 225 um of wire and 160 ps at SS against 92 ps estimated at the tree stage. SRAMs 4
+       to 7 were clocked up to 68 ps after the read register rather than 60 ps before the partition
+       flops (R21, the worst setup path).
+     - high
+     - R22: a buffer at the head of each corridor, 5 um above the keep-out, between the centre and each
+       side buffer, so that every leg of the branch has a path clear of the keep-out. In R22 SRAM 7 is
+       clocked at 440.7 ps and its read register at 444.2 ps (extraction before the SS ECO).
+     - fixed (R22)
+   * - CR-15
+     - The tree builder's clusters left sinks far from their leaf buffer: in R21 a ``clk_div2`` flop in
+       the west band hung on a leaf 81 um away in the east band, across the keep-out (147.5 ps of clock
+       slew at TT against 60). Separately, the clock muxes' shared select inverter (INVx1, from
+       ``scan_mode``) stood beside the clock gate, 26 and 90 um from the two muxes, with 0.54 ns of
+       slew at SS. Both modes hold ``scan_mode`` constant, so no repair reaches that net, and the
+       clock network is dont-touch from global route on.
+     - medium
+     - R22: after the tree builder, a sink more than 40 um from its leaf moves to the nearest leaf of
+       the same tree if that one is less than half as far (31 moved); the select inverter is sized to
+       INVx4 and set between the muxes before the tree is built. In R22 neither the select inputs nor
+       the stray flop are among the misses, but a repair before global route cloned the ``pclk`` mux
+       again (651.6 ps of clock slew on 77 pins); the tree stage's repairs do not yet keep off the
+       clock network.
+     - open (mux clone, R22)
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

@@ -51,6 +51,7 @@ R19   ebdb5f7   acq_top   whole signoff   -245.6    -8,266     +4.5       0     
 R20   8f2bf02   acq_part  whole signoff   +14.1     0.0        +3.0       0       0           5,167.0      r11_top_grid.rst
 R20   8f2bf02   acq_top   whole signoff   -97.9     -558.4     -20.7      0       5           5,271.2      r11_top_grid.rst
 R21   6d64f92   acq_top   whole signoff   -97.8     -558.3     +5.1       0       3           5,272.6      r11_top_grid.rst
+R22   bb05b38   acq_top   whole signoff   -27.4     -57.0      -2.5       0       1           5,374.8      r12_top_clock_paths.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -86,3 +87,5 @@ R20 rebuilt both levels from an empty build folder. Its slacks and areas are sig
 the router's violations left after the ECO, which sign-off's routing check also finds.
 R21 took R20's ECO database through the FF hold stage of 6d64f92, the final stage and sign-off; its
 figures are read the same way.
+R22 ran the top from the power grid stage to sign-off on bb05b38; its figures are signoff's, read the
+same way, and its DRC column is sign-off's routing check.

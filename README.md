@@ -9,12 +9,16 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R20 (commit 8f2bf02); R21 only added 19 hold buffers to it. `make final LEVEL=acq_top` writes it as
+The picture is the routed top of run R22 (commit bb05b38). `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8, and
-again with the same figures in R16 and R20). The top's whole sign-off run on R21 gives `SIGNOFF OPEN`: 25 checks
+again with the same figures in R16 and R20). The top's whole sign-off run on R22 (commit bb05b38) gives `SIGNOFF OPEN`: 25 checks
 passed, and every check that fails (routing, slack, clocks, electrical) is listed in `signoff/pending`.
+R22 takes setup at SS from -97.8 ps on 17 endpoints (R21) to -27.4 ps on 4, and the read chains from SRAM 7
+now meet it; but a repair before global route cloned the `pclk` clock mux again, which gives 651.6 ps of
+clock slew on 77 pins and one capacitance miss, and FF hold misses by 2.5 ps on one scan path. The figures
+below that name R21 or earlier were not measured again on R22 unless the row says so.
 The static IR drop now meets its share (0.65% on VDD, 0.56% on VSS against 1.2%; R19 1.56% and 1.66%),
 DRC and LVS pass, and hold is met in both modes at every corner (+5.1 ps). Setup misses by 97.8 ps at SS
 on 17 endpoints (R19: 245.6 ps on 113), the read chains from SRAM 7; routing has 3 spacing violations
@@ -78,19 +82,19 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620; again R20, 8f2bf02 | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed, 4 open (routing, slack, clocks, electrical); IR, DRC and LVS pass | R21, 6d64f92 | open |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed, 4 open (routing, slack, clocks, electrical); IR, DRC and LVS pass | R22, bb05b38 | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
-| Top setup and hold | no violation, both modes, SS and FF | func setup -97.8 ps at SS (17 endpoints, read chains from SRAM 7); hold met in both modes at SS, TT and FF, +5.1 ps (signoff) | R21, 6d64f92 | setup missed, hold met |
+| Top setup and hold | no violation, both modes, SS and FF | func setup -27.4 ps at SS (4 endpoints, `u_fine.u_select`); hold -2.5 ps at FF on one scan path in both modes (signoff) | R22, bb05b38 | missed |
 | Hold in every mode and corner, flat | no violation | func SS +19.1 ps, FF +1.1 ps; shift SS +22.4 ps, FF +1.1 ps; capture bus +69.1 ps at FF (estimate) | R21, 6d64f92 | met |
-| Top routing | no overflow, no violation | global route 0 overflow (R20); 21 router violations after 11 detailed route rounds, 3 after the ECO and hold stage, all against the keep-out's routing obstruction; sign-off LVS and DRC pass, routing open on those 3 | R20, R21 (6d64f92) | missed (R19: met) |
+| Top routing | no overflow, no violation | global route 0 overflow; 1 router violation after the detailed route, 656 and 177 after the two SS ECO sessions, 1 after the hold stage's route, 3 after its two reroute passes; sign-off finds 1 (M2, against the keep-out's obstruction); LVS and DRC pass | R22, bb05b38 | missed (R19: met) |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
-| Utilization, top | 52% | 49.57% routed | R20, 8f2bf02 | met |
+| Utilization, top | 52% | 49.86% routed | R22, bb05b38 | met |
 | Channels | at most 12 um | 3.186 um | R20, 8f2bf02 | met |
 | Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R20, 8f2bf02 | met |
 | Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 696.4 ps, 624.2 ps (flat, late arrival at SS) | R20 and R21 (6d64f92) | `clk_dsp` missed |
 | Skew | 100 ps per domain | `clk_dsp` 557.7, `clk_div2` 94.1, `pclk` 63.1 ps (flat, SS) | R20 and R21 (6d64f92) | `clk_dsp` missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 4.64% (both modes) after routing and the ECO | R8, R21 (6d64f92) | met |
-| SLVT share | at most 35% per level | partition 7.7%, top 5.4% | R8, R20 (8f2bf02) | met |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 6.40% (both modes) after routing and the ECO | R8, R22 (bb05b38) | met |
+| SLVT share | at most 35% per level | partition 7.7%, top 5.0% | R8, R22 (bb05b38) | met |
 | Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 0.65% VDD, 0.56% VSS; sum 1.125% and 1.063% (`make ir-sum`) | R8, R20 (8f2bf02), again R21 (6d64f92) | met |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 16/20 | `signoff --only mutants`, partition 350ec96, top 385de29 | met |
@@ -122,7 +126,15 @@ straps every 5.4 um) and the two levels' sum (1.125% and 1.063%).
 
 Open:
 
-- setup at SS misses by 97.8 ps on 17 endpoints (R21; R19 245.6 ps on 113), the read chains from
+- R22 (commit bb05b38, sign-off `SIGNOFF OPEN`): setup -27.4 ps at SS on 4 endpoints in `u_fine.u_select`;
+  FF hold -2.5 ps on one scan path; the `pclk` clock mux was cloned by a repair before global route (where
+  the clock network is not yet dont-touch), and its clone gives 651.6 ps of clock slew at TT on 77 pins,
+  152 slew misses at SS and one capacitance miss; port-register skew 80.3 ps at SS against 50, since the
+  exit latches were balanced at their rising edge and open on the falling edge (commit 29c9a7d measures
+  the active edge; tried only to a global route, -18.6 to +9.6 ps about the mean); 1 routing violation
+  against the keep-out's obstruction. `make ir-sum` and `make flat-timing` were not run on R22; `make
+  targets` and `make scan-shift-top` (32 chains, 0 wrong) pass on it. The items below are R21's;
+- (R21) setup at SS misses by 97.8 ps on 17 endpoints (R21; R19 245.6 ps on 113), the read chains from
   SRAM 7, the SRAM farthest east. The global route now repairs setup (to +31.8 ps on its estimates), but
   the extraction after the detailed route gave -98.6 ps. The placer put 42 of the 256 gates that join
   the east and west read buses below the space above the keep-out, where the design specification puts
