@@ -225,12 +225,11 @@ ECO_SESSIONS := func:ff func:ss shift:ff shift:ss func:ss
 eco: $(BUILD)/5_3_eco.odb
 
 # One ECO session as a shell command: input database, mode, corner, stage
-# name, the folder into which the script writes 5_3_eco.odb and, optionally,
-# the number of passes that route again the nets named in the router's
-# report. Shell variables may be given as $$name.
+# name and the folder into which the script writes 5_3_eco.odb. Shell
+# variables may be given as $$name.
 define eco_session
 echo "openroad $(ECO_SCRIPT) ($(LEVEL), $(2), $(3), $(ROUTE_THREADS) threads)"; \
-  ECO_INPUT=$(1) ECO_MODE=$(2) ECO_STAGE=$(4) CORNERS=$(3) THREADS=$(ROUTE_THREADS) BUILD_DIR=$(5) ECO_DRC_PASSES=$(6) \
+  ECO_INPUT=$(1) ECO_MODE=$(2) ECO_STAGE=$(4) CORNERS=$(3) THREADS=$(ROUTE_THREADS) BUILD_DIR=$(5) \
   openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_SCRIPT) \
   > $(LOGS)/$(4).log 2>&1 || { tail -40 $(LOGS)/$(4).log; exit 1; }
 endef
@@ -265,7 +264,7 @@ $(STAMPS)/eco_hold: $(BUILD)/5_3_eco.odb FORCE
 
 $(BUILD)/5_4_eco_hold.odb: $(STAMPS)/eco_hold | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS) $(BUILD)/eco_hold
-	@$(call eco_session,$(BUILD)/5_3_eco.odb,func,ff,5_4_eco_hold_ff,$(BUILD)/eco_hold,2)
+	@$(call eco_session,$(BUILD)/5_3_eco.odb,func,ff,5_4_eco_hold_ff,$(BUILD)/eco_hold)
 	@mv $(BUILD)/eco_hold/5_3_eco.odb $(BUILD)/5_4_eco_hold.odb
 else
 FINAL_INPUT := $(BUILD)/5_2_route.odb

@@ -231,8 +231,7 @@ set select_muxes [list [$block findInst u_clock.u_div2_mux.u_cell] [$block findI
 if {"NULL" in $select_muxes} {
   error "clock tree: a clock mux is missing"
 }
-set select_net [[lindex $select_muxes 0] findITerm B2]
-set select_net [$select_net getNet]
+set select_net [[[lindex $select_muxes 0] findITerm B2] getNet]
 set select_inverter [[$select_net getFirstOutput] getInst]
 if {![string match INV* [[$select_inverter getMaster] getName]] ||
     [[[$select_inverter findITerm A] getNet] getName] ne "scan_mode" ||
@@ -421,12 +420,12 @@ if {[llength $tree_paths] != 4} {
 }
 set partition_insertion [expr {([lindex $tree_paths 1] + [lindex $tree_paths 3]) / 2e12}]
 
-# Each sink is measured at its active edge, as the mean arrival that the
-# port budgets and sign-off's port check use measures it. The exit latches (DLLx1) open on the falling edge,
-# whose latency through the tree's buffers is about 55 ps longer than the
-# rising edge's: measured at the rising edge, they were padded to their
-# column's latest and still stood 26 to 66 ps after the mean of the top's
-# clk_dsp registers on R22's global route.
+# Each sink is measured at its active edge, as the mean arrival of the port
+# budgets (sdc.tcl) measures it. The exit latches (DLLx1) open on the
+# falling edge, whose latency through the tree's buffers is about 55 ps
+# longer than the rising edge's: measured at the rising edge, they were
+# padded to their column's latest and still stood 26 to 66 ps after the
+# mean of the top's clk_dsp registers on R22's global route.
 proc arrival {iterm} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set vertex [lindex [$pin vertices] 0]
@@ -456,7 +455,7 @@ proc group_arrival {k group} {
   switch $group {
     part    { return [expr {[arrival [lindex $iterms 0]] + $::partition_insertion}] }
     sram    { return [expr {[arrival [lindex $iterms 0]] + $::sram_lead_ps * 1e-12}] }
-    capture { return [mean_arrival $iterms] }
+    capture -
     exit    { return [mean_arrival $iterms] }
   }
 }

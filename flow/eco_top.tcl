@@ -180,7 +180,6 @@ if {!$repair_slew && !$repair_setup && !$repair_hold} {
     cells_resized        0 \
     nets_rerouted        0 \
     access_nets_rerouted 0 \
-    drc_nets_rerouted    0 \
     drc_violations       not_routed \
     setup_wns_before_ps  [dict get $before setup_wns] \
     setup_wns_after_ps   [dict get $before setup_wns] \
@@ -319,45 +318,6 @@ while {[catch {tee -file $route_log $route_command} message]} {
 }
 set violations [drt::detailed_route_num_drvs]
 
-# Violations that the rounds leave are mostly between a net and the
-# keep-out's routing obstruction at its edges (R21: 3, all from ECO routes,
-# where the full route of R19 had none). The wires of the nets that the
-# report names are destroyed and routed again from their guides, up to
-# ECO_DRC_PASSES times (none when unset). Each pass takes the router's pin
-# access and rounds again, about 10 minutes on the top, and only the last
-# session's route reaches sign-off, so the Makefile asks for two in the
-# last session alone.
-set drc_passes 0
-if {[info exists ::env(ECO_DRC_PASSES)] && $::env(ECO_DRC_PASSES) ne ""} {
-  set drc_passes $::env(ECO_DRC_PASSES)
-}
-set drc_nets_rerouted 0
-for {set pass 1} {$violations && $pass <= $drc_passes} {incr pass} {
-  set handle [open $report_dir/${stage}_drc.rpt]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco_top: the routing report names $name, which is no net"
-    }
-    lappend nets $net
-  }
-  if {![llength $nets]} {
-    break
-  }
-  foreach net [lsort -unique $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr drc_nets_rerouted
-    }
-  }
-  puts "eco_top: $violations violations, [llength [lsort -unique $nets]] nets routed again (pass $pass)"
-  tee -append -file $route_log $route_command
-  set violations [drt::detailed_route_num_drvs]
-}
-
 set unrouted [unrouted_nets]
 if {$unrouted} {
   error "eco_top: $unrouted signal nets have no wire after the detailed route"
@@ -384,7 +344,6 @@ write_summary [dict create \
   cells_resized        $cells_resized \
   nets_rerouted        $nets_rerouted \
   access_nets_rerouted $access_nets_rerouted \
-  drc_nets_rerouted    $drc_nets_rerouted \
   drc_violations       $violations \
   setup_wns_before_ps  [dict get $before setup_wns] \
   setup_wns_after_ps   [dict get $after setup_wns] \

@@ -49,7 +49,8 @@ Each cause below was read from R21's sign-off reports and databases (``6_final.o
   register's load mux, is fixed in the free row beside its read register, after the read registers
   and before global placement. The script stops if a bit has none or more than one.
 - ``flow/eco_top.tcl``: after the detailed route, the nets that the router's report names are
-  destroyed and routed again from their guides, at most twice, while violations remain.
+  destroyed and routed again from their guides, twice in the last stage (ECO_DRC_PASSES); removed
+  after R22 (section 3).
 
 3 Results
 =========
@@ -66,7 +67,9 @@ started again after they were limited to the last stage; every figure below is f
   38 endpoints before, -314.2 ps after its own route, which left 656 violations; sessions 3 and 4
   found nothing; session 5 (func SS) -314.2 to -27.4 ps, 177 violations, slew misses 258 to 152.
 - Hold stage: hold at FF -2.7 ps to -2.5 ps, 157 cells; its route ended with 1 violation, and the two
-  reroute passes left 3 (a weakness: the passes made it worse, not better).
+  reroute passes left 3 (a weakness: the passes made it worse, not better). The passes were removed
+  again after R22; they repeated the router's own DRT-1231 recovery without touching the cause, the
+  obstruction's edges.
 - Sign-off (``-j 10 --record``, about 35 minutes): ``SIGNOFF OPEN acq_top``, 25 passed; open routing
   (1 violation at the keep-out's east edge), slack (setup -27.4 ps at SS on 4 endpoints in
   ``u_fine.u_select``; hold -2.5 ps at FF on ``apb_prdata[6]_reg`` to ``ref_words[1012]_reg/SI``), clocks

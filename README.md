@@ -50,8 +50,8 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at bo
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
 --early` on the placed partition and the synthesized top, the four-state simulation, the proofs of the
 read select's two-cycle path and of the reference crossing, and the IR-drop sum check, each with its
-planted fault. A run from a clean clone of commit 0ac5aa8 with an empty HOME passed in 25 minutes, and
-CI's own run on ad4288f passed in 1,351 s.
+planted fault. A run from a clean clone of commit bb05b38 with an empty HOME passed in about 18 minutes,
+and CI's own run on ad4288f passed in 1,351 s.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
