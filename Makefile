@@ -40,6 +40,7 @@ ifeq ($(LEVEL),acq_part)
   GDS_EMPTY_CELLS  :=
   HOLD_SCRIPT      :=
   ECO_SCRIPT       :=
+  CLOCK_PROTECT    :=
 else ifeq ($(LEVEL),acq_top)
   DESIGN_JSON      := design.json
   SYNTH_STUBS      := $(PLATFORM)/verilog/fakeram7_64x256.sv
@@ -56,6 +57,7 @@ else ifeq ($(LEVEL),acq_top)
   GDS_EMPTY_CELLS  := fakeram.*
   HOLD_SCRIPT      := flow/hold_top.tcl
   ECO_SCRIPT       := flow/eco_top.tcl
+  CLOCK_PROTECT    := flow/clock_protect.tcl
 else
   $(error LEVEL is acq_part or acq_top)
 endif
@@ -189,7 +191,7 @@ final: $(BUILD)/6_final.gds
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) $(if $(HOLD_SCRIPT),cts_corners="$(CTS_CORNERS)") -- $(ROUTE_SESSION) $(CTS_SCRIPT) flow/cts_shift.tcl \
-	  flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/3_place.odb
+	  flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(CLOCK_PROTECT) $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/3_place.odb
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
 	$(call run_route_stage,$(CTS_SCRIPT),4_1_cts,$(THREADS),$(CTS_CORNERS))
@@ -198,7 +200,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(LIBS)
 
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) $(if $(HOLD_SCRIPT),grt_corners="$(GRT_CORNERS)") -- $(ROUTE_SESSION) \
-	  $(GRT_SCRIPT) flow/grt_$(TAG).tcl flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(SDC_FUNC) $(if $(HOLD_SCRIPT),$(SDC_SHIFT)) \
+	  $(GRT_SCRIPT) flow/grt_$(TAG).tcl flow/cts_$(TAG).tcl $(HOLD_SCRIPT) $(CLOCK_PROTECT) $(SDC_FUNC) $(if $(HOLD_SCRIPT),$(SDC_SHIFT)) \
 	  $(BUILD)/4_cts.odb
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt | $(LIBS)
@@ -236,7 +238,7 @@ endef
 
 $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) eco_sessions="$(ECO_SESSIONS)" -- \
-	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) $(SDC_SHIFT) \
 	  $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
@@ -260,7 +262,7 @@ eco-hold: $(BUILD)/5_4_eco_hold.odb
 
 $(STAMPS)/eco_hold: $(BUILD)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- \
-	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(SDC_FUNC) $(BUILD)/5_3_eco.odb
+	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_4_eco_hold.odb: $(STAMPS)/eco_hold | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS) $(BUILD)/eco_hold

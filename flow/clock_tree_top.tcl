@@ -7,6 +7,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
 source $flow_dir/cts_top.tcl
+source $flow_dir/clock_protect.tcl
 suppress_message STA 1111
 
 read_db $build_dir/3_place.odb
@@ -596,7 +597,9 @@ report_slack_figures 4_1_cts_unrepaired func
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
-# Hold follows in flow/hold_top.tcl, one corner a session.
+# Hold follows in flow/hold_top.tcl, one corner a session. The finished
+# tree is dont-touch from here on (flow/clock_protect.tcl).
+protect_clock_network
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

@@ -6,7 +6,7 @@
 # functional sessions repair hold, and at SS also slew and setup. The shift
 # sessions repair hold only, guarding setup at the shift period, since in
 # shift the configuration and held-result crossings are timed on clk_dsp.
-# The clock network is dont-touch in every session (grt_top.tcl). A session
+# The clock network is dont-touch in every session (clock_protect.tcl). A session
 # may run more than once; ECO_STAGE names its reports.
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl

@@ -176,8 +176,22 @@ set keepout_east [expr {$die_width / 2 + $keepout_width / 2}]
 set keepout_box  [list [um $keepout_west] 0 [um $keepout_east] [um $keepout_height]]
 
 set keepout [odb::dbBlockage_create $block {*}$keepout_box]
+
+# The routing obstructions reach out from the keep-out's west and east
+# edges to the next vertical M3 track. With the edges between tracks, the
+# router put a via on the first track outside the keep-out, and its M2
+# enclosure ended 16 nm from the obstruction (R22's one routing violation,
+# at the east edge); a track on the edge itself is closed to the router.
+set m3_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+set m3_tracks [$m3_grid getGridX]
+set m3_first  [lindex $m3_tracks 0]
+set m3_pitch  [expr {[lindex $m3_tracks 1] - $m3_first}]
+lassign $keepout_box box_west box_south box_east box_north
+set obstruction_box [list \
+  [expr {$m3_first + int(floor(($box_west - $m3_first) / double($m3_pitch))) * $m3_pitch}] $box_south \
+  [expr {$m3_first + int(ceil(($box_east - $m3_first) / double($m3_pitch))) * $m3_pitch}] $box_north]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$obstruction_box
 }
 
 # ----------------------------------------------------------------------------

@@ -8,6 +8,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
 source $flow_dir/cts_top.tcl
+source $flow_dir/clock_protect.tcl
 suppress_message STA 1111
 
 # The mode is func or shift. In shift every flop is on clk_dsp, so the
@@ -31,6 +32,7 @@ set_propagated_clock [all_clocks]
 apply_dont_use
 apply_parasitics
 apply_routing_layers
+protect_clock_network
 
 set routed [grt::have_routes]
 if {$routed} {
