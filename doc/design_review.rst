@@ -347,10 +347,12 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - R22: after the tree builder, a sink more than 40 um from its leaf moves to the nearest leaf of
        the same tree if that one is less than half as far (31 moved); the select inverter is sized to
        INVx4 and set between the muxes before the tree is built. In R22 neither the select inputs nor
-       the stray flop are among the misses, but a repair before global route cloned the ``pclk`` mux
-       again (651.6 ps of clock slew on 77 pins); the tree stage's repairs do not yet keep off the
-       clock network.
-     - open (mux clone, R22)
+       the stray flop are among the misses, but the ``pclk`` mux was cloned again (651.6 ps of clock
+       slew on 77 pins). The clone is made by the tree builder itself, which clones any clock gate
+       that is not fixed when its sinks lie in groups a long wire apart, and moves the gate to the
+       middle of its sinks. R23: the ``pclk`` mux is fixed where the placer put it before the tree is
+       built, and the clock network is dont-touch from the tree stage's setup repair on.
+     - open (R23 not yet signed off)
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

@@ -287,7 +287,11 @@ column driver, which the delay pads bring to the top branch's arrival. After the
 latch or clock gate more than 40 um from its leaf buffer moves to the nearest leaf of the same tree if
 that one is less than half as far (R21 had a ``clk_div2`` flop 81 um from its leaf, across the
 keep-out). The two clock muxes' shared select inverter is sized to INVx4 and set between the muxes,
-since both modes hold ``scan_mode`` constant and no repair reaches that net. The tree builder makes only
+since both modes hold ``scan_mode`` constant and no repair reaches that net. The ``pclk`` mux is fixed
+where the placer put it, beside that inverter, before the tree builder runs: the builder clones any clock
+gate that is not fixed whose sinks lie in groups far apart, and moves it to the middle of its sinks, and
+in R22 its clone of the ``pclk`` mux drove 77 ``pclk`` pins with 651.6 ps of slew at TT. The clock
+network is dont-touch from the tree stage's setup repair on. The tree builder makes only
 the leaf trees, under the capture branches, the top branch, ``clk_div2``, ``pclk`` and the ``pclk`` clock
 gates. Delay pads (BUFx4) are then added one at a time at the head of a branch until it reaches its
 target. The partition's flops are taken to lie behind its pin by the insertion that its slow-corner view
@@ -456,7 +460,9 @@ No SRAM overlaps the keep-out and no SRAM pin faces it. Each SRAM lies within 12
 its partition, so the capture bus drops south and makes a short horizontal jog over the macro on M6 to the
 pins. Each logic column holds the buffers of its capture bus and the capture flops placed there.
 The keep-out gets a placement blockage and routing blockages on M1 to M7, and the power grid stops at its
-edge. The band under the SRAMs (15.1 um) is cut in two by the keep-out, so every band net that crosses
+edge. The routing blockages reach from the keep-out's west and east edges out to the next vertical M3
+track (30 nm at most): with the edges between tracks, the router set a via on the first track outside
+and its M2 enclosure ended 16 nm from the blockage (R22). The band under the SRAMs (15.1 um) is cut in two by the keep-out, so every band net that crosses
 it climbs beside the keep-out to the space above. The 8.783 um between the keep-out and SRAMs 3 and 4
 forms a routing corridor on each side. With 1.871 um gaps the global route left 5,713 overflow there and
 routed 3,166 of it through the keep-out (R11). The rows are cut out of both corridors and out of a 4 um

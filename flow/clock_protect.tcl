@@ -2,10 +2,11 @@
 # clock_protect.tcl  Keep every repair off the top's clock network
 # ============================================================================
 # Called by the tree stage before its setup repair, by every hold session
-# and by the global route and ECO stages. In R22 the clock network was only
-# dont-touch from global route on, and a repair in the tree stage cloned the
-# pclk clock mux again: its clone gave 651.6 ps of clock slew at TT on 77
-# pclk pins and most of the 152 slew misses of sign-off.
+# and by the global route and ECO stages. Until R22 the clock network was
+# only dont-touch from global route on, which left the tree stage's setup
+# repair and the hold sessions after it free to resize, buffer or clone
+# clock cells. (R22's pclk mux clone itself came from the tree builder; see
+# flow/clock_tree_top.tcl.)
 # Every repair after the tree keeps off the clock network. In R19 the post-route
 # setup repair cloned the pclk clock mux, and the clone then drove the pclk
 # tree with 1.263 ns of slew on its select input and 615 ps at 74 clock
@@ -16,7 +17,11 @@
 # of u_clock with its output net (the muxes' select inverters among them).
 # The trace stops at any other cell and reports it, so that no data logic
 # is frozen unseen. It returns the counts of cells and nets marked.
+# global_connect skips dont-touch cells, so the supplies of every cell are
+# connected first: the tree stage calls this before its tree buffers have
+# been connected.
 proc protect_clock_network {} {
+  global_connect
   set block [ord::get_db_block]
   set queue {}
   foreach port {clk_dsp pclk} {

@@ -346,6 +346,17 @@ set div2_sinks [net_loads [$block findNet clk_div2]]
 
 detailed_placement
 repair_clock_inverters
+
+# The tree builder clones every clock gate whose sinks lie in groups a long
+# wire apart, and moves each gate that it does not clone to the middle of
+# its sinks, unless the gate is fixed. In R22 and in a first try of R23 it
+# cloned the pclk mux for 103 sinks in the east (the clone's select and
+# clock inputs then hung on long nets: 651.6 ps of clock slew on 77 pclk
+# pins in R22) and moved the mux itself 60 um west. The pclk mux is fixed
+# where the placer put it, beside the select inverter, and the pclk tree
+# is built from there. The bypass mux of clk_div2 is still moved to the
+# middle of its sinks, as in R22, and never cloned there.
+[$block findInst u_clock.u_pclk_mux.u_cell] setPlacementStatus FIRM
 clock_tree_synthesis \
   -clk_nets                     [join $leaf_nets " "] \
   -root_buf                     $clock_root_buffer \
@@ -588,6 +599,10 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
+# The finished tree is dont-touch from here on (flow/clock_protect.tcl),
+# before any parasitics are estimated, since the protection connects the
+# supplies first.
+protect_clock_network
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -597,9 +612,7 @@ report_slack_figures 4_1_cts_unrepaired func
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
-# Hold follows in flow/hold_top.tcl, one corner a session. The finished
-# tree is dont-touch from here on (flow/clock_protect.tcl).
-protect_clock_network
+# Hold follows in flow/hold_top.tcl, one corner a session.
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
