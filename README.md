@@ -85,17 +85,17 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed, 4 open (routing, slack, clocks, electrical); IR, DRC and LVS pass | R22, bb05b38 | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
 | Top setup and hold | no violation, both modes, SS and FF | func setup -27.4 ps at SS (4 endpoints, `u_fine.u_select`); hold -2.5 ps at FF on one scan path in both modes (signoff) | R22, bb05b38 | missed |
-| Hold in every mode and corner, flat | no violation | func SS +19.1 ps, FF +1.1 ps; shift SS +22.4 ps, FF +1.1 ps; capture bus +69.1 ps at FF (estimate) | R21, 6d64f92 | met |
+| Hold in every mode and corner, flat | no violation | func SS +15.8 ps, FF -2.5 ps (one scan path behind the `pclk` mux clone); shift SS +22.4 ps, FF +3.0 ps; capture bus +69.8 ps at FF (estimate) | R22, bb05b38 (`make flat-timing`) | missed |
 | Top routing | no overflow, no violation | global route 0 overflow; 1 router violation after the detailed route, 656 and 177 after the two SS ECO sessions, 1 after the hold stage's route, 3 after its two reroute passes; sign-off finds 1 (M2, against the keep-out's obstruction); LVS and DRC pass | R22, bb05b38 | missed (R19: met) |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
 | Utilization, top | 52% | 49.86% routed | R22, bb05b38 | met |
 | Channels | at most 12 um | 3.186 um | R20, 8f2bf02 | met |
 | Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R20, 8f2bf02 | met |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 696.4 ps, 624.2 ps (flat, late arrival at SS) | R20 and R21 (6d64f92) | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 557.7, `clk_div2` 94.1, `pclk` 63.1 ps (flat, SS) | R20 and R21 (6d64f92) | `clk_dsp` missed |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 608.8 ps (`u_part5`), 614.1 ps (flat, late arrival at SS) | R22, bb05b38 | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 476.6 (the partitions alone 61.5; the divider register is clocked early by design), `clk_div2` 130.6, `pclk` 383.7 ps (behind the mux clone) (flat, SS) | R22, bb05b38 | missed |
 | Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 6.40% (both modes) after routing and the ECO | R8, R22 (bb05b38) | met |
 | SLVT share | at most 35% per level | partition 7.7%, top 5.0% | R8, R22 (bb05b38) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 0.65% VDD, 0.56% VSS; sum 1.125% and 1.063% (`make ir-sum`) | R8, R20 (8f2bf02), again R21 (6d64f92) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 1.03% VDD, 0.58% VSS; sum 1.500% and 1.080% (`make ir-sum`) | R8, R22 (bb05b38) | met |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 16/20 | `signoff --only mutants`, partition 350ec96, top 385de29 | met |
 
