@@ -77,7 +77,7 @@ started again after they were limited to the last stage; every figure below is f
   misses at SS; one capacitance miss on ``clone_1_u_clock.u_pclk_mux.u_cell``). IR, DRC and LVS pass.
 - Own checks: ``make targets`` passes (utilization 49.86%, SLVT 5.01%, hold-fix 6.398%);
   ``make scan-shift-top`` passes (32 chains, 52,816 flops, 0 wrong). ``make ir-sum`` and ``make
-  flat-timing`` were not run on R22.
+  flat-timing`` were run later (section 4).
 
 4 Port skew and the pclk mux clone
 ==================================
@@ -90,8 +90,33 @@ tree stage with it, run on R22's placement outside the flow and routed globally,
 18.6 ps before to 9.6 ps after the mean. It has not been taken through detailed route or sign-off.
 
 The ``pclk`` clock mux clone (``clone_1_u_clock.u_pclk_mux.u_cell``, net ``clonenet_1_pclk_int``) is
-already in the global route stage's input, before ``protect_clock_network`` runs, so a repair in the tree
-stage or its hold sessions made it. Those repairs do not keep off the clock network yet.
+already in the global route stage's input, before ``protect_clock_network`` runs. A later reading of
+R23's first tree stage found that the tree builder itself makes it: it clones any clock gate that is not
+fixed whose sinks lie in groups a long wire apart (103 ``pclk`` sinks in the east), and moves each such
+gate to the middle of its sinks. R23 fixes the mux before the tree builder runs.
+
+Flat run of R22
+---------------
+
+``make flat-timing`` and ``make ir-sum`` were run after this record on R22's sign-off outputs (commit
+bb05b38), from ``build/flat/summary.txt`` and ``func_SS/clock.rpt``:
+
+======  ======  =========  ========  ===========
+Mode    Corner  Setup WNS  Hold WNS  Capture WNS
+======  ======  =========  ========  ===========
+func    SS      -27.4      15.8      154.4
+func    FF      173.3      -2.5      69.8
+shift   SS      722.3      22.4      154.4
+shift   FF      830.8      3.0       69.8
+======  ======  =========  ========  ===========
+
+- ``clk_dsp`` at SS: 132.1 ps (``u_clock.div2_q_reg``) to 608.8 ps (``u_part5``), skew 476.6 ps; the
+  eight partitions 547.3 to 608.8 ps (R21: 550.7 to 696.4 ps); SRAMs 409.7 to 454.2 ps.
+- ``clk_div2`` 483.4 to 614.1 ps (skew 130.6 ps); ``pclk`` 311.8 to 695.5 ps (skew 383.7 ps, behind the
+  mux clone).
+- The FF hold miss is the sign-off's one (-2.5 ps, ``apb_prdata[6]_reg`` to ``ref_words[1012]_reg/SI``).
+- In shift, 1,024 scan inputs behind the ``pclk`` clock gates stay untimed in OpenSTA, as before.
+- IR sum: VDD 1.500% (0.472% + 1.028%), VSS 1.080% (0.500% + 0.580%), limit 2%: pass.
 
 5 Not checked
 =============
