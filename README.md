@@ -13,16 +13,18 @@ The picture is the routed top of run R22 (commit bb05b38). `make final LEVEL=acq
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8, and
-again with the same figures in R16 and R20). The top's whole sign-off run on R22 (commit bb05b38) gives `SIGNOFF OPEN`: 25 checks
-passed, and every check that fails (routing, slack, clocks, electrical) is listed in `signoff/pending`.
-R22 takes setup at SS from -97.8 ps on 17 endpoints (R21) to -27.4 ps on 4, and the read chains from SRAM 7
-now meet it; but a repair before global route cloned the `pclk` clock mux again, which gives 651.6 ps of
-clock slew on 77 pins and one capacitance miss, and FF hold misses by 2.5 ps on one scan path. The figures
-below that name R21 or earlier were not measured again on R22 unless the row says so.
-The static IR drop now meets its share (0.65% on VDD, 0.56% on VSS against 1.2%; R19 1.56% and 1.66%),
-DRC and LVS pass, and hold is met in both modes at every corner (+5.1 ps). Setup misses by 97.8 ps at SS
-on 17 endpoints (R19: 245.6 ps on 113), the read chains from SRAM 7; routing has 3 spacing violations
-against the keep-out's routing obstruction (R19 had none).
+again with the same figures in R16 and R20). The top's last whole sign-off run, on R22 (commit bb05b38),
+gives `SIGNOFF OPEN`: 25 checks passed, and every check that fails (routing, slack, clocks, electrical)
+is listed in `signoff/pending`. R22 takes setup at SS from -97.8 ps on 17 endpoints (R21) to -27.4 ps
+on 4, and the read chains from SRAM 7 now meet it. Its clock and electrical misses and its FF hold miss
+(-2.5 ps) come from a clone of the `pclk` clock mux, which the tree builder made (it clones and moves
+clock gates that are not fixed), and its port skew (80.3 ps against 50) from exit latches balanced at
+the wrong edge. R23 (commit d2bc3ba) fixes the mux before the tree is built, keeps the clock network
+dont-touch from the tree stage's repair on, and measures each sink at its active edge: its tree stage
+has no clone, its exit latches lie 17.2 ps before to 2.7 ps after the mean at global route, and its
+detailed route ends with 17 violations in one spot east of SRAM 4 (none at the keep-out). R23's ECO,
+final stage and sign-off had not ended when these lines were written (`runs/r13_top_clock_network.rst`).
+DRC, LVS and static IR pass on R22.
 
 ## Documents
 
@@ -121,19 +123,23 @@ top's detailed route, which passed sign-off's routing check in R19 and its LVS c
 cells and shapes; a post-route ECO, one corner and mode a session, that keeps off the clock network
 (R20), with a last FF hold stage after which sign-off and the flat run meet hold in both modes at every
 corner (R21); the top's equivalence, RTL, crossing, DRC and LVS checks; the utilization, channel, keep-out, SLVT
-and hold-fix targets at both levels (R8, R20); the top's static IR drop (0.65% and 0.56%, R20, with M5
-straps every 5.4 um) and the two levels' sum (1.125% and 1.063%).
+and hold-fix targets at both levels (R8, R20); the top's static IR drop (1.03% on VDD and 0.58% on VSS in R22
+against 1.2%, with M5 straps every 5.4 um) and the two levels' sum (1.500% and 1.080% in R22).
 
 Open:
 
+- R23 (commit d2bc3ba) is not finished: its ECO, final stage and sign-off had not ended when this was
+  written, and its detailed route left 17 violations in a cluster of about 59 read-chain AO21 gates
+  east of SRAM 4, which its ECO routes may or may not clear;
 - R22 (commit bb05b38, sign-off `SIGNOFF OPEN`): setup -27.4 ps at SS on 4 endpoints in `u_fine.u_select`;
-  FF hold -2.5 ps on one scan path; the `pclk` clock mux was cloned by a repair before global route (where
-  the clock network is not yet dont-touch), and its clone gives 651.6 ps of clock slew at TT on 77 pins,
-  152 slew misses at SS and one capacitance miss; port-register skew 80.3 ps at SS against 50, since the
-  exit latches were balanced at their rising edge and open on the falling edge (commit 29c9a7d measures
-  the active edge; tried only to a global route, -18.6 to +9.6 ps about the mean); 1 routing violation
-  against the keep-out's obstruction. `make ir-sum` and `make flat-timing` were not run on R22; `make
-  targets` and `make scan-shift-top` (32 chains, 0 wrong) pass on it. The items below are R21's;
+  FF hold -2.5 ps on one scan path; the tree builder cloned the `pclk` clock mux, and its clone gives
+  651.6 ps of clock slew at TT on 77 pins, 152 slew misses at SS and one capacitance miss; port-register
+  skew 80.3 ps at SS against 50, since the exit latches were balanced at their rising edge and open on
+  the falling edge; 1 routing violation against the keep-out's obstruction. In the flat run (`make
+  flat-timing`, on R22's sign-off outputs) `clk_dsp` insertion is 608.8 ps against 600, `clk_dsp` skew
+  476.6 ps (the partitions alone 61.5 ps; the divider register, clocked early by design, is 132.1 ps),
+  `clk_div2` skew 130.6 ps and `pclk` skew 383.7 ps against 100; `make ir-sum`, `make targets` and
+  `make scan-shift-top` (32 chains, 0 wrong) pass on it. The items below are R21's or older;
 - (R21) setup at SS misses by 97.8 ps on 17 endpoints (R21; R19 245.6 ps on 113), the read chains from
   SRAM 7, the SRAM farthest east. The global route now repairs setup (to +31.8 ps on its estimates), but
   the extraction after the detailed route gave -98.6 ps. The placer put 42 of the 256 gates that join
