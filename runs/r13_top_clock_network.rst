@@ -7,8 +7,9 @@ R23 pclk mux fixed before the tree builder, clock network dont-touch from the tr
 =====================================================================================
 
 R23 runs the top from its floorplan on commit d2bc3ba (the floorplan, power grid and placement stages
-of 58c8211, whose files they read are the same). This record holds what was read up to the first ECO
-session; the rest of the run was still going when it was written, and its figures are not given here.
+of 58c8211, whose files they read are the same). This record holds what was read up to the end of the
+first ECO session; the rest of the run was still going when it was written, and its figures are not
+given here.
 
 1 Causes taken from R22
 =======================
@@ -61,9 +62,12 @@ From the flow's reports in ``build/acq_top/reports`` and logs:
   in one spot east of SRAM 4, (288.4 to 290.2, 27.4 to 29.4) um, where about 59 AO21 gates of the east
   read chain stand in 3.5 x 4 um (the same count as in R22's placement); none lies at the keep-out's
   edges.
+- ECO session 1 (func, FF): hold -28.2 ps before (R22 -26.7 ps), +0.3 ps after its own route, 365 cells
+  (R22 669); setup at FF +136.7 ps; 57 slew misses counted at FF (R22 161); its route left 78
+  violations, spread over the die (R22 1).
 
 4 Not checked
 =============
 
-The ECO, the last hold stage, the final stage and sign-off of R23 had not ended when this record was
-written. The exit latch figures come from a global route made outside the flow, not from sign-off.
+ECO sessions 2 to 5, the last hold stage, the final stage and sign-off of R23 had not ended when this
+record was written. The exit latch figures come from a global route made outside the flow, not from sign-off.

@@ -128,9 +128,10 @@ against 1.2%, with M5 straps every 5.4 um) and the two levels' sum (1.500% and 1
 
 Open:
 
-- R23 (commit d2bc3ba) is not finished: its ECO, final stage and sign-off had not ended when this was
-  written, and its detailed route left 17 violations in a cluster of about 59 read-chain AO21 gates
-  east of SRAM 4, which its ECO routes may or may not clear;
+- R23 (commit d2bc3ba) is not finished: ECO sessions 2 to 5, the final stage and sign-off had not ended
+  when this was written. Its detailed route left 17 violations in a cluster of about 59 read-chain AO21
+  gates east of SRAM 4, and the first ECO session's route (FF hold -28.2 to +0.3 ps, 365 cells) left
+  78 spread over the die;
 - R22 (commit bb05b38, sign-off `SIGNOFF OPEN`): setup -27.4 ps at SS on 4 endpoints in `u_fine.u_select`;
   FF hold -2.5 ps on one scan path; the tree builder cloned the `pclk` clock mux, and its clone gives
   651.6 ps of clock slew at TT on 77 pins, 152 slew misses at SS and one capacitance miss; port-register
