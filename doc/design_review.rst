@@ -351,8 +351,11 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        slew on 77 pins). The clone is made by the tree builder itself, which clones any clock gate
        that is not fixed when its sinks lie in groups a long wire apart, and moves the gate to the
        middle of its sinks. R23: the ``pclk`` mux is fixed where the placer put it before the tree is
-       built, and the clock network is dont-touch from the tree stage's setup repair on.
-     - open (R23 not yet signed off)
+       built, and the clock network is dont-touch from the tree stage's setup repair on. R23's sign-off
+       has no clone, no ``pclk`` clock slew and no miss on the select inputs; one ``clk_div2`` leaf
+       (``clknet_leaf_84_clk_div2``) reaches across SRAM 4 and gives 119.9 ps of clock slew at TT on
+       6 sinks.
+     - closed for the clone and the select inverter by R23; open for the ``clk_div2`` leaf
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

@@ -52,7 +52,7 @@ R20   8f2bf02   acq_part  whole signoff   +14.1     0.0        +3.0       0     
 R20   8f2bf02   acq_top   whole signoff   -97.9     -558.4     -20.7      0       5           5,271.2      r11_top_grid.rst
 R21   6d64f92   acq_top   whole signoff   -97.8     -558.3     +5.1       0       3           5,272.6      r11_top_grid.rst
 R22   bb05b38   acq_top   whole signoff   -27.4     -57.0      -2.5       0       1           5,374.8      r12_top_clock_paths.rst
-R23   d2bc3ba   acq_top   detailed route  +31.7     0.0        +5.9       0       17          n/a          r13_top_clock_network.rst
+R23   d2bc3ba   acq_top   whole signoff   -3.6      -3.6       +4.9       0       0           5,234.6      r13_top_clock_network.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -90,6 +90,6 @@ R21 took R20's ECO database through the FF hold stage of 6d64f92, the final stag
 figures are read the same way.
 R22 ran the top from the power grid stage to sign-off on bb05b38; its figures are signoff's, read the
 same way, and its DRC column is sign-off's routing check.
-R23 ran the top from its floorplan on d2bc3ba; its row gives the global route's slacks (on estimates)
-and the detailed route's violations, from the flow's reports, since its ECO was still running when the
-row was written.
+R23 ran the top from its floorplan on d2bc3ba to sign-off (run at 2836f98, which changes only
+records); its figures are signoff's, read the same way (global route: +31.7 ps on estimates; detailed
+route: 17 violations).

@@ -9,22 +9,26 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R22 (commit bb05b38). `make final LEVEL=acq_top` writes it as
+The picture is the routed top of run R23 (commit d2bc3ba). `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8, and
-again with the same figures in R16 and R20). The top's last whole sign-off run, on R22 (commit bb05b38),
-gives `SIGNOFF OPEN`: 25 checks passed, and every check that fails (routing, slack, clocks, electrical)
-is listed in `signoff/pending`. R22 takes setup at SS from -97.8 ps on 17 endpoints (R21) to -27.4 ps
-on 4, and the read chains from SRAM 7 now meet it. Its clock and electrical misses and its FF hold miss
-(-2.5 ps) come from a clone of the `pclk` clock mux, which the tree builder made (it clones and moves
-clock gates that are not fixed), and its port skew (80.3 ps against 50) from exit latches balanced at
-the wrong edge. R23 (commit d2bc3ba) fixes the mux before the tree is built, keeps the clock network
-dont-touch from the tree stage's repair on, and measures each sink at its active edge: its tree stage
-has no clone, its exit latches lie 17.2 ps before to 2.7 ps after the mean at global route, and its
-detailed route ends with 17 violations in one spot east of SRAM 4 (none at the keep-out). R23's ECO,
-final stage and sign-off had not ended when these lines were written (`runs/r13_top_clock_network.rst`).
-DRC, LVS and static IR pass on R22.
+again with the same figures in R16 and R20). The top's last whole sign-off run, on R23 (commit d2bc3ba,
+run at 2836f98), gives `SIGNOFF FAIL`: 25 checks passed, three are open (slack, clocks, electrical) and
+the routing check failed only on a stale pending row for R22's routing violation. With that row removed,
+the routing check passes on its own (`signoff run --only routing`); the whole run was not repeated. R23
+meets hold in both modes at SS, TT and FF, routes with no violation, and its port skew passes. Its misses:
+setup -3.6 ps at SS on one read-chain endpoint from SRAM 7; 20 slew misses at SS, the worst on buffers
+that the ECO's second session inserted across SRAM 4; clock slew 119.9 ps at TT on one `clk_div2` leaf
+whose sinks lie on both sides of SRAM 4; and in the flat run `clk_dsp` insertion 608.4 ps against 600
+and `pclk` skew 199.4 ps against 100 (`runs/r13_top_clock_network.rst`). DRC, LVS and static IR pass.
+
+R23's extraction gave 21 to 27% more signal wire delay than the estimates on which the flow repaired
+before the detailed route (setup +31.7 ps estimated, -45.0 ps extracted). R24 (commit 5a59134) scales the
+top's signal wire capacitance in every estimate by 1.2 (`make rc-correlation` gives the figures). Its
+extraction after the detailed route and the first ECO session reads setup -3.5 ps on one endpoint at SS
+and hold +8.3 ps, and its detailed route ends with 4 violations (R23: 17). R24's ECO was still running
+when these lines were written, and it is not signed off (`runs/r14_top_rc_correlation.rst`).
 
 ## Documents
 
@@ -84,20 +88,20 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620; again R20, 8f2bf02 | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 25 checks passed, 4 open (routing, slack, clocks, electrical); IR, DRC and LVS pass | R22, bb05b38 | open |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 25 checks passed, 3 open (slack, clocks, electrical), routing failed on a stale pending row only (passes alone with the row removed); IR, DRC and LVS pass | R23, d2bc3ba (run at 2836f98) | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
-| Top setup and hold | no violation, both modes, SS and FF | func setup -27.4 ps at SS (4 endpoints, `u_fine.u_select`); hold -2.5 ps at FF on one scan path in both modes (signoff) | R22, bb05b38 | missed |
-| Hold in every mode and corner, flat | no violation | func SS +15.8 ps, FF -2.5 ps (one scan path behind the `pclk` mux clone); shift SS +22.4 ps, FF +3.0 ps; capture bus +69.8 ps at FF (estimate) | R22, bb05b38 (`make flat-timing`) | missed |
-| Top routing | no overflow, no violation | global route 0 overflow; 1 router violation after the detailed route, 656 and 177 after the two SS ECO sessions, 1 after the hold stage's route, 3 after its two reroute passes; sign-off finds 1 (M2, against the keep-out's obstruction); LVS and DRC pass | R22, bb05b38 | missed (R19: met) |
+| Top setup and hold | no violation, both modes, SS and FF | func setup -3.6 ps at SS (1 endpoint, `u_sram7` read data bit 112); hold met, +4.9 ps worst (signoff) | R23, d2bc3ba | setup missed |
+| Hold in every mode and corner, flat | no violation | func SS +17.7 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps; capture bus +69.5 ps at FF (estimate) | R23, d2bc3ba (`make flat-timing`) | met |
+| Top routing | no overflow, no violation | global route 0 overflow; 17 router violations after the detailed route, 78 and 614 after the first two ECO sessions, none after the third and the fifth; sign-off's routing check passes; LVS and DRC pass | R23, d2bc3ba | met |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
-| Utilization, top | 52% | 49.86% routed | R22, bb05b38 | met |
+| Utilization, top | 52% | 49.47% routed | R23, d2bc3ba | met |
 | Channels | at most 12 um | 3.186 um | R20, 8f2bf02 | met |
 | Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R20, 8f2bf02 | met |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 608.8 ps (`u_part5`), 614.1 ps (flat, late arrival at SS) | R22, bb05b38 | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 476.6 (the partitions alone 61.5; the divider register is clocked early by design), `clk_div2` 130.6, `pclk` 383.7 ps (behind the mux clone) (flat, SS) | R22, bb05b38 | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 6.40% (both modes) after routing and the ECO | R8, R22 (bb05b38) | met |
-| SLVT share | at most 35% per level | partition 7.7%, top 5.0% | R8, R22 (bb05b38) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 1.03% VDD, 0.58% VSS; sum 1.500% and 1.080% (`make ir-sum`) | R8, R22 (bb05b38) | met |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 608.4 ps (`u_part5`), 570.3 ps (flat, late arrival at SS) | R23, d2bc3ba | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 498.9 (the partitions alone 70.8, their means 50 apart; the divider register is clocked early by design), `clk_div2` 94.8, `pclk` 199.4 ps (flat, SS) | R23, d2bc3ba | `clk_dsp`, `pclk` missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.71% (both modes) after routing and the ECO | R8, R23 (d2bc3ba) | met |
+| SLVT share | at most 35% per level | partition 7.7%, top 5.4% | R8, R23 (d2bc3ba) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 0.96% VDD, 0.56% VSS; sum 1.436% and 1.063% (`make ir-sum`) | R8, R23 (d2bc3ba) | met |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 16/20 | `signoff --only mutants`, partition 350ec96, top 385de29 | met |
 
@@ -116,54 +120,46 @@ Closed: the specification and review table, with the review of the eight changes
 benches with coverage and mutants passing, the top bench checking from its ports that the reference words
 hold still while the correlator may be enabled, and a proof of the same at the correlator's own
 synchronized enable (`make proof-reference`); the four-state and scan shift simulations; the constraints
-of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16); the
-top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
-route in both modes; a converged top placement and a global route with no overflow (R15 to R20); the
-top's detailed route, which passed sign-off's routing check in R19 and its LVS check in R19 and R20, with its keep-out free of
-cells and shapes; a post-route ECO, one corner and mode a session, that keeps off the clock network
-(R20), with a last FF hold stage after which sign-off and the flat run meet hold in both modes at every
-corner (R21); the top's equivalence, RTL, crossing, DRC and LVS checks; the utilization, channel, keep-out, SLVT
-and hold-fix targets at both levels (R8, R20); the top's static IR drop (1.03% on VDD and 0.58% on VSS in R22
-against 1.2%, with M5 straps every 5.4 um) and the two levels' sum (1.500% and 1.080% in R22).
+of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16, R20);
+the top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
+route in both modes, the `pclk` mux kept whole and the clock network dont-touch from the tree stage on
+(R23); a converged top placement and a global route with no overflow (R15 to R23); the top's detailed
+route and ECO routes, which pass sign-off's routing check (R19, R23), with its keep-out free of cells
+and shapes; a post-route ECO, one corner and mode a session, that keeps off the clock network, with a
+last FF hold stage, after which sign-off and the flat run meet hold in both modes at every corner (R21,
+R23); port-register skew (R23); `clk_div2` skew and insertion in the flat run (R23); the top's
+equivalence, RTL, crossing, DRC and LVS checks; the utilization, channel, keep-out, SLVT and hold-fix
+targets at both levels (R8, R23); the top's static IR drop (0.96% on VDD and 0.56% on VSS in R23 against
+1.2%, with M5 straps every 5.4 um) and the two levels' sum (1.436% and 1.063% in R23).
 
 Open:
 
-- R23 (commit d2bc3ba) is not finished: ECO sessions 2 to 5, the final stage and sign-off had not ended
-  when this was written. Its detailed route left 17 violations in a cluster of about 59 read-chain AO21
-  gates east of SRAM 4, and the first ECO session's route (FF hold -28.2 to +0.3 ps, 365 cells) left
-  78 spread over the die;
-- R22 (commit bb05b38, sign-off `SIGNOFF OPEN`): setup -27.4 ps at SS on 4 endpoints in `u_fine.u_select`;
-  FF hold -2.5 ps on one scan path; the tree builder cloned the `pclk` clock mux, and its clone gives
-  651.6 ps of clock slew at TT on 77 pins, 152 slew misses at SS and one capacitance miss; port-register
-  skew 80.3 ps at SS against 50, since the exit latches were balanced at their rising edge and open on
-  the falling edge; 1 routing violation against the keep-out's obstruction. In the flat run (`make
-  flat-timing`, on R22's sign-off outputs) `clk_dsp` insertion is 608.8 ps against 600, `clk_dsp` skew
-  476.6 ps (the partitions alone 61.5 ps; the divider register, clocked early by design, is 132.1 ps),
-  `clk_div2` skew 130.6 ps and `pclk` skew 383.7 ps against 100; `make ir-sum`, `make targets` and
-  `make scan-shift-top` (32 chains, 0 wrong) pass on it. The items below are R21's or older;
-- (R21) setup at SS misses by 97.8 ps on 17 endpoints (R21; R19 245.6 ps on 113), the read chains from
-  SRAM 7, the SRAM farthest east. The global route now repairs setup (to +31.8 ps on its estimates), but
-  the extraction after the detailed route gave -98.6 ps. The placer put 42 of the 256 gates that join
-  the east and west read buses below the space above the keep-out, where the design specification puts
-  them, so those bits' east bus crosses above the keep-out and back down (CR-12). The gates are to be
-  placed with the read registers before global placement (`runs/r11_top_grid.rst`);
-- routing: 3 spacing violations between signal wires and the keep-out's routing obstruction at its edges,
-  left by the ECO's routes (R21; none in R19);
-- the top's whole sign-off run gives `SIGNOFF OPEN` (R21), with each open check listed in
-  `signoff/pending`;
-- slew: 98 pins over the limit at SS (R20; 242 in R19), the worst the select inputs of the two clock muxes
-  (0.542 ns), behind `scan_mode`, which both modes hold by case analysis so that no repair reaches it;
-  `scan_en`'s fanout is now repaired with its case lifted (CR-13);
+- the top is not signed off. R23's whole run (commit d2bc3ba) gives `SIGNOFF FAIL`, only on the stale
+  routing row, which is now removed; its open checks are in `signoff/pending`:
+  - setup -3.6 ps at SS on one endpoint, `u_sram7.u_ram/rd_out[112]` to `rd_data[112]_reg` (an estimate,
+    on the SRAM's typical-only view);
+  - 20 slew misses at SS (7 at TT, 5 at FF; R22 152), the worst (0.474 ns) on BUFx2 and BUFx3 buffers
+    that the ECO's second session inserted 68 and 80 um from their loads, across SRAM 4. On a routed
+    database `repair_design` has no parasitics for the nets that it makes (EST-0027, wire load models
+    with no wire), so it sizes their buffers for short nets; the same session took setup from -45.0 to
+    -219.6 ps through such a buffer on a net round the keep-out, and the fifth session won it back to
+    -3.6 ps. Setting the routed or placement source for that repair was tried outside the flow and not
+    taken in (RSZ-0074 with the routed source);
+  - clock slew 119.9 ps at TT against 60 on the 6 far sinks of `clknet_leaf_84_clk_div2`, a leaf whose
+    BUFx8 stands east of SRAM 4 and whose sinks reach west of it;
+- flat run of R23: `clk_dsp` insertion 608.4 ps at `u_part5` against 600. The partitions' mean
+  arrivals lie 50 ps apart after routing (548.4 ps at `u_part1` to 598.7 ps at `u_part5`), so balancing
+  the partitions with each other, not only within each column, would bring the latest near 560 ps.
+  `clk_dsp` skew is 498.9 ps, since the divider register is clocked early by design (109.5 ps);
+  `pclk` skew is 199.4 ps against 100, from `u_apb.shadow_q[117]_reg` to the lockup latch `lockup_7_45`;
+- R24 (commit 5a59134), the first run with the correlated estimates, had reached its ECO's second
+  session when these lines were written; it has no sign-off yet;
+- routing: R23's and R24's detailed routes leave their violations in one spot east of SRAM 4 (17 and
+  3), where the read-chain gates of SRAM 4 meet the chain from SRAM 5; the ECO routes cleared them;
 - the partition's FF view is about 44 ps optimistic for hold on its inputs from top registers: on R16
   it gave +32.0 ps where the flat run gave -12.2 ps on `cfg_thresh` paths into partitions 0, 2 and 3.
   The ECO's FF sessions hold the partitions' clock pins to 55 ps of hold uncertainty, and the flat run
-  of R21 meets hold at FF (+1.1 ps); the view itself is not corrected;
-- clocks: the port-register skew is 148 ps against 50 (R20; 134 ps in R19): the scan exit latches stand
-  at the top of their columns, the latest leaves of their capture branch, 102 to 116 ps after the mean
-  of the top's `clk_dsp` registers already at global route; they need a branch of their own. Clock slew
-  at TT is 147.5 ps on 2 pins against 60 (615 ps on 74 `pclk` pins in R19, behind the mux clone).
-  The flat `clk_dsp` skew is 557.7 ps and its insertion 696.4 ps against 600 (R20); `clk_div2` skew
-  (94.1 ps) and `pclk` skew (63.1 ps) now meet 100 ps;
+  of R23 meets hold at FF (+3.0 ps); the view itself is not corrected;
 - the partition view's clock-tree insertion lies about 60 ps below the in-context tree, so the delay
   pads balance the partitions against the top branch with that error;
 - capture flops are assigned to column branches by where they are placed, not by subcarrier;
@@ -187,8 +183,9 @@ Open:
   mode only;
 - `METRIC_POS` was chosen against the estimate on synthesized rather than placed counts (CR-1);
 - `make signoff` has not been run end to end as one command from a clean checkout. R20 rebuilt both
-  levels from an empty build folder in the checkout of 8f2bf02, stage by stage (`make final views` for
-  the partition, `make final LEVEL=acq_top`), and R21 ran `make final LEVEL=acq_top` on 6d64f92, which
-  reran only the new FF hold stage and the final stage. The sign-off runs, `make targets`, `make ir-sum`,
-  `make flat-timing` and `make scan-shift-top` were run on R21 (the partition's sign-off on R20). The
-  scan shift passes through all 32 chains (52,816 flops) of R21's final netlist.
+  levels from an empty build folder, stage by stage; R23 ran `make final LEVEL=acq_top` from the
+  floorplan (its ECO stage once stopped and started again), and R24 `make final LEVEL=acq_top` in a
+  separate build folder, which rebuilt the partition first (byte for byte the same database and netlist)
+  since `flow/common.tcl` changed. The sign-off run, `make targets`, `make ir-sum`, `make flat-timing` and
+  `make scan-shift-top` (32 chains, 52,816 flops, 0 wrong) were run on R23, the partition's sign-off on
+  R20.
