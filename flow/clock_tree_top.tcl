@@ -349,14 +349,15 @@ repair_clock_inverters
 
 # The tree builder clones every clock gate whose sinks lie in groups a long
 # wire apart, and moves each gate that it does not clone to the middle of
-# its sinks, unless the gate is fixed. In R22 and in a first try of R23 it
-# cloned the pclk mux for 103 sinks in the east (the clone's select and
+# its sinks, unless the gate is fixed. In R22, and in a start of R23 that
+# was stopped at global route, it cloned the pclk mux for 103 sinks in the
+# east (the clone's select and
 # clock inputs then hung on long nets: 651.6 ps of clock slew on 77 pclk
 # pins in R22) and moved the mux itself 60 um west. The pclk mux is fixed
 # where the placer put it, beside the select inverter, and the pclk tree
 # is built from there. The bypass mux of clk_div2 is still moved to the
 # middle of its sinks, as in R22, and never cloned there.
-[$block findInst u_clock.u_pclk_mux.u_cell] setPlacementStatus FIRM
+[lindex $select_muxes 1] setPlacementStatus FIRM
 clock_tree_synthesis \
   -clk_nets                     [join $leaf_nets " "] \
   -root_buf                     $clock_root_buffer \

@@ -98,10 +98,40 @@ proc read_constraints {sdc} {
 # Parasitic estimates
 # ----------------------------------------------------------------------------
 # The platform's clock wire figure is an average of M1 to M7. The tree runs
-# on M5 and M6 here, so take M5's resistance.
+# on M5 and M6 here, so take M5's resistance. A level may set
+# signal_cap_scale in its settings: the signal wire capacitance of M2 to M7
+# and of the placement estimate is then scaled by it, with resistance and
+# the clock wire figure as they are.
 proc apply_parasitics {} {
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {[info exists ::signal_cap_scale] && $::signal_cap_scale != 1.0} {
+    scale_signal_capacitance $::signal_cap_scale
+  }
+}
+
+# The platform's figures are read from its setRC.tcl, so that only the
+# scale is the level's own.
+proc scale_signal_capacitance {scale} {
+  set handle [open $::platform/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set layers {}
+  foreach {match layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $text] {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    lappend layers $layer
+  }
+  if {[lsort $layers] ne {M2 M3 M4 M5 M6 M7}} {
+    error "apply_parasitics: setRC.tcl gave the layers {$layers}, not M2 to M7"
+  }
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text \
+      match resistance capacitance]} {
+    error "apply_parasitics: setRC.tcl has no signal wire figure"
+  }
+  set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  puts [format "apply_parasitics: signal wire capacitance of %s and the placement estimate x %.2f" \
+    [join $layers ,] $scale]
 }
 
 # Routing layers of the level

@@ -16,6 +16,17 @@ set min_clock_layer    M4
 set place_density      0.55
 set place_options      {-timing_driven_net_reweight_overflow {64 35} -bin_grid_count 256}
 
+# Parasitic estimates
+# On R23's routed top, extraction gave the signal nets of 5 fF and more
+# 10 to 15% more wire capacitance than the global-route estimate and 21 to
+# 27% more wire delay, where clock nets from 5 fF up matched within 6%.
+# Setup at SS read +31.7 ps on the estimate and -45.0 ps (TNS -515.6 ps)
+# on the extraction, with the same worst endpoints. With the signal
+# capacitance scaled by 1.2, the estimate on the same database read
+# -43.3 ps (TNS -387.4 ps), so the repairs before detailed route work on
+# about the routed figure. (make rc-correlation gives these figures.)
+set signal_cap_scale   1.2
+
 # Timing setup
 # The reset pins have no input delay by design, and OpenSTA sees clk_dsp at
 # the pclk registers through the test mux despite the case analysis, so the
