@@ -418,6 +418,35 @@ placed-image: $(BUILD)/3_place.odb
 	$(PYTHON_EXE) flow/placed_image.py $(BUILD)/3_place.def runs/$(LEVEL)_placed.png $(PICTURE_LEFS)
 
 # ----------------------------------------------------------------------------
+# Parasitic correlation
+# ----------------------------------------------------------------------------
+# The global-route estimate, at scale 1 and at the level's signal_cap_scale,
+# against the extraction of the detailed route, at SS. The detailed route's
+# extraction is the first ECO session's unrepaired SPEF, written before any
+# repair. Three sessions side by side, two threads each.
+RC_GRT   ?= $(BUILD)/5_1_grt.odb
+RC_ROUTE ?= $(BUILD)/5_2_route.odb
+RC_SPEF  ?= $(BUILD)/5_3_eco_1_func_ff_unrepaired.spef
+RC_OUT   := $(REPORTS)/rc_correlation
+RC_RUN    = CORNERS=ss THREADS=2 openroad -no_init -no_splash -exit -threads 2 flow/rc_correlation.tcl
+
+.PHONY: rc-correlation
+rc-correlation:
+	@mkdir -p $(RC_OUT)
+	@for file in $(RC_GRT) $(RC_ROUTE) $(RC_SPEF); do \
+	  test -f $$file || { echo "rc-correlation: missing input $$file"; exit 1; }; done
+	@RC_SOURCE=extracted RC_DB=$(RC_ROUTE) RC_SPEF=$(RC_SPEF) RC_OUT=$(RC_OUT)/extracted.txt \
+	  $(RC_RUN) > $(RC_OUT)/extracted.log 2>&1 & extracted=$$!; \
+	RC_SOURCE=estimate RC_DB=$(RC_GRT) RC_SCALE=1.0 RC_OUT=$(RC_OUT)/estimate_1.0.txt \
+	  $(RC_RUN) > $(RC_OUT)/estimate_1.0.log 2>&1 & plain=$$!; \
+	RC_SOURCE=estimate RC_DB=$(RC_GRT) RC_OUT=$(RC_OUT)/estimate_level.txt \
+	  $(RC_RUN) > $(RC_OUT)/estimate_level.log 2>&1 & scaled=$$!; \
+	status=0; for job in $$extracted $$plain $$scaled; do wait $$job || status=1; done; \
+	if [ $$status != 0 ]; then tail -5 $(RC_OUT)/*.log; exit 1; fi
+	$(PYTHON) flow/rc_correlation.py $(RC_OUT)/extracted.txt $(RC_OUT)/estimate_1.0.txt \
+	  $(RC_OUT)/estimate_level.txt | tee $(RC_OUT)/summary.txt
+
+# ----------------------------------------------------------------------------
 # The project's own simulations
 # ----------------------------------------------------------------------------
 include checks/checks.mk
