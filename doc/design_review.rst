@@ -356,6 +356,25 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        (``clknet_leaf_84_clk_div2``) reaches across SRAM 4 and gives 119.9 ps of clock slew at TT on
        6 sinks.
      - closed for the clone and the select inverter by R23; open for the ``clk_div2`` leaf
+   * - CR-16
+     - The top's repairs before the detailed route worked on estimates that were short on signal wires:
+       on R23 the extraction gave signal nets of 5 fF and more 21 to 27% more wire delay than the
+       global-route estimate, and setup went from +31.7 ps estimated to -45.0 ps extracted (R21:
+       +31.8 to -98.6 ps).
+     - high
+     - R24: the top's estimates scale signal wire capacitance by 1.2 (``signal_cap_scale``); on R23's
+       global route the scaled estimate reads -43.3 ps. ``make rc-correlation`` gives the figures. R24's
+       extraction after the detailed route and its first ECO session reads -3.5 ps on one endpoint.
+     - open (R24 not yet signed off)
+   * - CR-17
+     - On a routed database ``repair_design`` has no parasitics for the nets that it makes (EST-0027,
+       wire load models with no wire) and sizes their buffers for short nets. In R23 the ECO's second
+       session put a BUFx2 on a 46 fF net round the keep-out (setup -45.0 to -219.6 ps after its route),
+       and R23's worst slew misses at sign-off hang on such buffers across SRAM 4.
+     - medium
+     - None in the flow yet. Outside the flow, the routed source stopped ``repair_design`` with RSZ-0074
+       and the placement source changed little (407 misses and 302 buffers against 429 and 319).
+     - open
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree
