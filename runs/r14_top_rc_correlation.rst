@@ -10,7 +10,7 @@ R24 runs the top from its floorplan on commit 5a59134, in a build folder of its 
 still in use for its sign-off. The partition was rebuilt first, since ``flow/common.tcl`` changed: its
 routed and final databases and its netlist came out byte for byte the same as before (only the dates in
 the SPEF and the GDS differ), so its views were not written again. This record holds what was read up
-to the second ECO session; the rest of the run was still going when it was written.
+to the end of the second ECO session; the rest of the run was still going when it was written.
 
 1 Cause taken from R23
 ======================
@@ -68,7 +68,9 @@ From the flow's reports in R24's build folder:
 - ECO session 2 (func, SS), extraction before repair: setup -3.5 ps on one endpoint, TNS -3.5 ps (R23:
   -45.0 ps on 27 endpoints, TNS -519.8 ps); hold +8.3 ps (R23 -15.2 ps). Its slew repair found 156
   misses with the 20% margin (R23 429) and inserted 129 buffers in 128 nets (R23 319); 348 nets to
-  reroute (R23 1,062).
+  reroute (R23 1,062). After its route (no violation left): setup -30.3 ps, TNS -76.9 ps (R23 -219.6
+  and -4,410.6 ps); slew misses at the limit 5 before and 16 after. Its repair on the 20% margin thus
+  made more misses than it mended, which is CR-17 again, on a smaller scale.
 
 4 Not checked
 =============

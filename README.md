@@ -56,8 +56,9 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at bo
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
 --early` on the placed partition and the synthesized top, the four-state simulation, the proofs of the
 read select's two-cycle path and of the reference crossing, and the IR-drop sum check, each with its
-planted fault. A run from a clean clone of commit bb05b38 with an empty HOME passed in about 18 minutes,
-and CI's own run on ad4288f passed in 1,351 s.
+planted fault. A run from a clean clone of commit 245d687 with an empty HOME passed in about 26 minutes,
+with a flow run of R24 beside it, and CI's own run on 2836f98 passed in 1,433 s. `make rc-correlation`
+is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
@@ -152,8 +153,10 @@ Open:
   the partitions with each other, not only within each column, would bring the latest near 560 ps.
   `clk_dsp` skew is 498.9 ps, since the divider register is clocked early by design (109.5 ps);
   `pclk` skew is 199.4 ps against 100, from `u_apb.shadow_q[117]_reg` to the lockup latch `lockup_7_45`;
-- R24 (commit 5a59134), the first run with the correlated estimates, had reached its ECO's second
-  session when these lines were written; it has no sign-off yet;
+- R24 (commit 5a59134), the first run with the correlated estimates, had reached its ECO's third
+  session when these lines were written; it has no sign-off yet. Its second session took setup from
+  -3.5 to -30.3 ps and slew misses from 5 to 16 with its own repair and route (R23: -45.0 to -219.6 ps),
+  so that repair, on its 20% margin, costs more than it mends (CR-17);
 - routing: R23's and R24's detailed routes leave their violations in one spot east of SRAM 4 (17 and
   3), where the read-chain gates of SRAM 4 meet the chain from SRAM 5; the ECO routes cleared them;
 - the partition's FF view is about 44 ps optimistic for hold on its inputs from top registers: on R16
