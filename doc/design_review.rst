@@ -364,8 +364,10 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - high
      - R24: the top's estimates scale signal wire capacitance by 1.2 (``signal_cap_scale``); on R23's
        global route the scaled estimate reads -43.3 ps. ``make rc-correlation`` gives the figures. R24's
-       extraction after the detailed route and its first ECO session reads -3.5 ps on one endpoint.
-     - open (R24 not yet signed off)
+       extraction after the detailed route and its first ECO session reads -3.5 ps on one endpoint,
+       and its sign-off meets setup (+22.7 ps) and hold (+3.6 ps).
+     - closed by R24 for sign-off's timing; the flat run still misses by 0.2 ps on a path out of
+       ``u_part5``
    * - CR-17
      - On a routed database ``repair_design`` has no parasitics for the nets that it makes (EST-0027,
        wire load models with no wire) and sizes their buffers for short nets. In R23 the ECO's second

@@ -53,7 +53,7 @@ R20   8f2bf02   acq_top   whole signoff   -97.9     -558.4     -20.7      0     
 R21   6d64f92   acq_top   whole signoff   -97.8     -558.3     +5.1       0       3           5,272.6      r11_top_grid.rst
 R22   bb05b38   acq_top   whole signoff   -27.4     -57.0      -2.5       0       1           5,374.8      r12_top_clock_paths.rst
 R23   d2bc3ba   acq_top   whole signoff   -3.6      -3.6       +4.9       0       0           5,234.6      r13_top_clock_network.rst
-R24   5a59134   acq_top   ECO session 1   -3.5      -3.5       +8.3       0       4           n/a          r14_top_rc_correlation.rst
+R24   5a59134   acq_top   whole signoff   +22.7     0.0        +3.6       0       0           5,333.0      r14_top_rc_correlation.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -94,6 +94,6 @@ same way, and its DRC column is sign-off's routing check.
 R23 ran the top from its floorplan on d2bc3ba to sign-off (run at 2836f98, which changes only
 records); its figures are signoff's, read the same way (global route: +31.7 ps on estimates; detailed
 route: 17 violations).
-R24 ran the top from its floorplan on 5a59134 in a build folder of its own; its row gives the extraction
-at SS after the first ECO session (hold at SS) and the detailed route's violations, from the flow's
-reports, since its ECO was still running when the row was written.
+R24 ran the top from its floorplan on 5a59134 in a build folder of its own, and was signed off at
+a2a3e75 and after; its figures are signoff's, read the same way (detailed route: 4 violations;
+extraction after the first ECO session: -3.5 ps at SS).

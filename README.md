@@ -9,26 +9,24 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R23 (commit d2bc3ba). `make final LEVEL=acq_top` writes it as
+The picture is the routed top of run R24 (commit 5a59134). `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8, and
-again with the same figures in R16 and R20). The top's last whole sign-off run, on R23 (commit d2bc3ba,
-run at 2836f98), gives `SIGNOFF FAIL`: 25 checks passed, three are open (slack, clocks, electrical) and
-the routing check failed only on a stale pending row for R22's routing violation. With that row removed,
-the routing check passes on its own (`signoff run --only routing`); the whole run was not repeated. R23
-meets hold in both modes at SS, TT and FF, routes with no violation, and its port skew passes. Its misses:
-setup -3.6 ps at SS on one read-chain endpoint from SRAM 7; 20 slew misses at SS, the worst on buffers
-that the ECO's second session inserted across SRAM 4; clock slew 119.9 ps at TT on one `clk_div2` leaf
-whose sinks lie on both sides of SRAM 4; and in the flat run `clk_dsp` insertion 608.4 ps against 600
-and `pclk` skew 199.4 ps against 100 (`runs/r13_top_clock_network.rst`). DRC, LVS and static IR pass.
+again with the same figures in R16, R20 and R24, the last on its rebuilt GDS). The top's last whole
+sign-off run, on R24 (commit 5a59134, run at a2a3e75 with this README's pending rows), gives
+`SIGNOFF OPEN`: 27 checks passed and two are open, both listed in `signoff/pending`:
 
-R23's extraction gave 21 to 27% more signal wire delay than the estimates on which the flow repaired
-before the detailed route (setup +31.7 ps estimated, -45.0 ps extracted). R24 (commit 5a59134) scales the
-top's signal wire capacitance in every estimate by 1.2 (`make rc-correlation` gives the figures). Its
-extraction after the detailed route and the first ECO session reads setup -3.5 ps on one endpoint at SS
-and hold +8.3 ps, and its detailed route ends with 4 violations (R23: 17). R24's ECO was still running
-when these lines were written, and it is not signed off (`runs/r14_top_rc_correlation.rst`).
+- clocks: clock slew 61.38 ps at TT against 60 on one pin (`u_reset.dsp_released_reg/CLK`);
+- electrical: 8 slew misses at SS, the worst (0.443 ns) behind a BUFx2 that the ECO's second session
+  inserted 66 um from its load, across SRAM 4.
+
+R24 meets setup (+22.7 ps) and hold (+3.6 ps) in both modes at SS, TT and FF, routes with no violation,
+and passes port skew, DRC, LVS and static IR. R24 scales the top's signal wire capacitance in every
+estimate by 1.2, since R23's extraction gave 21 to 27% more signal wire delay than the estimates on
+which the flow repaired before the detailed route (`make rc-correlation`; `runs/r14_top_rc_correlation.rst`).
+The flat run still misses: setup by 0.2 ps on one path out of `u_part5`, `clk_dsp` insertion (617.2 ps
+against 600, the partitions 50 ps apart after routing) and `clk_div2` skew (124.8 ps against 100).
 
 ## Documents
 
@@ -89,20 +87,20 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620; again R20, 8f2bf02 | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, 25 checks passed, 3 open (slack, clocks, electrical), routing failed on a stale pending row only (passes alone with the row removed); IR, DRC and LVS pass | R23, d2bc3ba (run at 2836f98) | open |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 27 checks passed, 2 open (clocks: 1 pin at 61.38 ps; electrical: 8 slew misses); IR, DRC and LVS pass | R24, 5a59134 (run at a2a3e75) | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
-| Top setup and hold | no violation, both modes, SS and FF | func setup -3.6 ps at SS (1 endpoint, `u_sram7` read data bit 112); hold met, +4.9 ps worst (signoff) | R23, d2bc3ba | setup missed |
-| Hold in every mode and corner, flat | no violation | func SS +17.7 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps; capture bus +69.5 ps at FF (estimate) | R23, d2bc3ba (`make flat-timing`) | met |
-| Top routing | no overflow, no violation | global route 0 overflow; 17 router violations after the detailed route, 78 and 614 after the first two ECO sessions, none after the third and the fifth; sign-off's routing check passes; LVS and DRC pass | R23, d2bc3ba | met |
+| Top setup and hold | no violation, both modes, SS and FF | setup +22.7 ps, hold +3.6 ps (signoff; R23: -3.6 and +4.9 ps) | R24, 5a59134 | met |
+| Hold in every mode and corner, flat | no violation | func SS +7.5 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps; capture bus +67.9 ps at FF (estimate); flat setup -0.2 ps on one path out of `u_part5` | R24, 5a59134 (`make flat-timing`) | hold met |
+| Top routing | no overflow, no violation | global route 0 overflow; 4 router violations after the detailed route (R23: 17), none after every ECO route; sign-off's routing check passes; LVS and DRC pass | R24, 5a59134 | met |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
-| Utilization, top | 52% | 49.47% routed | R23, d2bc3ba | met |
+| Utilization, top | 52% | 49.74% routed | R24, 5a59134 | met |
 | Channels | at most 12 um | 3.186 um | R20, 8f2bf02 | met |
 | Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R20, 8f2bf02 | met |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 608.4 ps (`u_part5`), 570.3 ps (flat, late arrival at SS) | R23, d2bc3ba | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 498.9 (the partitions alone 70.8, their means 50 apart; the divider register is clocked early by design), `clk_div2` 94.8, `pclk` 199.4 ps (flat, SS) | R23, d2bc3ba | `clk_dsp`, `pclk` missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.71% (both modes) after routing and the ECO | R8, R23 (d2bc3ba) | met |
-| SLVT share | at most 35% per level | partition 7.7%, top 5.4% | R8, R23 (d2bc3ba) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 0.96% VDD, 0.56% VSS; sum 1.436% and 1.063% (`make ir-sum`) | R8, R23 (d2bc3ba) | met |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 617.2 ps (`u_part5`), 597.3 ps (flat, late arrival at SS; R23 608.4 and 570.3) | R24, 5a59134 | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 522.0 (the partitions alone 70.9, their means 50 apart; the divider register is clocked early by design), `clk_div2` 124.8, `pclk` 98.1 ps (flat, SS; R23 498.9, 94.8, 199.4) | R24, 5a59134 | `clk_dsp`, `clk_div2` missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.64% (both modes) after routing and the ECO | R8, R24 (5a59134) | met |
+| SLVT share | at most 35% per level | partition 7.7%, top 4.9% | R8, R24 (5a59134) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 0.96% VDD, 0.58% VSS; sum 1.434% and 1.079% (`make ir-sum`) | R8, R24 (5a59134) | met |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 16/20 | `signoff --only mutants`, partition 350ec96, top 385de29 | met |
 
@@ -121,48 +119,47 @@ Closed: the specification and review table, with the review of the eight changes
 benches with coverage and mutants passing, the top bench checking from its ports that the reference words
 hold still while the correlator may be enabled, and a proof of the same at the correlator's own
 synchronized enable (`make proof-reference`); the four-state and scan shift simulations; the constraints
-of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16, R20);
+of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16, R20, R24);
 the top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
 route in both modes, the `pclk` mux kept whole and the clock network dont-touch from the tree stage on
-(R23); a converged top placement and a global route with no overflow (R15 to R23); the top's detailed
-route and ECO routes, which pass sign-off's routing check (R19, R23), with its keep-out free of cells
+(R23); a converged top placement and a global route with no overflow (R15 to R24); the top's detailed
+route and ECO routes, which pass sign-off's routing check (R19, R23, R24), with its keep-out free of cells
 and shapes; a post-route ECO, one corner and mode a session, that keeps off the clock network, with a
 last FF hold stage, after which sign-off and the flat run meet hold in both modes at every corner (R21,
-R23); port-register skew (R23); `clk_div2` skew and insertion in the flat run (R23); the top's
+R23, R24); sign-off's setup and hold at every corner (R24), with estimates before the detailed route
+correlated to the extraction; port-register skew (R23, R24); `pclk` skew in the flat run (R24); the top's
 equivalence, RTL, crossing, DRC and LVS checks; the utilization, channel, keep-out, SLVT and hold-fix
-targets at both levels (R8, R23); the top's static IR drop (0.96% on VDD and 0.56% on VSS in R23 against
-1.2%, with M5 straps every 5.4 um) and the two levels' sum (1.436% and 1.063% in R23).
+targets at both levels (R8, R24); the top's static IR drop (0.96% on VDD and 0.58% on VSS in R24 against
+1.2%, with M5 straps every 5.4 um) and the two levels' sum (1.434% and 1.079% in R24).
 
 Open:
 
-- the top is not signed off. R23's whole run (commit d2bc3ba) gives `SIGNOFF FAIL`, only on the stale
-  routing row, which is now removed; its open checks are in `signoff/pending`:
-  - setup -3.6 ps at SS on one endpoint, `u_sram7.u_ram/rd_out[112]` to `rd_data[112]_reg` (an estimate,
-    on the SRAM's typical-only view);
-  - 20 slew misses at SS (7 at TT, 5 at FF; R22 152), the worst (0.474 ns) on BUFx2 and BUFx3 buffers
-    that the ECO's second session inserted 68 and 80 um from their loads, across SRAM 4. On a routed
-    database `repair_design` has no parasitics for the nets that it makes (EST-0027, wire load models
-    with no wire), so it sizes their buffers for short nets; the same session took setup from -45.0 to
-    -219.6 ps through such a buffer on a net round the keep-out, and the fifth session won it back to
-    -3.6 ps. Setting the routed or placement source for that repair was tried outside the flow and not
-    taken in (RSZ-0074 with the routed source);
-  - clock slew 119.9 ps at TT against 60 on the 6 far sinks of `clknet_leaf_84_clk_div2`, a leaf whose
-    BUFx8 stands east of SRAM 4 and whose sinks reach west of it;
-- flat run of R23: `clk_dsp` insertion 608.4 ps at `u_part5` against 600. The partitions' mean
-  arrivals lie 50 ps apart after routing (548.4 ps at `u_part1` to 598.7 ps at `u_part5`), so balancing
-  the partitions with each other, not only within each column, would bring the latest near 560 ps.
-  `clk_dsp` skew is 498.9 ps, since the divider register is clocked early by design (109.5 ps);
-  `pclk` skew is 199.4 ps against 100, from `u_apb.shadow_q[117]_reg` to the lockup latch `lockup_7_45`;
-- R24 (commit 5a59134), the first run with the correlated estimates, had reached its ECO's third
-  session when these lines were written; it has no sign-off yet. Its second session took setup from
-  -3.5 to -30.3 ps and slew misses from 5 to 16 with its own repair and route (R23: -45.0 to -219.6 ps),
-  so that repair, on its 20% margin, costs more than it mends (CR-17);
+- the top is not signed off. R24's whole run (commit 5a59134) gives `SIGNOFF OPEN`, with two open
+  checks in `signoff/pending`:
+  - 8 slew misses at SS (5 at TT, 1 at FF; R23 20, R22 152). The worst (0.443 ns) hangs on a BUFx2 that
+    the ECO's second session inserted 66 um from its load, across SRAM 4. On a routed database
+    `repair_design` has no parasitics for the nets that it makes (EST-0027, wire load models with no
+    wire), so it sizes their buffers for short nets (CR-17). In R24 that session, on its 20% slew
+    margin, took setup from -3.5 to -30.3 ps and slew misses from 5 to 16 with its own repair and route,
+    and the fifth session won them back to +14.4 ps and 8 (R23: -45.0 to -219.6 ps, then -3.6 ps).
+    Setting the routed or placement source for that repair was tried outside the flow and not taken in
+    (RSZ-0074 with the routed source). Next step: drop that margin, or that repair, in the second
+    session;
+  - clock slew 61.38 ps at TT against 60 on `u_reset.dsp_released_reg/CLK`, 47 um from its tree buffer
+    (R23: 119.9 ps on a `clk_div2` leaf across SRAM 4, gone in R24);
+- flat run of R24: setup -0.2 ps on one path out of `u_part5` (`cap_valid_reg` to `coarse[85]_reg`),
+  which sign-off, on the partition's view, meets. `clk_dsp` insertion is 617.2 ps at `u_part5` against
+  600 (R23 608.4): the partitions' mean arrivals lie 50 ps apart after routing (557.1 ps at `u_part1`
+  to 607.6 ps at `u_part5`), so balancing the partitions with each other, not only within each column,
+  would bring the latest near 567 ps and take the late launch out of that setup path. `clk_dsp` skew is
+  522.0 ps, since the divider register is clocked early by design (95.3 ps). `clk_div2` skew is
+  124.8 ps against 100 (R23 94.8), to the lockup latch `lockup_30_132`;
 - routing: R23's and R24's detailed routes leave their violations in one spot east of SRAM 4 (17 and
   3), where the read-chain gates of SRAM 4 meet the chain from SRAM 5; the ECO routes cleared them;
 - the partition's FF view is about 44 ps optimistic for hold on its inputs from top registers: on R16
   it gave +32.0 ps where the flat run gave -12.2 ps on `cfg_thresh` paths into partitions 0, 2 and 3.
   The ECO's FF sessions hold the partitions' clock pins to 55 ps of hold uncertainty, and the flat run
-  of R23 meets hold at FF (+3.0 ps); the view itself is not corrected;
+  of R24 meets hold at FF (+3.0 ps); the view itself is not corrected;
 - the partition view's clock-tree insertion lies about 60 ps below the in-context tree, so the delay
   pads balance the partitions against the top branch with that error;
 - capture flops are assigned to column branches by where they are placed, not by subcarrier;
@@ -189,6 +186,6 @@ Open:
   levels from an empty build folder, stage by stage; R23 ran `make final LEVEL=acq_top` from the
   floorplan (its ECO stage once stopped and started again), and R24 `make final LEVEL=acq_top` in a
   separate build folder, which rebuilt the partition first (byte for byte the same database and netlist)
-  since `flow/common.tcl` changed. The sign-off run, `make targets`, `make ir-sum`, `make flat-timing` and
-  `make scan-shift-top` (32 chains, 52,816 flops, 0 wrong) were run on R23, the partition's sign-off on
-  R20.
+  since `flow/common.tcl` changed. The sign-off runs of both levels, `make targets`, `make ir-sum`,
+  `make flat-timing` and `make scan-shift-top` (32 chains, 52,816 flops, 0 wrong) were run on R24, and
+  on R23 before it.
