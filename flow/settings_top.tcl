@@ -23,11 +23,11 @@ set place_options      {-timing_driven_net_reweight_overflow {64 35} -bin_grid_c
 # Setup at SS read +31.7 ps on the estimate and -45.0 ps (TNS -515.6 ps)
 # on the extraction, with the same worst endpoints. With the signal
 # capacitance scaled by 1.2, the estimate on the same database read
-# -43.3 ps (TNS -387.4 ps), the signal wire delay 1 to 12% under the
-# extraction, and the clock nets' wire delay 10 to 14% over it, since the
-# global-route estimate scales every net on the layers. The repairs before
-# detailed route then work on about the routed figure. make rc-correlation
-# gives these figures.
+# -43.3 ps (TNS -387.4 ps); the extracted wire delay was then 1.01 to 1.12
+# times the estimate on signal nets and 0.86 to 0.90 times it on clock nets
+# of 5 fF and more, since the global-route estimate scales every net on the
+# layers. The repairs before detailed route then work on about the routed
+# figure. make rc-correlation gives these figures.
 set signal_cap_scale   1.2
 
 # Timing setup

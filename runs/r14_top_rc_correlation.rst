@@ -35,9 +35,10 @@ on the short figure: R21 went from +31.8 ps at global route to -98.6 ps extracte
   placement estimate by the level's ``signal_cap_scale``, read from the platform's own figures; the
   clock wire figure and all resistances stay as they were. A level without the setting is unchanged.
 - ``flow/settings_top.tcl``: ``signal_cap_scale`` 1.2. On R23's global route the scaled estimate reads
-  setup -43.3 ps (TNS -387.4 ps) against -45.0 ps extracted, and the signal wire delay 1 to 12% under
-  the extraction. The clock nets' wire delay then reads 10 to 14% over it, since the global-route
-  estimate scales every net on a layer.
+  setup -43.3 ps (TNS -387.4 ps) against -45.0 ps extracted; the extracted wire delay is then 1.01 to
+  1.12 times the estimate on signal nets and 0.86 to 0.90 times it on clock nets of 5 fF and more (the
+  estimate 11 to 16% high on clock wires), since the global-route estimate scales every net on a
+  layer.
 - ``make rc-correlation`` (``flow/rc_correlation.tcl``, ``flow/rc_correlation.py``): three sessions and
   a summary in ``build/acq_top/reports/rc_correlation``. It stops on a missing input, and its summary on
   a line that does not parse; both were seen to fail so.
@@ -94,6 +95,9 @@ hold     func FF      0      0        0      +79.8           +5.8          1    
   two-corner report again gives false figures (setup -35.7 ps at SS, FF hold -113.4 ps).
 - R24's build folder became ``build/acq_top`` (and the rebuilt partition ``build/acq_part``) after the
   final stage; every stage's stamp matched the checkout of a2a3e75 there, so no stage ran again.
+  After the sign-off, the figures in a comment of ``flow/settings_top.tcl`` were corrected (the
+  scaled estimate's delay ratios); the settings are an input of every top stage, so ``make final
+  LEVEL=acq_top`` now reruns the top from its floorplan, with the same settings.
 
 5 Sign-off
 ==========
