@@ -218,12 +218,15 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route | $(LIBS)
 # The top's routed database gets a timing ECO, one corner and mode a
 # session, fast first: functional hold at FF, then slew, setup and hold at
 # SS, then the shift mode's hold at FF and SS, each on extracted parasitics
-# with an incremental route of the nets that it changed. A last functional
-# SS session repairs again on the extraction of the routed repairs, which
-# the first one could only estimate (R19 lost 135 ps of setup there).
+# with an incremental route of the nets that it changed. A fifth session,
+# functional at SS, repairs again on the extraction of the routed repairs, which
+# the first one could only estimate (R19 lost 135 ps of setup there). Its
+# own repairs are estimated the same way, and R24's left 8 slew misses, so
+# a sixth session repeats it; a session that finds nothing missing writes
+# the database unchanged after its extraction.
 # Session n's reports and log are named 5_3_eco_<n>_<mode>_<corner>.
 ifneq ($(ECO_SCRIPT),)
-ECO_SESSIONS := func:ff func:ss shift:ff shift:ss func:ss
+ECO_SESSIONS := func:ff func:ss shift:ff shift:ss func:ss func:ss
 eco: $(BUILD)/5_3_eco.odb
 
 # One ECO session as a shell command: input database, mode, corner, stage
@@ -275,8 +278,17 @@ export FINAL_INPUT
 
 $(STAMPS)/final: $(FINAL_INPUT) FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) python="$(PYTHON_EXE)" -- $(ROUTE_SESSION) flow/final.tcl \
-	  flow/final_shift.tcl flow/layout_image.py $(SDC_FUNC) $(SDC_SHIFT) $(KLAYOUT_TECH) \
+	  flow/final_timing.tcl flow/layout_image.py $(SDC_FUNC) $(SDC_SHIFT) $(KLAYOUT_TECH) \
 	  $(CELL_GDS) $(EXTRA_GDS) $(FINAL_INPUT)
+
+# Extracted timing of one mode ($(1)) at one corner ($(2)), in a session of
+# its own
+define run_final_timing
+	@echo "openroad flow/final_timing.tcl ($(LEVEL) $(1), $(2))"
+	@FINAL_MODE=$(1) CORNERS=$(2) openroad -no_init -no_splash -exit -threads $(THREADS) flow/final_timing.tcl \
+	  > $(LOGS)/6_final_timing_$(2)_$(1).log 2>&1 || { tail -40 $(LOGS)/6_final_timing_$(2)_$(1).log; exit 1; }
+
+endef
 
 # The GDS is streamed from the DEF with the platform's layer map, the cells
 # kept as instances of the kit's layouts and the partition's GDS. The SRAM
@@ -284,7 +296,7 @@ $(STAMPS)/final: $(FINAL_INPUT) FORCE
 # relative to the DEF's folder, where KLayout looks for them.
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final | $(LIBS)
 	$(call run_route_stage,flow/final.tcl,6_final,$(THREADS))
-	$(call run_route_stage,flow/final_shift.tcl,6_final_shift,$(THREADS))
+	$(foreach mode,func shift,$(foreach corner,$(ROUTE_CORNERS),$(call run_final_timing,$(mode),$(corner))))
 	@echo "klayout def2stream ($(LEVEL))"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	  --output $(BUILD)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(BUILD)

@@ -416,6 +416,45 @@ dict for {root entries} $leaves {
   }
 }
 puts "clock tree: $rehung stray sinks moved to a nearer leaf"
+
+# Sinks on inner levels
+# The tree builder also hangs a few sinks on the nets between its levels.
+# In R24, u_reset.dsp_released_reg and rd_data[255]_reg hung on
+# clknet_2_0_0_clk_top beside six leaf buffers, 47 and 18 um from its
+# BUFx12, whose loads spread over 54 um in y; the first had 61.38 ps of
+# clock slew at TT against 60, sign-off's only clock miss. A flop, latch or
+# clock gate on an inner net moves to the nearest leaf of the same tree,
+# where its arrival also comes nearer its neighbours'.
+set inner_moved 0
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] ||
+      ![regexp {^clknet_(?:\d+_)+(\D.*)$} [$net getName] -> root] || ![dict exists $leaves $root]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach entry [dict get $leaves $root] {
+      lassign $entry leaf_net leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr inner_moved
+    puts [format "clock tree: %s from inner net %s to %s (%.1f um)" [$inst getName] \
+      [$net getName] [$best getName] [microns $best_distance]]
+  }
+}
+puts "clock tree: $inner_moved sinks moved from inner nets to a leaf"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -205,7 +205,7 @@ set nets_before      [net_signatures]
 # The scan_en nets are repaired with the case lifted, as after global route.
 if {$repair_slew} {
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $capacitance_margin_pct
   set_case_analysis $scan_en_case [get_ports scan_en]
 }
 if {$repair_setup} {

@@ -56,10 +56,12 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Extracted timing
+# Extraction, hold-fix cells and electrical checks
 # ----------------------------------------------------------------------------
 # Each corner reads the SPEF on its own. One read for both left the fast
-# corner's hold a few ps off sign-off's figure.
+# corner's hold a few ps off sign-off's figure. Slack and clock figures come
+# from flow/final_timing.tcl, one mode and corner a session, since a
+# generated clock's latency mixes the corners loaded together.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach corner $corners {
@@ -69,8 +71,6 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
-report_slack_figures 6_final func
-report_clock_figures 6_final
 report_hold_fix 6_final
 report_stage 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.txt
