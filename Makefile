@@ -246,7 +246,7 @@ $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(BUILD)/5_3_eco_in.odb
+	@rm -f $(BUILD)/5_3_eco_in.odb $(REPORTS)/5_3_eco_*_drc.rpt $(REPORTS)/5_4_eco_hold_*_drc.rpt
 	@cp $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_in.odb
 	@n=0; for session in $(ECO_SESSIONS); do \
 	  n=$$((n + 1)); mode=$${session%:*}; corner=$${session#*:}; stage=5_3_eco_$${n}_$${mode}_$$corner; \
@@ -260,7 +260,6 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 # -20.7 ps at FF. A last functional FF session repairs hold on the ECO's
 # output. It writes into a folder of its own, since the ECO script names
 # its database 5_3_eco.odb.
-FINAL_INPUT := $(BUILD)/5_4_eco_hold.odb
 eco-hold: $(BUILD)/5_4_eco_hold.odb
 
 $(STAMPS)/eco_hold: $(BUILD)/5_3_eco.odb FORCE
@@ -269,8 +268,30 @@ $(STAMPS)/eco_hold: $(BUILD)/5_3_eco.odb FORCE
 
 $(BUILD)/5_4_eco_hold.odb: $(STAMPS)/eco_hold | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS) $(BUILD)/eco_hold
+	@rm -f $(REPORTS)/5_4_eco_hold_*_drc.rpt
 	@$(call eco_session,$(BUILD)/5_3_eco.odb,func,ff,5_4_eco_hold_ff,$(BUILD)/eco_hold)
 	@mv $(BUILD)/eco_hold/5_3_eco.odb $(BUILD)/5_4_eco_hold.odb
+
+# An ECO route that stops with DRT-1231 and starts again can leave
+# violations that its later rounds never clear. The nets that the last
+# routed session's report names are rerouted once from their guides; with
+# no violation left, the database is written unchanged.
+FINAL_INPUT    := $(BUILD)/5_5_route_repair.odb
+REPAIR_REPORTS  = $(REPORTS)/5_2_route_drc.rpt $(sort $(wildcard $(REPORTS)/5_3_eco_*_drc.rpt)) \
+                  $(wildcard $(REPORTS)/5_4_eco_hold_*_drc.rpt)
+route-repair: $(BUILD)/5_5_route_repair.odb
+
+$(STAMPS)/route_repair: $(BUILD)/5_4_eco_hold.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(SESSION) flow/route_repair_top.tcl \
+	  $(REPAIR_REPORTS) $(BUILD)/5_4_eco_hold.odb
+
+$(BUILD)/5_5_route_repair.odb: $(STAMPS)/route_repair | $(LIBS)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/5_5_route_repair_drc.rpt
+	@echo "openroad flow/route_repair_top.tcl ($(LEVEL), $(ROUTE_THREADS) threads)"
+	@REPAIR_INPUT=$(BUILD)/5_4_eco_hold.odb REPAIR_REPORTS="$(REPAIR_REPORTS)" CORNERS=ss \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route_repair_top.tcl \
+	  > $(LOGS)/5_5_route_repair.log 2>&1 || { tail -40 $(LOGS)/5_5_route_repair.log; exit 1; }
 else
 FINAL_INPUT := $(BUILD)/5_2_route.odb
 endif
