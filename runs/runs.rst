@@ -54,6 +54,7 @@ R21   6d64f92   acq_top   whole signoff   -97.8     -558.3     +5.1       0     
 R22   bb05b38   acq_top   whole signoff   -27.4     -57.0      -2.5       0       1           5,374.8      r12_top_clock_paths.rst
 R23   d2bc3ba   acq_top   whole signoff   -3.6      -3.6       +4.9       0       0           5,234.6      r13_top_clock_network.rst
 R24   5a59134   acq_top   whole signoff   +22.7     0.0        +3.6       0       0           5,333.0      r14_top_rc_correlation.rst
+R25   b9b2ef6   acq_top   whole signoff   +16.2     0.0        +4.2       0       0           5,327.0      r15_top_eco_slew.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -97,3 +98,6 @@ route: 17 violations).
 R24 ran the top from its floorplan on 5a59134 in a build folder of its own, and was signed off at
 a2a3e75 and after; its figures are signoff's, read the same way (detailed route: 4 violations;
 extraction after the first ECO session: -3.5 ps at SS).
+R25 ran the top from its floorplan on b9b2ef6 in a build folder of its own (its route repair and
+final stages at 15c87c4), and was signed off at b1e32e2; its figures are signoff's, read the same way
+(detailed route: 1 violation; extraction after the first ECO session: +139.1 ps at FF, hold -13.0 ps).
