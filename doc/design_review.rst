@@ -290,8 +290,14 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        netlist and SPEF gave -12.2 ps; sign-off, which times the view, passed the 7 flat misses.
      - medium
      - The ECO's FF sessions hold the partitions' clock pins to a hold uncertainty of 55 ps in place
-       of 10 ps (R19). The view itself is not corrected.
-     - closed for the flat run by R19 (FF hold +0.6 ps); the view is open
+       of 10 ps (R19). On R24's sign-off outputs the 20 worst such paths read 8 to 48 ps better on the
+       view than flat, and the clock path inside the partition 80 to 84 ps on the view against 128 to
+       143 ps flat. The cause is ``flow/abstract.tcl``: it extracted the routed partition but never read
+       the SPEF back, so every view was written with no wire on any net (32,932 drivers unannotated).
+       A view written with the SPEF read back came within -6.8 to +8.5 ps of flat on those paths, and
+       its SS clock-tree insertion is 163.6 to 190.6 ps (121.7 to 133.6 ps before). The flow now reads
+       the SPEF back; no top run has yet been built on those views.
+     - closed for the flat run by R19 (FF hold +0.6 ps); the view's cause fixed, not yet run at the top
    * - CR-11
      - The ECO's SS session repairs slew and setup on estimated parasitics for the nets that it changes.
        In R19 it took setup from -110.5 to -245.6 ps (the read chains from SRAM 7) and slew misses from
@@ -374,11 +380,33 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        session put a BUFx2 on a 46 fF net round the keep-out (setup -45.0 to -219.6 ps after its route),
        and R23's worst slew misses at sign-off hang on such buffers across SRAM 4.
      - medium
-     - None in the flow yet. Outside the flow, the routed source stopped ``repair_design`` with RSZ-0074
-       and the placement source changed little (407 misses and 302 buffers against 429 and 319).
-     - open
+     - R25: the post-route ECO repairs slew with no margin, so only the nets that the extraction finds
+       over the limit, and a sixth session repeats the functional SS repair. The second session found 8
+       nets (R24: 156 on the 20% margin) and took setup from -17.1 to +16.2 ps; the fifth took the last
+       3 slew pins to 0. Sign-off's electrical check passes on R25.
+     - closed by R25
+   * - CR-18
+     - An ECO route that stops with DRT-1231 and is started again can stall: in R25 the first session's
+       second attempt stood at 222 violations through nine rounds. The next session's route cleared
+       them, but after the last routed session nothing would.
+     - medium
+     - A route repair stage after the ECO reroutes the nets named in the last routed session's report
+       from their guides (``flow/route_repair_top.tcl``). Tried on the first session's output, it took
+       the 222 violations on 175 nets to 0; in R25 it found none to repair.
+     - fixed (R25), not yet exercised in a run that needed it
+   * - CR-19
+     - The tree stage moved only sinks more than two cluster diameters (40 um) from their leaf buffer,
+       and only to a leaf less than half as far. In R25 seven ``clk_div2`` sinks 38 to 44 um from their
+       leaf buffers had 85 to 125 ps of clock slew at TT against 60, sign-off's only open check.
+     - high
+     - A sink more than one diameter from its leaf buffer now moves to a leaf of its tree within one
+       diameter, or else gets a leaf buffer of its own beside it, driven from the old leaf buffer's
+       input net. On R25's placement the tree stage then moved 42 sinks and added 15 such buffers, with
+       a clock plan within 1.1 ps of R25's; it has not been routed or signed off.
+     - open until a top run signs it off
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree
 insertion (121.7 to 133.6 ps at SS) lies about 60 ps below the in-context tree, so the SRAM clock leads
-the partition port registers by 113 to 138 ps in the flat run rather than 60 ps.
+the partition port registers by 113 to 138 ps in the flat run rather than 60 ps. The view had no wires
+(CR-10); written with them, its SS insertion is 163.6 to 190.6 ps.

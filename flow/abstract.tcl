@@ -5,6 +5,7 @@
 # slow corner's clock-to-output and hides hold misses at the top. Sign-off
 # also wants the typical view of a hardened block.
 set corner    [string toupper $::env(CORNER)]
+set tag       [string tolower $corner]
 set view_dir  $::env(VIEW_DIR)
 set lib_dir   $::env(LIB_DIR)
 set platform  $::env(FLOW_HOME)/platforms/asap7
@@ -75,8 +76,16 @@ foreach net [$block getNets] {
     break
   }
 }
+# The timer reads an extraction only from a SPEF. Without the read, the
+# views written up to R25 had no wire on any net (32,932 drivers
+# unannotated): at FF the clock path inside the partition came out 73 to
+# 79 ps against 103 to 122 ps with the wires, and hold on inputs from top
+# registers read 8 to 48 ps better than flat timing (CR-10).
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $view_dir/acq_part_$tag.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
@@ -84,7 +93,6 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-set tag [string tolower $corner]
 write_timing_model -library_name acq_part_$tag -cell_name acq_part \
   $view_dir/acq_part_$tag.lib
 write_abstract_lef -bloat_occupied_layers $view_dir/acq_part.lef

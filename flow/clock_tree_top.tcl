@@ -369,11 +369,14 @@ clock_tree_synthesis \
 
 # Stray sinks
 # The tree builder's clusters leave a few sinks far from their leaf buffer:
-# in R21 u_fine.u_mac.product[0][15]_reg in the west band hung on a clk_div2
-# leaf 81 um away in the east band, across the keep-out, and had 147.5 ps
-# of clock slew at TT against 60. A flop, latch or clock gate more than two
-# cluster diameters from its leaf buffer moves to the nearest leaf of the
-# same tree, if that one is less than half as far.
+# in R21 u_fine.u_mac.product[0][15]_reg hung on a clk_div2 leaf 81 um away,
+# across the keep-out, with 147.5 ps of clock slew at TT against 60. R25
+# moved only sinks over two cluster diameters away, to a leaf less than half
+# as far, and left seven sinks 38 to 44 um from their clk_div2 leaf buffers
+# with 85 to 125 ps at TT. A flop, latch or clock gate more than one
+# diameter from its leaf buffer now moves to the nearest leaf of its tree
+# within one diameter. The rest get a leaf buffer of their own, one for each
+# side of the old one, driven from the old one's input net.
 set leaves {}
 foreach net [$block getNets] {
   if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
@@ -381,7 +384,9 @@ foreach net [$block getNets] {
     dict lappend leaves $root [list $net $x $y]
   }
 }
-set rehung 0
+set reach   [dbu $clock_cluster_um]
+set rehung  0
+set strays  {}
 dict for {root entries} $leaves {
   foreach entry $entries {
     lassign $entry net driver_x driver_y
@@ -392,7 +397,7 @@ dict for {root entries} $leaves {
       }
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance <= [dbu [expr {2 * $clock_cluster_um}]]} {
+      if {$distance <= $reach} {
         continue
       }
       set best $net
@@ -405,17 +410,46 @@ dict for {root entries} $leaves {
           set best_distance $other_distance
         }
       }
-      if {$best ne $net && $best_distance < $distance / 2} {
+      if {$best ne $net && $best_distance <= $reach} {
         $iterm disconnect
         $iterm connect $best
         incr rehung
         puts [format "clock tree: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] \
           [$net getName] [microns $distance] [$best getName] [microns $best_distance]]
+      } else {
+        dict lappend strays [list [$net getName] [expr {$x > $driver_x}]] $iterm
       }
     }
   }
 }
 puts "clock tree: $rehung stray sinks moved to a nearer leaf"
+
+set added 0
+dict for {key iterms} $strays {
+  set net    [$block findNet [lindex $key 0]]
+  set driver [[$net getFirstOutput] getInst]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_stray_$added]
+  set output [odb::dbNet_create $block clknet_stray_$added]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %d sinks of %s on leaf buffer %s" [llength $iterms] [$net getName] [$buffer getName]]
+  incr added
+}
+puts "clock tree: $added leaf buffers added for stray sinks"
 
 # Sinks on inner levels
 # The tree builder also hangs a few sinks on the nets between its levels.

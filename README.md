@@ -9,24 +9,25 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R24 (commit 5a59134). `make final LEVEL=acq_top` writes it as
+The picture is the routed top of run R25 (commit b9b2ef6). `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS` in a whole sign-off run (R8, and
-again with the same figures in R16, R20 and R24, the last on its rebuilt GDS). The top's last whole
-sign-off run, on R24 (commit 5a59134, run at a2a3e75 with this README's pending rows), gives
-`SIGNOFF OPEN`: 27 checks passed and two are open, both listed in `signoff/pending`:
+again with the same figures in R16, R20, R24 and R25, the last on its GDS written again at b9b2ef6). The
+top's last whole sign-off run, on R25 (commit b9b2ef6, run at b1e32e2 with this README's pending rows),
+gives `SIGNOFF OPEN`: 28 checks passed and one is open, listed in `signoff/pending`:
 
-- clocks: clock slew 61.38 ps at TT against 60 on one pin (`u_reset.dsp_released_reg/CLK`);
-- electrical: 8 slew misses at SS, the worst (0.443 ns) behind a BUFx2 that the ECO's second session
-  inserted 66 um from its load, across SRAM 4.
+- clocks: clock slew up to 124.64 ps at TT against 60 on 7 of 5,088 pins, `clk_div2` flops 38 to 44 um
+  from their leaf buffers, which the tree stage's stray-sink rule left in place (CR-19).
 
-R24 meets setup (+22.7 ps) and hold (+3.6 ps) in both modes at SS, TT and FF, routes with no violation,
-and passes port skew, DRC, LVS and static IR. R24 scales the top's signal wire capacitance in every
-estimate by 1.2, since R23's extraction gave 21 to 27% more signal wire delay than the estimates on
-which the flow repaired before the detailed route (`make rc-correlation`; `runs/r14_top_rc_correlation.rst`).
-The flat run still misses: setup by 0.2 ps on one path out of `u_part5`, `clk_dsp` insertion (617.2 ps
-against 600, the partitions 50 ps apart after routing) and `clk_div2` skew (124.8 ps against 100).
+R25 meets setup (+16.2 ps) and hold (+4.2 ps) in both modes at SS, TT and FF, has no slew or
+capacitance miss, routes with no violation, and passes port skew, DRC, LVS and static IR. Its
+post-route ECO repairs slew only where the extraction misses, which took R24's 8 slew misses to none
+(`runs/r15_top_eco_slew.rst`). The flat run misses setup by 29.5 ps on 15 paths out of `u_part5`,
+`clk_dsp` insertion (619.9 ps against 600) and the `clk_div2` and `pclk` skews (127.2 and 109.4 ps
+against 100). After R25 the partition's views were found to carry no wires, so the top has been built
+on a partition clock about 50 ps early; the flow now writes them with the wires, and the next top run,
+which starts from its floorplan on the new views, has not been run.
 
 ## Documents
 
@@ -54,8 +55,8 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at bo
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
 --early` on the placed partition and the synthesized top, the four-state simulation, the proofs of the
 read select's two-cycle path and of the reference crossing, and the IR-drop sum check, each with its
-planted fault. A run from a clean clone of commit 245d687 with an empty HOME passed in about 26 minutes,
-with a flow run of R24 beside it, and CI's own run on 2836f98 passed in 1,433 s. `make rc-correlation`
+planted fault. A run from a clean clone of commit b9b2ef6 with an empty HOME passed in about 36 minutes
+at low priority beside a detailed route of R25, and CI's own run on 6ae6694 passed in 1,408 s. `make rc-correlation`
 is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
@@ -86,21 +87,21 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, c8e4b72 | met |
 | Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620; again R20, 8f2bf02 | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 27 checks passed, 2 open (clocks: 1 pin at 61.38 ps; electrical: 8 slew misses); IR, DRC and LVS pass | R24, 5a59134 (run at a2a3e75) | open |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620; again R20, 8f2bf02, and b9b2ef6 | met |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 checks passed, 1 open (clocks: 7 pins up to 124.64 ps); electrical, IR, DRC and LVS pass | R25, b9b2ef6 (run at b1e32e2) | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
-| Top setup and hold | no violation, both modes, SS and FF | setup +22.7 ps, hold +3.6 ps (signoff; R23: -3.6 and +4.9 ps) | R24, 5a59134 | met |
-| Hold in every mode and corner, flat | no violation | func SS +7.5 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps; capture bus +67.9 ps at FF (estimate); flat setup -0.2 ps on one path out of `u_part5` | R24, 5a59134 (`make flat-timing`) | hold met |
-| Top routing | no overflow, no violation | global route 0 overflow; 4 router violations after the detailed route (R23: 17), none after every ECO route; sign-off's routing check passes; LVS and DRC pass | R24, 5a59134 | met |
+| Top setup and hold | no violation, both modes, SS and FF | setup +16.2 ps, hold +4.2 ps (signoff, on the partition's view; R24: +22.7 and +3.6 ps) | R25, b9b2ef6 | met |
+| Hold in every mode and corner, flat | no violation | func SS +9.7 ps, FF +3.0 ps; shift SS +21.8 ps, FF +3.0 ps; capture bus +69.0 ps at FF (estimate); flat setup -29.5 ps on 15 paths out of `u_part5` | R25, b9b2ef6 (`make flat-timing`) | hold met, setup missed |
+| Top routing | no overflow, no violation | global route 0 overflow; 1 router violation after the detailed route (R24: 4), none after the last ECO route; sign-off's routing check passes; LVS and DRC pass | R25, b9b2ef6 | met |
 | Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
-| Utilization, top | 52% | 49.74% routed | R24, 5a59134 | met |
+| Utilization, top | 52% | 49.72% routed | R25, b9b2ef6 | met |
 | Channels | at most 12 um | 3.186 um | R20, 8f2bf02 | met |
 | Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R20, 8f2bf02 | met |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 617.2 ps (`u_part5`), 597.3 ps (flat, late arrival at SS; R23 608.4 and 570.3) | R24, 5a59134 | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 522.0 (the partitions alone 70.9, their means 50 apart; the divider register is clocked early by design), `clk_div2` 124.8, `pclk` 98.1 ps (flat, SS; R23 498.9, 94.8, 199.4) | R24, 5a59134 | `clk_dsp`, `clk_div2` missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.64% (both modes) after routing and the ECO | R8, R24 (5a59134) | met |
-| SLVT share | at most 35% per level | partition 7.7%, top 4.9% | R8, R24 (5a59134) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 0.96% VDD, 0.58% VSS; sum 1.434% and 1.079% (`make ir-sum`) | R8, R24 (5a59134) | met |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 619.9 ps (`u_part5`), 597.8 ps (flat, late arrival at SS; R24 617.2 and 597.3) | R25, b9b2ef6 | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 530.5 (the partitions' means 54 apart; the divider register is clocked early by design), `clk_div2` 127.2, `pclk` 109.4 ps, both to lockup latches (flat, SS; R24 522.0, 124.8, 98.1) | R25, b9b2ef6 | missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.75% (both modes) after routing and the ECO | R8, R25 (b9b2ef6) | met |
+| SLVT share | at most 35% per level | partition 7.7%, top 4.6% | R8, R25 (b9b2ef6) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 0.97% VDD, 0.58% VSS; sum 1.439% and 1.079% (`make ir-sum`) | R8, R25 (b9b2ef6) | met |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 16/20 | `signoff --only mutants`, partition 350ec96, top 385de29 | met |
 
@@ -119,49 +120,44 @@ Closed: the specification and review table, with the review of the eight changes
 benches with coverage and mutants passing, the top bench checking from its ports that the reference words
 hold still while the correlator may be enabled, and a proof of the same at the correlator's own
 synchronized enable (`make proof-reference`); the four-state and scan shift simulations; the constraints
-of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16, R20, R24);
+of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16, R20, R24,
+R25);
 the top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
 route in both modes, the `pclk` mux kept whole and the clock network dont-touch from the tree stage on
-(R23); a converged top placement and a global route with no overflow (R15 to R24); the top's detailed
-route and ECO routes, which pass sign-off's routing check (R19, R23, R24), with its keep-out free of cells
-and shapes; a post-route ECO, one corner and mode a session, that keeps off the clock network, with a
-last FF hold stage, after which sign-off and the flat run meet hold in both modes at every corner (R21,
-R23, R24); sign-off's setup and hold at every corner (R24), with estimates before the detailed route
-correlated to the extraction; port-register skew (R23, R24); `pclk` skew in the flat run (R24); the top's
-equivalence, RTL, crossing, DRC and LVS checks; the utilization, channel, keep-out, SLVT and hold-fix
-targets at both levels (R8, R24); the top's static IR drop (0.96% on VDD and 0.58% on VSS in R24 against
-1.2%, with M5 straps every 5.4 um) and the two levels' sum (1.434% and 1.079% in R24).
+(R23); a converged top placement and a global route with no overflow (R15 to R25); the top's detailed
+route and ECO routes, which pass sign-off's routing check (R19, R23 to R25), with its keep-out free of
+cells and shapes; a post-route ECO, one corner and mode a session, that keeps off the clock network and
+repairs slew only where the extraction misses, with a last FF hold stage, after which sign-off and the
+flat run meet hold in both modes at every corner (R21, R23 to R25); sign-off's setup and hold at every
+corner (R24, R25), with estimates before the detailed route correlated to the extraction; sign-off's
+slew and capacitance limits (R25); port-register skew (R23 to R25); the top's equivalence, RTL,
+crossing, DRC and LVS checks; the utilization, channel, keep-out, SLVT and hold-fix targets at both
+levels (R8, R25); the top's static IR drop (0.97% on VDD and 0.58% on VSS in R25 against 1.2%, with M5
+straps every 5.4 um) and the two levels' sum (1.439% and 1.079% in R25).
 
 Open:
 
-- the top is not signed off. R24's whole run (commit 5a59134) gives `SIGNOFF OPEN`, with two open
-  checks in `signoff/pending`:
-  - 8 slew misses at SS (5 at TT, 1 at FF; R23 20, R22 152). The worst (0.443 ns) hangs on a BUFx2 that
-    the ECO's second session inserted 66 um from its load, across SRAM 4. On a routed database
-    `repair_design` has no parasitics for the nets that it makes (EST-0027, wire load models with no
-    wire), so it sizes their buffers for short nets (CR-17). In R24 that session, on its 20% slew
-    margin, took setup from -3.5 to -30.3 ps and slew misses from 5 to 16 with its own repair and route,
-    and the fifth session won them back to +14.4 ps and 8 (R23: -45.0 to -219.6 ps, then -3.6 ps).
-    Setting the routed or placement source for that repair was tried outside the flow and not taken in
-    (RSZ-0074 with the routed source). Next step: drop that margin, or that repair, in the second
-    session;
-  - clock slew 61.38 ps at TT against 60 on `u_reset.dsp_released_reg/CLK`, 47 um from its tree buffer
-    (R23: 119.9 ps on a `clk_div2` leaf across SRAM 4, gone in R24);
-- flat run of R24: setup -0.2 ps on one path out of `u_part5` (`cap_valid_reg` to `coarse[85]_reg`),
-  which sign-off, on the partition's view, meets. `clk_dsp` insertion is 617.2 ps at `u_part5` against
-  600 (R23 608.4): the partitions' mean arrivals lie 50 ps apart after routing (557.1 ps at `u_part1`
-  to 607.6 ps at `u_part5`), so balancing the partitions with each other, not only within each column,
-  would bring the latest near 567 ps and take the late launch out of that setup path. `clk_dsp` skew is
-  522.0 ps, since the divider register is clocked early by design (95.3 ps). `clk_div2` skew is
-  124.8 ps against 100 (R23 94.8), to the lockup latch `lockup_30_132`;
-- routing: R23's and R24's detailed routes leave their violations in one spot east of SRAM 4 (17 and
-  3), where the read-chain gates of SRAM 4 meet the chain from SRAM 5; the ECO routes cleared them;
-- the partition's FF view is about 44 ps optimistic for hold on its inputs from top registers: on R16
-  it gave +32.0 ps where the flat run gave -12.2 ps on `cfg_thresh` paths into partitions 0, 2 and 3.
-  The ECO's FF sessions hold the partitions' clock pins to 55 ps of hold uncertainty, and the flat run
-  of R24 meets hold at FF (+3.0 ps); the view itself is not corrected;
-- the partition view's clock-tree insertion lies about 60 ps below the in-context tree, so the delay
-  pads balance the partitions against the top branch with that error;
+- the top is not signed off. R25's whole run (commit b9b2ef6) gives `SIGNOFF OPEN`, with one open
+  check in `signoff/pending`: clock slew at TT on 7 of 5,088 pins, up to 124.64 ps against 60. The
+  pins are `clk_div2` flops 38 to 44 um from their leaf buffers, which the tree stage moved only beyond
+  40 um and only to a leaf less than half as far (CR-19). The stage now moves a sink beyond 20 um to a
+  leaf within 20 um, or gives it a leaf buffer of its own; on R25's placement that moved 42 sinks and
+  added 15 buffers, but it has not been routed or signed off;
+- the partition's timing views carried no wires: `flow/abstract.tcl` extracted the routed partition
+  but never read the SPEF back (CR-10). On R24's outputs the FF view read 8 to 48 ps more hold slack
+  than flat timing on inputs from top registers, and its SS clock-tree insertion is 121.7 to 133.6 ps
+  against 163.6 to 190.6 ps with the wires, so the top's tree has padded against a partition clock about
+  50 ps early. The views are now written with the SPEF read back; no top run has been built on them.
+  Until one is, sign-off's partition timing rests on views without wires, and the ECO's FF sessions
+  keep their 55 ps of extra hold uncertainty at the partitions' clock pins;
+- flat run of R25: setup -29.5 ps on 15 paths, all from `u_part5/cap_valid_reg` (the latest partition)
+  to top registers, which sign-off on the view meets; `clk_dsp` insertion 619.9 ps at `u_part5`
+  against 600, the partitions' mean arrivals 556.4 to 610.2 ps; `clk_dsp` skew 530.5 ps, since the
+  divider register is clocked early by design (89.4 ps); `clk_div2` skew 127.2 ps and `pclk` skew
+  109.4 ps against 100, each to a lockup latch (`lockup_31_133`, `lockup_7_45`);
+- routing: R25's first ECO session stopped with DRT-1231 and its second attempt stalled at 222
+  violations, which the next session's route cleared (CR-18). A route repair stage after the ECO now
+  reroutes whatever the last routed session leaves; it did no work in R25;
 - capture flops are assigned to column branches by where they are placed, not by subcarrier;
 - the `pclk` tree's gated branches are not balanced with its free branch;
 - flat timing: shift mode cannot be timed through the reference registers' clock gates in OpenSTA, whose
@@ -183,9 +179,9 @@ Open:
   mode only;
 - `METRIC_POS` was chosen against the estimate on synthesized rather than placed counts (CR-1);
 - `make signoff` has not been run end to end as one command from a clean checkout. R20 rebuilt both
-  levels from an empty build folder, stage by stage; R23 ran `make final LEVEL=acq_top` from the
-  floorplan (its ECO stage once stopped and started again), and R24 `make final LEVEL=acq_top` in a
-  separate build folder, which rebuilt the partition first (byte for byte the same database and netlist)
-  since `flow/common.tcl` changed. The sign-off runs of both levels, `make targets`, `make ir-sum`,
-  `make flat-timing` and `make scan-shift-top` (32 chains, 52,816 flops, 0 wrong) were run on R24, and
-  on R23 before it.
+  levels from an empty build folder, stage by stage; R23 to R25 ran `make final LEVEL=acq_top` from the
+  floorplan, R24 and R25 in separate build folders. R25's make was stopped once during its tree stage
+  to take a sixth ECO session in, and stopped by itself before its final stage, whose inputs had
+  changed during the ECO (the per-corner timing sessions), and was started again there. The sign-off
+  runs of both levels, `make targets`, `make ir-sum`, `make flat-timing` and `make scan-shift-top`
+  (32 chains, 52,816 flops, 0 wrong) were run on R25, and on R24 before it.
