@@ -55,8 +55,8 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at bo
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
 --early` on the placed partition and the synthesized top, the four-state simulation, the proofs of the
 read select's two-cycle path and of the reference crossing, and the IR-drop sum check, each with its
-planted fault. A run from a clean clone of commit b9b2ef6 with an empty HOME passed in about 36 minutes
-at low priority beside a detailed route of R25, and CI's own run on 6ae6694 passed in 1,408 s. `make rc-correlation`
+planted fault. A run from a clean clone of commit 20fc702 with an empty HOME passed in 1,182 s, and
+CI's own run on 6ae6694 passed in 1,408 s. `make rc-correlation`
 is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
