@@ -246,7 +246,7 @@ $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(BUILD)/5_3_eco_in.odb $(REPORTS)/5_3_eco_*_drc.rpt $(REPORTS)/5_4_eco_hold_*_drc.rpt
+	@rm -f $(BUILD)/5_3_eco_in.odb $(REPORTS)/5_3_eco_*_drc.rpt
 	@cp $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_in.odb
 	@n=0; for session in $(ECO_SESSIONS); do \
 	  n=$$((n + 1)); mode=$${session%:*}; corner=$${session#*:}; stage=5_3_eco_$${n}_$${mode}_$$corner; \

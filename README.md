@@ -87,7 +87,7 @@ partition's abstract or on the SRAM's typical-only model are estimates.
 | Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, c8e4b72 | met |
 | Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620; again R20, 8f2bf02, and b9b2ef6 | met |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620; again R20, 8f2bf02, and with R25, b9b2ef6 | met |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 checks passed, 1 open (clocks: 7 pins up to 124.64 ps); electrical, IR, DRC and LVS pass | R25, b9b2ef6 (run at b1e32e2) | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup +16.2 ps, hold +4.2 ps (signoff, on the partition's view; R24: +22.7 and +3.6 ps) | R25, b9b2ef6 | met |
