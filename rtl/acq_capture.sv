@@ -147,9 +147,10 @@ module acq_capture (
   // accepts. ahead_q counts the words tapped but not yet seen on cap_valid,
   // which matches the two streams without relying on the partition's delay.
   //
-  // coarse_base_q counts the symbols from the coarse centre to the word
-  // tapped one edge earlier. At the freeze it starts from det_pos plus the
-  // words still in flight behind the detection word.
+  // coarse_base_q counts the words tapped after the newest stored word, up to
+  // the word tapped one edge earlier. At the freeze it starts from the words
+  // still in flight behind the detection word. The symbols from the coarse
+  // centre to the newest stored word are det_pos, which NEWEST carries.
   //
   // COARSE counts up to the rx word of the cycle that ends at the edge at
   // which res_valid rises, so it comes from registers alone and no path runs
@@ -158,7 +159,7 @@ module acq_capture (
   logic [7:0][3:0]  ahead_q;
   logic [7:0][16:0] coarse_base_q;
   logic [7:0][16:0] coarse_init;
-  logic [7:0][16:0] coarse_plus_8;
+  logic [7:0][16:0] coarse_plus_1;
   logic [7:0][16:0] coarse_now;
 
   always_ff @(posedge clk) begin
@@ -181,9 +182,9 @@ module acq_capture (
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      coarse_init[k]      = {10'd0, ahead_q[k] + 4'(rx_tap_q[k]), 3'd0} + 17'(part_det_pos[k]);
-      coarse_plus_8[k]    = coarse_base_q[k] + 17'd8;
-      coarse_now[k]       = rx_tap_q[k] ? coarse_plus_8[k] : coarse_base_q[k];
+      coarse_init[k]   = 17'(ahead_q[k] + 4'(rx_tap_q[k]));
+      coarse_plus_1[k] = coarse_base_q[k] + 17'd1;
+      coarse_now[k]    = rx_tap_q[k] ? coarse_plus_1[k] : coarse_base_q[k];
     end
   end
 

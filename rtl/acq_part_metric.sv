@@ -133,15 +133,17 @@ module acq_part_metric #(
     logic [26:0] power;
     logic [30:0] bound_lo;
     logic [30:0] bound_hi;
+    logic        r_zero;
 
     always_ff @(posedge clk_dsp) begin
       power    <= re_sq + 27'(im_sq);
       bound_lo <= product27x4(r_sq, thresh[3:0]);
       bound_hi <= product27x4(r_sq, thresh[7:4]);
+      r_zero   <= r_sq == 27'd0;
     end
 
     // ========================================================================
-    // Stage 4: 256 |P|^2 >= thresh R^2
+    // Stage 4: 256 |P|^2 >= thresh R^2, with R above 0
     // ========================================================================
 
     // Only the sign of the difference is used.
@@ -151,8 +153,10 @@ module acq_part_metric #(
 
     assign margin = {2'b00, power, 8'h00} - 37'(bound_lo) - (37'(bound_hi) << 4);
 
+    // Where R is 0, P is 0 as well and the comparison reads 0 >= 0. Such a
+    // position passes only threshold 0, which passes every position.
     always_ff @(posedge clk_dsp) begin
-      above[i] <= !margin[36];
+      above[i] <= !margin[36] && (!r_zero || thresh == 8'd0);
     end
 
   end

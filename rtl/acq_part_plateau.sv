@@ -49,29 +49,34 @@ module acq_part_plateau #(
   logic [RUN_BITS-1:0] run_next;
   logic                found;
   logic [6:0]          found_dist;
+  logic [RUN_BITS-1:0] found_len;
 
   // found_dist is the first symbol of this word less the run centre. The run
   // ends at lane i, so its last position lies STEP symbols before that lane.
+  // Of two runs that end in one word the longer is kept, the earlier on a tie.
   always_comb begin
     run_next   = run_len;
     found      = 1'b0;
     found_dist = '0;
+    found_len  = '0;
     for (int i = 0; i < METRIC_POS; i++) begin
       if (hit[i]) begin
         if (run_next <= RUN_BITS'(RUN_MAX))
           run_next = run_next + 1'b1;
       end else begin
-        if (!found && run_next != '0 && run_next <= RUN_BITS'(RUN_MAX)) begin
+        if (run_next != '0 && run_next <= RUN_BITS'(RUN_MAX) && run_next > found_len) begin
           found      = 1'b1;
           found_dist = 7'(64 - i * STEP + (32'(run_next) - 1) * (STEP / 2));
+          found_len  = run_next;
         end
         run_next = '0;
       end
     end
   end
 
-  logic       cand_valid;
-  logic [6:0] cand_dist;
+  logic                cand_valid;
+  logic [6:0]          cand_dist;
+  logic [RUN_BITS-1:0] cand_len;
 
   always_ff @(posedge clk_dsp) begin
     if (!enable) begin
@@ -86,6 +91,7 @@ module acq_part_plateau #(
 
   always_ff @(posedge clk_dsp) begin
     cand_dist <= found_dist;
+    cand_len  <= found_len;
   end
 
   // ==========================================================================
@@ -93,14 +99,17 @@ module acq_part_plateau #(
   // ==========================================================================
 
   // wait_dist is kept for the next valid word to reach cap_data: the one in
-  // the last stream stage, else the one behind it.
-  logic       wait_valid;
-  logic [6:0] wait_dist;
-  logic       fire;
-  logic       take;
+  // the last stream stage, else the one behind it. A longer run that ends
+  // before the waiting detection is reported replaces it, so a position that
+  // passes alone at the edge of a plateau does not hide the plateau itself.
+  logic                wait_valid;
+  logic [6:0]          wait_dist;
+  logic [RUN_BITS-1:0] wait_len;
+  logic                fire;
+  logic                take;
 
   assign fire = wait_valid & out_next_valid & (wait_dist >= 7'd63);
-  assign take = cand_valid & (!wait_valid | fire);
+  assign take = cand_valid & (!wait_valid | fire | cand_len > wait_len);
 
   always_ff @(posedge clk_dsp) begin
     if (!enable)
@@ -112,10 +121,12 @@ module acq_part_plateau #(
   end
 
   always_ff @(posedge clk_dsp) begin
-    if (take)
+    if (take) begin
       wait_dist <= cand_dist - (out_later_valid ? 7'd8 : 7'd0);
-    else if (wait_valid && out_next_valid)
+      wait_len  <= cand_len;
+    end else if (wait_valid && out_next_valid) begin
       wait_dist <= wait_dist + 7'd8;
+    end
   end
 
   // ==========================================================================

@@ -50,17 +50,20 @@ module acq_reset (
   // --------------------------------------------------------------------------
   // clk_div2
   // --------------------------------------------------------------------------
-  // rst_div2_dsp_q stays high three cycles longer than rst_dsp_q, so the
-  // clk_div2 registers see two reset edges after the divider phase is known.
-  // The clk_dsp side ignores clk_div2 signals while it is high, because at
-  // power-up they are still unknown then.
+  // rst_div2_dsp_q rises in the cycle after the synchronizer output falls, so
+  // the result port is held in reset from the first clk_div2 edge at or after
+  // the fourth clk_dsp edge of a reset. It stays high three cycles longer than
+  // rst_dsp_q, and rst_div2_q one clk_div2 edge longer again, so the clk_div2
+  // registers see two reset edges after the divider phase is known. The
+  // clk_dsp side ignores clk_div2 signals while rst_div2_dsp_q is high,
+  // because at power-up they are still unknown then.
   logic [1:0] div2_hold_q;
   logic       rst_div2_dsp_q;
   logic       rst_div2_q;
 
   always_ff @(posedge clk_dsp) begin
     div2_hold_q    <= {div2_hold_q[0], rst_dsp_q};
-    rst_div2_dsp_q <= rst_dsp_q | div2_hold_q[0] | div2_hold_q[1];
+    rst_div2_dsp_q <= ~dsp_released | ~part_rst_n_q | rst_dsp_q | div2_hold_q[0] | div2_hold_q[1];
   end
 
   always_ff @(posedge clk_div2) begin
@@ -68,7 +71,7 @@ module acq_reset (
   end
 
   assign rst_div2_dsp = rst_div2_dsp_q;
-  assign rst_div2     = rst_div2_q;
+  assign rst_div2     = rst_div2_q | rst_div2_dsp_q;
 
   // --------------------------------------------------------------------------
   // pclk
