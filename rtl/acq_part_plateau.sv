@@ -44,32 +44,44 @@ module acq_part_plateau #(
   end
 
   // run_len counts the current run and saturates at RUN_MAX + 1, which marks a
-  // run too long to report. Zero means no run.
+  // run too long to report. Zero means no run. One failing position inside a
+  // run is bridged and counted with it, because at the edge of a plateau a
+  // position can pass alone beside the main run. Two failing positions in a
+  // row end the run at the position before them.
   logic [RUN_BITS-1:0] run_len;
+  logic                gap_q;
   logic [RUN_BITS-1:0] run_next;
+  logic                gap_next;
   logic                found;
   logic [6:0]          found_dist;
   logic [RUN_BITS-1:0] found_len;
 
   // found_dist is the first symbol of this word less the run centre. The run
-  // ends at lane i, so its last position lies STEP symbols before that lane.
+  // ends at lane i, so its last position lies two steps before that lane.
   // Of two runs that end in one word the longer is kept, the earlier on a tie.
   always_comb begin
     run_next   = run_len;
+    gap_next   = gap_q;
     found      = 1'b0;
     found_dist = '0;
     found_len  = '0;
     for (int i = 0; i < METRIC_POS; i++) begin
       if (hit[i]) begin
         if (run_next <= RUN_BITS'(RUN_MAX))
-          run_next = run_next + 1'b1;
-      end else begin
-        if (run_next != '0 && run_next <= RUN_BITS'(RUN_MAX) && run_next > found_len) begin
+          run_next = run_next + (gap_next ? RUN_BITS'(2) : RUN_BITS'(1));
+        if (run_next > RUN_BITS'(RUN_MAX + 1))
+          run_next = RUN_BITS'(RUN_MAX + 1);
+        gap_next = 1'b0;
+      end else if (run_next != '0 && !gap_next) begin
+        gap_next = 1'b1;
+      end else if (run_next != '0) begin
+        if (run_next <= RUN_BITS'(RUN_MAX) && run_next > found_len) begin
           found      = 1'b1;
-          found_dist = 7'(64 - i * STEP + (32'(run_next) - 1) * (STEP / 2));
+          found_dist = 7'(64 + STEP - i * STEP + (32'(run_next) - 1) * (STEP / 2));
           found_len  = run_next;
         end
         run_next = '0;
+        gap_next = 1'b0;
       end
     end
   end
@@ -81,11 +93,14 @@ module acq_part_plateau #(
   always_ff @(posedge clk_dsp) begin
     if (!enable) begin
       run_len    <= '0;
+      gap_q      <= 1'b0;
       cand_valid <= 1'b0;
     end else begin
       cand_valid <= valid_in & found;
-      if (valid_in)
+      if (valid_in) begin
         run_len <= run_next;
+        gap_q   <= gap_next;
+      end
     end
   end
 
@@ -99,9 +114,8 @@ module acq_part_plateau #(
   // ==========================================================================
 
   // wait_dist is kept for the next valid word to reach cap_data: the one in
-  // the last stream stage, else the one behind it. A longer run that ends
-  // before the waiting detection is reported replaces it, so a position that
-  // passes alone at the edge of a plateau does not hide the plateau itself.
+  // the last stream stage, else the one behind it. A longer run decided
+  // before the waiting detection is reported replaces it.
   logic                wait_valid;
   logic [6:0]          wait_dist;
   logic [RUN_BITS-1:0] wait_len;
