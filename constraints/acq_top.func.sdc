@@ -97,9 +97,12 @@ set_output_delay {*}$apb_reference 5000 \
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
-# Each reset pin enters a two-register synchronizer of its own domain. Its path
-# is bounded to one period of that domain, so that the reset takes effect
-# within the edge count of the interface specification.
+# rst_dsp_n enters one two-register synchronizer on clk_dsp, and the clk_div2
+# reset is made from its output on clk_dsp. Assertion reaches the clk_div2
+# domain at the first clk_div2 edge at or after the fourth clk_dsp edge that
+# samples the pin low, and the pin must stay low for at least two clk_dsp
+# cycles (Interface specification, section 3). The path is bounded to one
+# clk_dsp period, so that the pin is sampled at the next edge.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n] ;# asynchronous, no hold
 

@@ -10,8 +10,9 @@
 # in this mode.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Every chain shifts.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free. It is also the test enable of the reference words'
+# clock gates, and held at 1 it would make OpenSTA disable the gates' only
+# rising arc and leave the registers behind them without a clock.
 
 # ----------------------------------------------------------------------------
 # clk_dsp
@@ -47,6 +48,14 @@ set dsp_reference [at_mean_arrival clk_dsp]
 # Scan ports, at the tester's 100 MHz
 set_input_delay  {*}$dsp_reference 4000 [get_ports {scan_in[*]}]
 set_output_delay {*}$dsp_reference 4000 [get_ports {scan_out[*]}]
+
+# scan_en is timed as data, through the shift cycles and the capture cycle
+# after them. Every partition takes it at its pin within 0 to 2000 ps of its
+# own mean clock arrival. The pin gets 1000 ps, which leaves 1000 ps for the
+# buffered net of up to 300 um from the south pin to the outer partitions and
+# for the offset between the top's mean arrival and a partition's.
+set_input_delay {*}$dsp_reference -max 1000 [get_ports scan_en]
+set_input_delay {*}$dsp_reference -min 0    [get_ports scan_en]
 
 # Functional ports keep their functional budgets, now against clk_dsp,
 # because the flops behind them still time their data pins in shift.
