@@ -23,7 +23,8 @@ apply_routing_layers
 protect_clock_network
 set block [ord::get_db_block]
 
-# Pins over the slew limit, with the case on scan_en lifted as in the ECO
+# Pins over the slew limit, with the functional case on scan_en lifted as in
+# the ECO
 proc slew_pins {} {
   unset_case_analysis [get_ports scan_en]
   sta::redirect_string_begin

@@ -95,12 +95,24 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Slew misses, counted with the case on scan_en lifted, since both modes
-# hold it and its nets are repaired with the case lifted too
+# The functional mode holds scan_en at 0, and the shift mode times it as
+# data. Slew misses are counted, and its nets repaired, with the case lifted.
+proc lift_scan_en_case {} {
+  if {$::mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+proc restore_scan_en_case {} {
+  if {$::mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
 proc slew_violations {} {
-  unset_case_analysis [get_ports scan_en]
+  lift_scan_en_case
   set count [sta::max_slew_violation_count]
-  set_case_analysis $::scan_en_case [get_ports scan_en]
+  restore_scan_en_case
   return $count
 }
 
@@ -128,7 +140,6 @@ extract_routed $build_dir/${stage}_unrepaired.spef
 report_slack_figures ${stage}_unrepaired $mode
 set before [slack_figures]
 
-set scan_en_case [expr {$mode eq "func" ? 0 : 1}]
 set slew_before  [slew_violations]
 set repair_slew  [expr {$mode eq "func" && $corner eq "ss" && $slew_before > 0}]
 set repair_setup [expr {$mode eq "func" && $corner eq "ss" && [dict get $before setup_wns] < 0}]
@@ -164,11 +175,10 @@ global_route -start_incremental
 set instances_before [placement_state]
 set nets_before      [net_signatures]
 
-# The scan_en nets are repaired with the case lifted, as after global route.
 if {$repair_slew} {
-  unset_case_analysis [get_ports scan_en]
+  lift_scan_en_case
   repair_design -slew_margin $eco_slew_margin_pct -cap_margin $capacitance_margin_pct
-  set_case_analysis $scan_en_case [get_ports scan_en]
+  restore_scan_en_case
 }
 if {$repair_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin

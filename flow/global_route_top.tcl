@@ -44,9 +44,9 @@ report_slack_figures 5_1_grt_unrepaired func
 # Repair
 # ----------------------------------------------------------------------------
 # repair_design passes over nets that case analysis holds constant, and
-# both modes hold scan_en, so its fanout to every scan flop is repaired
-# with the case lifted, as at placement. Only the placement stage had
-# repaired it, on estimated wires.
+# the functional mode holds scan_en, so its fanout to every scan flop is
+# repaired with the case lifted, as at placement. Only the placement stage
+# had repaired it, on estimated wires.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct
 set_case_analysis 0 [get_ports scan_en]

@@ -76,6 +76,11 @@ input_ns  = [4.0, 4.0]
 output_ns = [0.1, 0.1]
 
 [[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [4.0, 4.0]
