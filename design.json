@@ -74,7 +74,8 @@
       "+test=rst_dsp",
       "+test=presetn",
       "+test=rearm",
-      "+test=coarse"
+      "+test=coarse",
+      "+test=reset_port"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,7 +40,9 @@
       "+test=enable",
       "+test=reset",
       "+test=highthresh",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=zeros",
+      "+test=plateau"
     ]
   },
   "spec": "doc/interface.rst",

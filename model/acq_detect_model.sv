@@ -11,7 +11,7 @@ package acq_detect_model;
   localparam int RUN_LIMIT        = 64 / STEP;
   localparam int STREAM_DELAY     = 12;
   localparam int DET_POS_MIN      = 63;
-  localparam int DET_POS_MAX      = 96;
+  localparam int DET_POS_MAX      = 98;
   localparam int SYMBOLS_PER_WORD = 8;
 
   // ==========================================================================
@@ -23,10 +23,13 @@ package acq_detect_model;
     return int'(signed'(value[7:4]));
   endfunction
 
-  // 256 |P|^2 >= thresh R^2, both sides exact
+  // 256 |P|^2 >= thresh R^2, both sides exact. R = 0 forces P = 0, and such
+  // a position passes threshold 0 alone.
   function automatic bit above_threshold(int p_re, int p_im, int r, int thresh);
     longint left;
     longint right;
+    if (r == 0)
+      return thresh == 0;
     left  = 256 * (longint'(p_re) * p_re + longint'(p_im) * p_im);
     right = longint'(thresh) * (longint'(r) * r);
     return left >= right;
@@ -42,6 +45,11 @@ package acq_detect_model;
     longint eval_cycle;
   } acq_detection_t;
 
+  // Positions in a run
+  function automatic int run_positions(acq_detection_t run);
+    return (run.last - run.first) / STEP + 1;
+  endfunction
+
   // Symbol history, P and R at every evaluated position, and the runs.
   // Symbols are numbered from the start of the enable period (restart).
   class acq_metric;
@@ -52,6 +60,7 @@ package acq_detect_model;
     int  base;
     int  symbols;
     bit  in_run;
+    bit  run_gap;
     int  run_first;
     int  run_last;
     int  run_count;
@@ -76,6 +85,7 @@ package acq_detect_model;
       base      = 0;
       symbols   = 0;
       in_run    = 0;
+      run_gap   = 0;
       run_first = 0;
       run_last  = 0;
       run_count = 0;
@@ -110,10 +120,11 @@ package acq_detect_model;
     endfunction
 
     // Adds one word and evaluates the positions that it completes. Returns 1
-    // with the first detection when one of them ends a run of at most
-    // RUN_LIMIT. At METRIC_POS 4 two runs can end in one word. ended then
-    // holds both in position order, and the later one is discarded like any
-    // detection that comes while another waits.
+    // when one of them ends a run of at most RUN_LIMIT. One failing position
+    // inside a run is counted with it, and the second failing position in a
+    // row ends the run. At METRIC_POS 4 two runs can end in one word. ended
+    // then holds both in position order, and detection is the longer, the
+    // earlier of two of equal length.
     function bit push_word(logic [255:0] word, int epoch, longint cycle, output acq_detection_t detection);
       int  d;
       int  p_re;
@@ -150,9 +161,15 @@ package acq_detect_model;
             end
             run_last = d;
             if (run_count <= RUN_LIMIT)
-              run_count++;
+              run_count += run_gap ? 2 : 1;
+            if (run_count > RUN_LIMIT + 1)
+              run_count = RUN_LIMIT + 1;
+            run_gap = 0;
+          end else if (in_run && !run_gap) begin
+            run_gap = 1;
           end else if (in_run) begin
-            in_run = 0;
+            in_run  = 0;
+            run_gap = 0;
             if (run_count <= RUN_LIMIT) begin
               acq_detection_t run;
               run.first      = run_first;
@@ -161,7 +178,7 @@ package acq_detect_model;
               run.epoch      = epoch;
               run.eval_cycle = cycle;
               ended.push_back(run);
-              if (!found)
+              if (!found || run_positions(run) > run_positions(detection))
                 detection = run;
               found = 1;
             end
@@ -191,7 +208,9 @@ package acq_detect_model;
   // plan's pipeline (4 to the moving sums, 4 for the metric, 2 for the
   // plateau, then the port register). report_first sets the order when a
   // detection becomes known in the cycle in which the waiting one goes out:
-  // 0 discards the new one, 1 keeps it waiting.
+  // 0 lets the new one replace or be discarded first, 1 keeps it waiting. A
+  // detection that becomes known while another waits replaces it when its
+  // run is longer, and is discarded otherwise.
   class acq_part_model;
     typedef struct packed {
       bit           valid;
@@ -349,7 +368,7 @@ package acq_detect_model;
       while (incoming.size() > 0 && incoming[0].eval_cycle + longint'(decide_cycles) <= cycle + 1) begin
         if (waiting)
           discarded++;
-        else begin
+        if (!waiting || run_positions(incoming[0]) > run_positions(waiting_detection)) begin
           waiting           = 1;
           waiting_detection = incoming[0];
         end

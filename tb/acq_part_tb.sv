@@ -16,6 +16,9 @@ module acq_part_tb;
   localparam int CANDIDATES     = 1;
   localparam int ERRORS_PRINTED = 30;
   localparam int CYCLE_LIMIT    = 200000;
+  localparam int FINE_LOW       = -7;
+  localparam int FINE_HIGH      = 8;
+  localparam int FINE_REACH     = 40;
 
   // ==========================================================================
   // Clock, ports and device under test
@@ -166,12 +169,12 @@ module acq_part_tb;
   // Output checks
   // ==========================================================================
 
-  // Runs that span at most 28 symbols must leave with det_pos of at most 70 on a
+  // Runs that span at most 24 symbols must leave with det_pos of at most 70 on a
   // continuous stream, as the models report them.
   function automatic bit short_run_reported();
     foreach (candidate[i])
       if (alive[i] && candidate[i].out_det_valid)
-        return candidate[i].out_detection.last - candidate[i].out_detection.first <= 28;
+        return candidate[i].out_detection.last - candidate[i].out_detection.first <= 24;
     return 0;
   endfunction
 
@@ -197,6 +200,8 @@ module acq_part_tb;
       return;
     end
     centre = symbol - int'(det_pos);
+    if (verbose)
+      $display("NOTE cycle %0d: detection, centre %0d, det_pos %0d", cycle, centre, det_pos);
     if (centre < 0)
       fail($sformatf("detection centre %0d lies before the first symbol after the enable (word %0d, det_pos %0d)",
                      centre, word_index, det_pos));
@@ -214,6 +219,20 @@ module acq_part_tb;
         best          = i;
         best_distance = distance;
       end
+    end
+
+    // The fine search covers offsets -8 to +7 from the centre, so a centre
+    // from 7 symbols before to 8 after the header start finds it.
+    foreach (header_symbol[i]) begin
+      if (header_expect[i] != EXPECT_DETECT || header_length[i] != HEADER_LENGTH)
+        continue;
+      position = header_position(i, header_epoch);
+      if (position < 0 || header_epoch != epoch)
+        continue;
+      distance = centre - position;
+      if (distance >= -FINE_REACH && distance <= FINE_REACH && (distance < FINE_LOW || distance > FINE_HIGH))
+        fail($sformatf("header %0d at %0d: detection centre %0d lies outside the fine search range (%0d to %0d)",
+                       i, position, centre, position + FINE_LOW, position + FINE_HIGH));
     end
 
     if (best < 0) begin
@@ -240,7 +259,7 @@ module acq_part_tb;
       fail($sformatf("header %0d: detection word %0d to %0d does not hold symbol c + 70 = %0d",
                      best, symbol, symbol + WORD_SYMBOLS - 1, centre + 70));
     if (header_short[best] && short_run_reported() && det_pos > 70)
-      fail($sformatf("header %0d at %0d: det_pos %0d above 70 for a run spanning at most 28 symbols at threshold %0d",
+      fail($sformatf("header %0d at %0d: det_pos %0d above 70 for a run spanning at most 24 symbols at threshold %0d",
                      best, position, det_pos, cfg_thresh));
 
     // The window freezes in the cycle after the detection word leaves, and
@@ -659,9 +678,9 @@ module acq_part_tb;
     end
     run_until_empty(20);
 
-    // Stretches of zero samples: positions whose second half is zero pass
-    // every threshold. The longest give runs of about 500 positions, longer
-    // than a run counter that wraps could hold.
+    // Stretches of zero samples: positions whose second half is zero fail
+    // every threshold above 0, so only the data at their edges can detect,
+    // as the model decides.
     strays_allowed = 1;
     foreach (silences[i]) begin
       void'(send(data_frame(aligned_lead(80, 160, 0)), EXPECT_ANY));
@@ -922,6 +941,152 @@ module acq_part_tb;
       end
       run_until_empty(20);
     end
+  endtask
+
+  // ==========================================================================
+  // Stretches that truncate to zero
+  // ==========================================================================
+
+  function automatic void append_frame(acq_frame frame, acq_frame tail);
+    foreach (tail.symbols[n])
+      frame.symbols.push_back(tail.symbols[n]);
+  endfunction
+
+  // Data, a stretch of zero-truncating symbols (exactly zero if asked), then
+  // data. The data is drawn again until no position passes, so a detection
+  // can only come from positions whose R is 0.
+  function automatic acq_frame muted_frame(int lead, int length, int tail, int thresh, bit exact_zero);
+    acq_frame frame;
+    bit       clean;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      frame = data_frame(lead);
+      if (exact_zero)
+        repeat (length)
+          frame.symbols.push_back('0);
+      else
+        append_frame(frame, build_silence(length));
+      append_frame(frame, data_frame(tail));
+      clean = 1;
+      for (int d = 0; d + WINDOW <= frame.length() && clean; d += STEP)
+        if (frame_passes(frame, d, thresh))
+          clean = 0;
+      if (clean)
+        return frame;
+    end
+    fail($sformatf("no data around a stretch of %0d zero symbols stays below threshold %0d", length, thresh));
+    return frame;
+  endfunction
+
+  // Six words of I = Q = 0 at threshold 255, then muted stretches of 32 to
+  // 95 symbols at other thresholds. A clean header after each set shows that
+  // the partition still detects.
+  task automatic test_zeros();
+    int       lengths[12]   = '{32, 33, 40, 45, 48, 56, 63, 64, 71, 80, 88, 95};
+    int       thresholds[5] = '{255, 192, 128, 64, 1};
+    int       thresh;
+    acq_frame frame;
+
+    strays_allowed = 0;
+    stream_on      = 1;
+    next_thresh    = 255;
+    next_enable    = 1;
+    reset_sequence();
+
+    channel.randomize_mixing(0.0);
+    void'(send(muted_frame(aligned_lead(120, 200, 0), 48, 160, 255, 1), EXPECT_NONE));
+    run_until_empty(20);
+
+    foreach (thresholds[t]) begin
+      thresh = thresholds[t];
+      enable_cycle(2, thresh);
+      strays_allowed = thresh < 64;
+      channel.randomize_mixing(thresh == 255 ? 0.0 : 2.0);
+      foreach (lengths[i]) begin
+        if (thresh >= 64)
+          frame = muted_frame(random_range(100, 200), lengths[i], random_range(100, 160), thresh, 0);
+        else begin
+          frame = data_frame(random_range(100, 200));
+          append_frame(frame, build_silence(lengths[i]));
+          append_frame(frame, data_frame(random_range(100, 160)));
+        end
+        void'(send(frame, thresh >= 64 ? EXPECT_NONE : EXPECT_ANY));
+      end
+      if (thresh == 255)
+        void'(send(plateau_frame(aligned_lead(70, 200, 0), 100, HEADER_LENGTH, 255), EXPECT_DETECT, 0, 0, 1));
+      else if (thresh >= 64)
+        void'(send(build_frame(reference, channel, random_range(70, 200), 100), EXPECT_DETECT, 0, 7));
+      run_until_empty(20);
+    end
+  endtask
+
+  // ==========================================================================
+  // Plateau split at its edge
+  // ==========================================================================
+
+  function automatic acq_symbol_t scaled_symbol(acq_symbol_t symbol, real factor);
+    return pack_symbol(saturate8(factor * component(symbol, 0, 0)), saturate8(factor * component(symbol, 0, 1)),
+                       saturate8(factor * component(symbol, 1, 0)), saturate8(factor * component(symbol, 1, 1)));
+  endfunction
+
+  function automatic acq_symbol_t quiet_symbol();
+    return pack_symbol(8'(random_range(0, 15)), 8'(random_range(0, 15)), 8'(random_range(0, 15)), 8'(random_range(0, 15)));
+  endfunction
+
+  // Header at h = lead whose positions at threshold 128 pass at h - 10 and
+  // at h - 6 to h + 8, and nowhere else from h - 40 to h + 40. Symbol h - j
+  // of the lead meets received symbol h + 32 - j in P, so copies of those,
+  // scaled up at j = 9, 10 and negated at j = 7, 8, lift h - 10 and sink
+  // h - 8. Negated copies after the header end the run after h + 8.
+  function automatic acq_frame split_frame(int lead, int tail);
+    real      ups[3]   = '{1.5, 1.4, 1.3};
+    real      downs[7] = '{0.9, 0.8, 1.0, 0.7, 1.1, 0.6, 1.2};
+    acq_frame base;
+    acq_frame frame;
+    bit       match;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      channel.randomize_mixing(2.0);
+      base = build_frame(reference, channel, lead, tail);
+      foreach (ups[u])
+        foreach (downs[v]) begin
+          frame = new();
+          frame.symbols       = base.symbols;
+          frame.header_start  = base.header_start;
+          frame.header_length = base.header_length;
+          for (int j = 1; j <= 12; j++)
+            case (j)
+              7, 8:    frame.symbols[lead - j] = scaled_symbol(base.symbols[lead + 32 - j], -downs[v]);
+              9, 10:   frame.symbols[lead - j] = scaled_symbol(base.symbols[lead + 32 - j], ups[u]);
+              default: frame.symbols[lead - j] = quiet_symbol();
+            endcase
+          for (int i = 0; i < 16; i++)
+            frame.symbols[lead + 64 + i] = scaled_symbol(base.symbols[lead + 32 + i], i < 8 ? -0.3 : -1.3);
+          match = 1;
+          for (int o = -40; o <= 40 && match; o += STEP)
+            if (frame_passes(frame, lead + o, 128) != (o == -10 || (o >= -6 && o <= 8)))
+              match = 0;
+          if (match)
+            return frame;
+        end
+    end
+    fail("no split plateau could be built");
+    return base;
+  endfunction
+
+  // The failing position at h - 8 is bridged, so one run spans h - 10 to
+  // h + 8 and gives one detection centred at h - 1. Every even alignment of
+  // h modulo 8 is sent, because it moves the words in which the lone
+  // position and the rest of the plateau are decided.
+  task automatic test_plateau();
+    strays_allowed  = 0;
+    measure_latency = 1;
+    stream_on       = 1;
+    next_thresh     = 128;
+    next_enable     = 0;
+    reset_sequence();
+    enable_cycle(2, 128);
+    for (int n = 0; n < 12; n++)
+      void'(send(split_frame(aligned_lead(80, 200, 2 * (n % 4)), 120), EXPECT_DETECT, -1, 0, 1, 1));
+    run_until_empty();
   endtask
 
   // ==========================================================================
@@ -1465,6 +1630,8 @@ module acq_part_tb;
       "reset":      test_reset();
       "highthresh": test_highthresh();
       "boundary":   test_boundary();
+      "zeros":      test_zeros();
+      "plateau":    test_plateau();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_test();

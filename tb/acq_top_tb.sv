@@ -22,7 +22,6 @@ module acq_top_tb;
   localparam int     SEARCH_MAX      = 1099;
   localparam int     LATENCY_MAX     = 20;
   localparam int     DECIDE_DELAY    = 11;
-  localparam int     COARSE_MASK     = (1 << 17) - 1;
   localparam real    PCLK_PERIOD     = 10.0;
   localparam longint NEVER           = 64'sh3fff_ffff_ffff_ffff;
 
@@ -167,10 +166,12 @@ module acq_top_tb;
   // ==========================================================================
   typedef struct {
     int     centre;
+    int     first;
     int     last;
     int     word;
     int     epoch;
     bit     isolated;
+    bit     replaced;
     longint cycle;
   } detection_t;
 
@@ -296,6 +297,7 @@ module acq_top_tb;
     int           epoch;
     int           centre;
     int           word;
+    int           header;
     longint       rise;
     longint       transfer;
   } result_t;
@@ -318,6 +320,18 @@ module acq_top_tb;
   longint       reset_assert_cycle = 0;
   bit           reset_request = 0;
   bit           release_request = 0;
+  bit           reset_recorded = 0;
+  int           reset_length = 0;
+  int           reset_phase = -1;
+  longint       release_at = -1;
+  longint       release_edge = -NEVER;
+  bit           port_check = 0;
+  bit           ready_in_reset = 0;
+  bit           receiver_check = 0;
+  bit           phase_one_back = 0;
+  bit           phase_two_back = 0;
+  logic         valid_one_back = 0;
+  int           results_dropped = 0;
   acq_frame     release_frames[LANES][$];
   bit           monitor_armed = 0;
   bit           phase_previous = 0;
@@ -372,7 +386,7 @@ module acq_top_tb;
   function automatic int detection_word(lane_t lane, detection_t detection);
     int     end_word;
     longint decided;
-    end_word = (detection.last + acq_detect_model::STEP + 63) / 8;
+    end_word = (detection.last + 2 * acq_detect_model::STEP + 63) / 8;
     if (end_word >= lane.words.size())
       return -1;
     decided = lane.word_cycle[end_word] + DECIDE_DELAY - CAP_DELAY;
@@ -492,22 +506,37 @@ module acq_top_tb;
   // ==========================================================================
   function automatic void add_detection(lane_t lane, acq_detection_t found, longint cycle);
     detection_t detection;
+    int         previous;
+    int         word;
     detection.centre   = found.centre + lane.origin;
+    detection.first    = found.first + lane.origin;
     detection.last     = found.last + lane.origin;
     detection.word     = (detection.centre + 63 + 7) / 8;
     detection.epoch    = epoch;
     detection.cycle    = cycle;
     detection.isolated = 1;
+    detection.replaced = 0;
     foreach (lane.detections[i])
       if (lane.detections[i].epoch == epoch && lane.detections[i].centre > detection.centre - ISOLATION)
         detection.isolated = 0;
+
+    // A longer run decided no later than the cycle in which the waiting
+    // detection goes out replaces it
+    previous = lane.detections.size() - 1;
+    if (previous >= 0 && lane.detections[previous].epoch == epoch
+        && detection.last - detection.first > lane.detections[previous].last - lane.detections[previous].first) begin
+      word = detection_word(lane, lane.detections[previous]);
+      if (word < 0 || cycle + DECIDE_DELAY <= lane.word_cycle[word] + CAP_DELAY)
+        lane.detections[previous].replaced = 1;
+    end
     lane.detections.push_back(detection);
   endfunction
 
   // The window surely takes this detection if nothing froze it before
   function automatic bit definite(lane_t lane, detection_t detection);
     int first;
-    if (detection.epoch != epoch || !core_enabled || !sc_en_core[lane.number] || !detection.isolated)
+    if (detection.epoch != epoch || !core_enabled || !sc_en_core[lane.number] || !detection.isolated
+        || detection.replaced)
       return 0;
     if (lane.arm_late >= NEVER || lane.pending)
       return 0;
@@ -580,6 +609,7 @@ module acq_top_tb;
     fine_t      fine;
     result_t    record;
     int         exact;
+    int         coarse_centre;
 
     k          = data[136:134];
     lane       = lanes[k];
@@ -594,29 +624,32 @@ module acq_top_tb;
     record.transfer = -1;
     record.centre   = -1;
     record.word     = -1;
+    record.header   = now_symbol - (8 * coarse + newest + 63 - $signed(data[131:128]));
 
     if (!core_enabled && rise > disable_cycle + DISABLE_GRACE)
       fail($sformatf("result while the block is disabled: %s", describe(data)));
     if (!sc_en_core[k])
       fail($sformatf("result for a lane with SC_EN clear: %s", describe(data)));
 
-    // Detection that the result belongs to, the earliest if COARSE wrapped
+    // Detection that the result belongs to. COARSE counts the words after
+    // the newest stored word up to the word at now_symbol, and that word
+    // starts NEWEST + 63 symbols after the coarse centre.
+    coarse_centre = now_symbol - 8 * coarse - newest - 63;
     index = -1;
     for (int i = lane.consumed; i < lane.detections.size() && index < 0; i++)
-      if (((now_symbol - lane.detections[i].centre) & COARSE_MASK) == coarse
-          && epoch_allowed(lane.detections[i].epoch, rise))
+      if (lane.detections[i].centre == coarse_centre && epoch_allowed(lane.detections[i].epoch, rise))
         index = i;
     if (index < 0) begin
       int nearest;
       nearest = -1;
       foreach (lane.detections[i])
-        if (nearest < 0 || distance(now_symbol - lane.detections[i].centre, coarse)
-                           < distance(now_symbol - lane.detections[nearest].centre, coarse))
+        if (nearest < 0 || distance(lane.detections[i].centre, coarse_centre)
+                           < distance(lane.detections[nearest].centre, coarse_centre))
           nearest = i;
       if (nearest >= 0)
-        fail($sformatf("no open detection gives COARSE %0d (coarse centre %0d); nearest detection centre %0d epoch %0d, consumed to %0d of %0d: %s",
-                       coarse, now_symbol - coarse, lane.detections[nearest].centre, lane.detections[nearest].epoch,
-                       lane.consumed, lane.detections.size(), describe(data)));
+        fail($sformatf("no open detection at the coarse centre %0d that COARSE %0d and NEWEST %0d give from symbol %0d; nearest detection centre %0d epoch %0d, consumed to %0d of %0d: %s",
+                       coarse_centre, coarse, newest, now_symbol, lane.detections[nearest].centre,
+                       lane.detections[nearest].epoch, lane.consumed, lane.detections.size(), describe(data)));
       else
         fail($sformatf("result on a lane with no detection: %s", describe(data)));
       results.push_back(record);
@@ -732,28 +765,53 @@ module acq_top_tb;
   // ==========================================================================
   function automatic void monitor_result(longint n);
     bit transferred;
+    bit port_reset;
 
     // res_phase alternates except around a reset
     if (n >= phase_check_from && res_phase === phase_previous)
       fail($sformatf("res_phase %0b in two cycles running", res_phase));
     phase_previous = res_phase;
 
+    // The release sets the divider phase at edge 2, so clk_div2 edges fall
+    // on edges 4, 6, 8 and so on, edge 0 being the first to sample the pin high
+    if (n >= release_edge + 3 && n <= release_edge + 12 && res_phase !== 1'((n - release_edge) % 2 == 0))
+      fail($sformatf("res_phase %0b after edge %0d of the release", res_phase, n - release_edge));
+
+    // A receiver that saw res_phase high in cycle n - 2 samples res_valid at
+    // edge n. When edge n is not a clk_div2 edge it must find res_valid low.
+    if (receiver_check && phase_two_back && res_phase !== 1'b1 && valid_one_back !== 1'b0)
+      fail("res_valid high at a clk_dsp edge that follows res_phase but is not a clk_div2 edge");
+    phase_two_back = phase_one_back;
+    phase_one_back = (res_phase === 1'b1);
+    valid_one_back = res_valid;
+
     if (dsp_in_reset && n >= reset_assert_cycle + 10 && res_valid !== 1'b0)
       fail("res_valid high during rst_dsp_n");
+
+    // Edge 1 is the first to sample rst_dsp_n low. The port is in reset from
+    // the first clk_div2 edge at or after edge 4.
+    port_reset = port_check && dsp_in_reset && n >= reset_assert_cycle + 4;
+    if (port_reset && (res_phase === 1'b1 || n >= reset_assert_cycle + 5) && res_valid !== 1'b0)
+      fail($sformatf("res_valid high after edge %0d of rst_dsp_n", n - reset_assert_cycle));
 
     if (res_phase !== 1'b1 || !monitor_armed)
       return;
 
-    transferred = mon_valid && mon_ready;
+    transferred = mon_valid && mon_ready && !port_reset;
     if (transferred)
       on_transfer(n);
+    if (port_reset && mon_valid) begin
+      results_dropped++;
+      note($sformatf("result dropped by rst_dsp_n at edge %0d", n - reset_assert_cycle));
+      mon_valid = 0;
+    end
     if (mon_valid && !transferred) begin
       if (res_valid !== 1'b1)
         fail("res_valid fell without a transfer");
       else if (res_data !== mon_data)
         fail($sformatf("res_data changed while held: %h to %h", mon_data, res_data));
     end
-    if (res_valid === 1'b1 && (!mon_valid || transferred))
+    if (res_valid === 1'b1 && !port_reset && (!mon_valid || transferred))
       check_result(res_data, n);
     if (res_valid !== 1'b0 && res_valid !== 1'b1)
       fail("res_valid unknown");
@@ -856,6 +914,8 @@ module acq_top_tb;
   endfunction
 
   function automatic void reset_core_record();
+    if (mon_valid)
+      results_dropped++;
     epoch++;
     epoch_cycle    = dsp_cycle;
     order_previous = LANES - 1;
@@ -879,20 +939,43 @@ module acq_top_tb;
       reset_at      = -1;
       reset_request = 1;
     end
-    if (reset_request) begin
+    if (reset_request && (reset_phase < 0 || res_phase === 1'(reset_phase))) begin
       reset_request      = 0;
       rst_dsp_n          = 0;
       dsp_in_reset       = 1;
       reset_assert_cycle = n;
+      reset_recorded     = 0;
+      port_check         = 1;
       phase_check_from   = NEVER;
+      if (reset_length > 0)
+        release_at = n + reset_length;
     end
+    if (release_at >= 0 && n >= release_at) begin
+      release_at      = -1;
+      release_request = 1;
+    end
+
+    // res_ready high from edge 4 of the reset, when the test asks for it
+    if (ready_in_reset && dsp_in_reset && n == reset_assert_cycle + 3) begin
+      ready_mode = READY_HIGH;
+      res_ready  = 1;
+    end
+
     if (dsp_in_reset && rst_dsp_n == 0 && n == reset_assert_cycle + 10) begin
-      monitor_armed = 0;
+      monitor_armed  = 0;
+      reset_recorded = 1;
       reset_core_record();
     end
     if (release_request) begin
       release_request     = 0;
+      receiver_check      = 1;
+      if (!reset_recorded) begin
+        monitor_armed  = 0;
+        reset_recorded = 1;
+        reset_core_record();
+      end
       rst_dsp_n           = 1;
+      release_edge        = n + 1;
       accept_from         = n + 4;
       phase_check_from    = n + 12;
       for (int k = 0; k < LANES; k++) begin
@@ -1396,6 +1479,10 @@ module acq_top_tb;
       if (lanes[k].headers[h].start >= centre - 8 && lanes[k].headers[h].start <= centre + 7) begin
         if (centre + fine != lanes[k].headers[h].start)
           fail($sformatf("lane %0d: header at %0d, centre %0d, but FINE %0d", k, lanes[k].headers[h].start, centre, fine));
+        if (results[r].header != lanes[k].headers[h].start)
+          fail($sformatf("lane %0d: COARSE %0d, NEWEST %0d and FINE %0d place the header at %0d, expected %0d", k,
+                         results[r].data[153:137], results[r].data[159:154], fine, results[r].header,
+                         lanes[k].headers[h].start));
         if (!(results[r].word * 8 <= centre + 70 && centre + 70 < results[r].word * 8 + 8))
           fail($sformatf("lane %0d: detection word %0d does not hold symbol c + 70 = %0d", k, results[r].word * 8, centre + 70));
         $display("lane %0d: header %0d (mod 8 = %0d), centre %0d, FINE %0d, NEWEST %0d", k, lanes[k].headers[h].start,
@@ -1726,6 +1813,11 @@ module acq_top_tb;
     for (int r = 0; r < 10 && r < results.size(); r++)
       if (results[r].lane != expected[r])
         fail($sformatf("search %0d went to lane %0d, expected %0d", r, results[r].lane, expected[r]));
+
+    // The eighth result rises about 15,000 cycles after the freeze, over
+    // 2^17 symbols later, and must still place its header exactly
+    for (int k = 0; k < LANES; k++)
+      check_header_found(k);
     if (fine_search_max >= 0)
       $display("FIGURE fine_search_cycles %0d", fine_search_max);
   endtask
@@ -2058,6 +2150,62 @@ module acq_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Result port through short and long rst_dsp_n pulses
+  // --------------------------------------------------------------------------
+  // Each trial offers a result with res_ready low and pulls rst_dsp_n low for
+  // 2 to 12 edges, at both phases of clk_div2, with res_ready high from edge
+  // 4 in half of the trials. The offered result must be dropped, so RES_CNT
+  // and RES0 to RES4 stay as they were.
+  task automatic test_reset_port();
+    int           lengths[8] = '{2, 2, 3, 3, 5, 5, 12, 12};
+    logic [31:0]  value;
+    logic [159:0] got;
+    logic [159:0] offered;
+
+    start_block(22);
+    load_thresholds();
+    ready_mode = READY_LOW;
+    for (int k = 0; k < LANES; k++) begin
+      lanes[k].feed     = FEED_FRAMES;
+      lanes[k].lead_min = 300;
+      lanes[k].lead_max = 800;
+    end
+    enable_block(8'hff);
+
+    foreach (lengths[t]) begin
+      wait_offered(6);
+      offered        = mon_data;
+      reset_length   = lengths[t];
+      reset_phase    = t % 2;
+      ready_in_reset = (t % 2) == (t / 2) % 2;
+      reset_request  = 1;
+      while (!dsp_in_reset)
+        @(negedge clk_dsp);
+      note($sformatf("rst_dsp_n low for %0d edges from cycle %0d, edge 4 %s a clk_div2 edge, res_ready %s from edge 4",
+                     reset_length, reset_assert_cycle, reset_phase ? "is" : "is not", ready_in_reset ? "high" : "low"));
+      wait_cycles(reset_length + 40);
+      ready_mode     = READY_LOW;
+      ready_in_reset = 0;
+      wait_cycles(300);
+      apb_read(ADDR_RES_CNT, value);
+      read_result(got);
+      if (value != 32'd0 || got !== '0)
+        fail($sformatf("the result offered when rst_dsp_n fell for %0d edges landed: RES_CNT %0d, RES0 to RES4 %h, offered %h",
+                       reset_length, value, got, offered));
+    end
+    reset_length = 0;
+    reset_phase  = -1;
+    if (results_dropped != 8)
+      fail($sformatf("%0d offered results dropped by the resets, expected 8", results_dropped));
+
+    // A result after all that lands
+    ready_mode = READY_HIGH;
+    wait_transfers(1, 6);
+    wait_landed(1);
+    expect_result_regs(transfers[0], "first result after the resets");
+  endtask
+
+  // --------------------------------------------------------------------------
   // presetn alone
   // --------------------------------------------------------------------------
   task automatic test_presetn();
@@ -2229,8 +2377,8 @@ module acq_top_tb;
     send_header_at(2, symbol_in(2, 30, 4), 8);
     wait_results(4, 12);
     foreach (results[r])
-      $display("lane %0d: COARSE %0d, centre %0d, %0d symbols accepted before the rise cycle", results[r].lane,
-               results[r].data[153:137], results[r].centre, results[r].centre + results[r].data[153:137]);
+      $display("lane %0d: COARSE %0d, NEWEST %0d, centre %0d, header placed at %0d", results[r].lane,
+               results[r].data[153:137], results[r].data[159:154], results[r].centre, results[r].header);
     for (int k = 0; k < 4; k++)
       if (lane_results(k) != 1)
         fail($sformatf("lane %0d: %0d results, expected 1", k, lane_results(k)));
@@ -2250,6 +2398,7 @@ module acq_top_tb;
       "apb":          test_apb();
       "rst_dsp":      test_rst_dsp();
       "presetn":      test_presetn();
+      "reset_port":   test_reset_port();
       "rearm":        test_rearm();
       "coarse":       test_coarse();
       default:        fail($sformatf("unknown test %s", test_name));
