@@ -24,23 +24,28 @@ floorplan in the design specification, section 6.
 2 Hand-off views
 ================
 
-The Makefile builds every view from a clean checkout through the flow's views stage. The views are listed
-below.
+The Makefile builds every view from a clean checkout. The views of each level are listed below.
 
 ==================  ==========================================================  ====================
-View                Content                                                     Corners and modes
+View                Content and target                                          Corners and modes
 ==================  ==========================================================  ====================
-GDS                 merged layout of ``acq_top`` with its partitions and SRAMs  none
-LEF                 abstract with pins, obstructions and the keep-out           none
-                    blockage on M1 to M7
-Liberty             timing model of ``acq_top``, each corner written in a       SS (0.63 V, 100 C),
-                    session of its own                                          FF
-Netlist             final Verilog netlist of both levels                        none
-SPEF                extracted parasitics of each level                          SS, FF
-SDC                 ``acq_top.func.sdc`` and ``acq_top.shift.sdc``, in ps       func, shift
-Hold-fix report     hold-fix cell area of each level, by class (domain          both modes
-                    crossings, macro pins, scan, other)
+GDS                 merged layout of the level with the kit's cells and, at     none
+                    the top, the partition's GDS (``make final``)
+Netlist             final Verilog netlist of the level (``make final``)         none
+SPEF                extracted parasitics of the level, written by the final     read at every corner
+                    stage
+DEF                 placed and routed design of the level (``make final``)      none
+SDC                 ``constraints/acq_part.*.sdc`` and                          func, shift
+                    ``constraints/acq_top.*.sdc``, in ps
+LEF                 abstract with pins and obstructions, for ``acq_part``       none
+                    (``make views``) and ``acq_top`` (``make top-views``)
+Liberty             timing model of ``acq_part`` (``make views``) and of        SS (0.63 V, 100 C),
+                    ``acq_top`` (``make top-views``), each corner written in a  TT, FF
+                    session of its own
 ==================  ==========================================================  ====================
+
+The hold-fix cell area of each level, by class (domain crossings, macro pins, scan, other) and with both
+modes counted, is reported by ``make targets`` and handed over with the views.
 
 3 Clocks and resets
 ===================
@@ -51,27 +56,29 @@ boundary.
 =============  =====  ==========  =============================================================================
 Pin            Edge   Frequency   Use at the boundary
 =============  =====  ==========  =============================================================================
-``clk_dsp``    south  1.0 GHz     West of the keep-out. The insertion to any flop or SRAM pin must stay under
-                                  the specification's 600 ps (planned 520 ps). The Liberty model will carry it
-``pclk``       east   100 MHz     Asynchronous to ``clk_dsp``
-``rst_dsp_n``  south  none        Active low, asynchronous at the pin, synchronized inside. Takes effect within
-                                  four ``clk_dsp`` edges
+``clk_dsp``    south  1.0 GHz     West of the keep-out. The insertion is the figure measured on the routed top
+``pclk``       east   at most     Asynchronous to ``clk_dsp``
+                      100 MHz
+``rst_dsp_n``  south  none        Active low, asynchronous at the pin, synchronized inside. Must stay low for
+                                  at least two ``clk_dsp`` cycles. Takes effect within four ``clk_dsp`` edges,
+                                  and the result port stops at the first ``clk_div2`` edge at or after the
+                                  fourth (interface specification, section 3)
 ``presetn``    east   none        Active low, asynchronous at the pin, synchronized inside
 ``scan_mode``  south  none        Static. Low in functional operation, high for the whole scan test
 =============  =====  ==========  =============================================================================
 
 ``clk_div2`` is gated from ``clk_dsp`` inside the block and is high for 500 ps of every 2 ns. The port
 budgets are counted from the mean clock arrival at the block's registers. The chip's clock tree must
-therefore align the registers that drive and receive the block's ports with that arrival, which is the
-block's insertion as given in its Liberty model. The top clock tree has not been built, so no measured
-insertion can be handed over yet. Inside each partition the tree measures 221 to 240 ps at SS from the
-partition pin (R5).
+therefore align the registers that drive and receive the block's ports with that arrival. It is the
+insertion measured on the routed top, given in the README's table of targets and results, and not the
+specification's limit of 600 ps. Inside each partition the tree measures 221 to 240 ps at SS from
+the partition pin (R5).
 
 4 Placement, keep-out and power
 ===============================
 
-The outline of one instance is 459.918 x 249.210 um, derived from the first synthesis of both levels. The
-block uses M1 to M7, so the chip routes across it on M8 and above only.
+The outline of one instance is 459.918 x 253.800 um. The block uses M1 to M7, so the chip routes across
+it on M8 and above only.
 
 A keep-out of 30 x 25 um sits at the middle of the south edge (x = 214.959 to 244.959 um, y = 0 to 25 um
 in the block's coordinates) for the DSP's thermal diode and process monitor, placed where the DSP runs
@@ -82,8 +89,9 @@ M7.
 The block's supply pins are its M7 straps, 0.544 um wide every 10.8 um over the whole core, and the chip
 connects to them from M8. The specification's static IR-drop limit of 2% per rail applies inside the
 block, from the M7 straps down (0.8% in a partition and 1.2% at the top, at SS with 6 mW per SRAM), so the
-chip must deliver the nominal supply at the straps. No IR-drop run has been made yet, so the block's
-currents are not available.
+chip must deliver the nominal supply at the straps. The static drops of both levels are measured by the
+sign-off runs and given, with their sum per rail (``make ir-sum``), in the README's table of targets and
+results.
 
 5 Result port
 =============
@@ -122,24 +130,22 @@ stitched netlist and are handed over with it. The constraints cover the function
 7 Status
 ========
 
-The design is not signed off. The partition has been built through global route (R5) and its LEF and
-Liberty are used by the top. The partition has been routed to a GDS (run R5), with its LEF and its Liberty
-views written from the final database. The top has been floorplanned and placed. Its clock tree, routing
-and GDS have not been built, so none of the hand-off views of section 2 exists yet for ``acq_top``. Flat
-timing, the top's IR drop and the top's hold-fix shares have not been run, the partition's static drop
-is over its share, and RTL freeze has not been declared.
+Both levels are built to GDS by make from a clean checkout, and every view of section 2 is written from
+their final databases. Whether each level gives ``SIGNOFF PASS`` on the current layout, and every
+measured figure (timing, insertion and skew, hold-fix shares, IR drop, utilization), are given in the
+README's table of targets and results and in the run records under ``runs/``. A target that is missed
+is listed there with its figure and cause.
 
-The figures that can be handed over now are listed below.
+The figures that do not depend on the layout run are listed below.
 
-==========================  ====================================  ==========================================
-Item                        Figure                                Status
-==========================  ====================================  ==========================================
-Outline                     459.918 x 249.210 um                  placed top
-Keep-out                    x = 214.959 to 244.959 um,            placed top, top floorplan check passes
-                            y = 0 to 25 um
-Supply pins                 M7, 0.544 um every 10.8 um            placed top, IR drop not run
-Throughput                  64 symbols per cycle                  top testbench at commit 55d73c0
-Detection latency           14 measured, 13 to 17 derived         top testbench at commit 55d73c0
-Fine search                 1,072 ``clk_div2`` cycles             top testbench at commit 55d73c0
-``clk_dsp`` insertion       planned 520 ps                        top clock tree not built
-==========================  ====================================  ==========================================
+==========================  ============================================  ====================================
+Item                        Figure                                        Source
+==========================  ============================================  ====================================
+Outline                     459.918 x 253.800 um                          top floorplan
+Keep-out                    x = 214.959 to 244.959 um, y = 0 to 25 um     top floorplan
+Supply pins                 M7, 0.544 um every 10.8 um                    top power grid
+Layers                      M1 to M7                                      top floorplan
+Detection latency limit     20 ``clk_dsp`` cycles, 13 to 17 derived       design specification, section 2.3
+Fine search limit           1,099 ``clk_div2`` cycles                     interface specification, section 7.1
+Throughput                  64 symbols per ``clk_dsp`` cycle, no stall    interface specification, section 4.1
+==========================  ============================================  ====================================

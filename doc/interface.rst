@@ -39,7 +39,7 @@ The clocks and resets at the top ports are listed below.
 Port              Direction  Function
 ================  =========  ============================================================================
 ``clk_dsp``       in         Core clock, 1.0 GHz. Every partition and the capture path run on it
-``pclk``          in         APB clock, 100 MHz, asynchronous to ``clk_dsp``
+``pclk``          in         APB clock, at most 100 MHz, asynchronous to ``clk_dsp``
 ``rst_dsp_n``     in         Reset of the ``clk_dsp`` and ``clk_div2`` domains and of every partition, active low
 ``presetn``       in         Reset of the ``pclk`` domain, active low
 ``scan_mode``     in         Test mode select. Low in functional operation
@@ -73,16 +73,25 @@ presetn       Returns the control and status registers (``CTRL``, ``STATUS``, ``
 ============  ===============================================================================================
 
 No port accepts a transfer while the logic behind it is in reset, and the first transfer after a reset
-ends is accepted normally. Counted from the first clock edge that samples the pin high (edge 0):
+ends is accepted normally. ``rst_dsp_n`` must stay low for at least two ``clk_dsp`` cycles.
+
+A reset takes effect within four edges of its own clock after the pin falls. For ``rst_dsp_n``, with edge 1
+the first ``clk_dsp`` edge that samples the pin low, the ``clk_div2`` domain is held in reset from the
+first ``clk_div2`` edge at or after edge 4. From that edge ``res_valid`` is low and ``res_ready`` is
+ignored for as long as the ``clk_div2`` domain is in reset. A result still offered at that edge is
+dropped, and a running search gives no result.
+
+The release is counted from the first clock edge that samples the pin high (edge 0):
 
 - ``rx<k>`` words sampled up to edge 3 are dropped, and the word sampled at edge 4 is the first one
   accepted (two synchronizer stages, the distribution register at the top and the partition's own
   ``rst_n`` register);
+- the divider phase is set at edge 2, so the ``clk_div2`` edges fall on ``clk_dsp`` edges 4, 6, 8 and so
+  on. The ``clk_div2`` domain is still in reset at edges 4, 6 and 8, and edge 10 is the first at which
+  ``res_ready`` is sampled;
 - the APB slave leaves reset at edge 1 of ``pclk``, so a transfer whose setup phase is sampled at edge 2
   is accepted. A transfer that meets the reset is held in its access phase by ``apb_pready`` low and
-  completes once the reset ends.
-
-Assertion takes the same path, so a reset takes effect within four clock edges of the pin falling.
+  completes once the reset ends, and a write then takes effect.
 
 4 Partition ports
 =================
@@ -133,50 +142,65 @@ Both are exact integers (``Re P`` and ``Im P`` fit in 15 bits signed, ``R`` in 1
 
 .. code-block:: text
 
-   256 * (Re(P)^2 + Im(P)^2)  >=  cfg_thresh * R(d)^2
+   256 * (Re(P)^2 + Im(P)^2)  >=  cfg_thresh * R(d)^2   and   (R(d) > 0  or  cfg_thresh = 0)
+
+A position with ``R(d)`` = 0, where ``P(d)`` is 0 as well, is therefore above no threshold other than 0,
+and threshold 0 passes every position. ``cfg_thresh`` is held while ``cfg_enable`` is high.
 
 Symbols are numbered for detection from the first word that enters while ``cfg_enable`` is high, after
 ``rst_n`` is released or ``cfg_enable`` has risen (``cfg_enable`` and ``rx_valid`` are sampled at the same
 clock edge). That word holds symbols 0 to 7. Positions are evaluated at ``d`` = 0, ``S``, 2\ ``S`` and so on,
-with the step ``S`` = 8/``M`` symbols and ``M`` = ``METRIC_POS`` = 4, so ``S`` = 2. Position ``d`` is
+with the step ``S`` = 8/``M`` symbols and ``M`` = ``METRIC_POS`` = 4, so ``S`` = 2. 4 is the only supported
+value of ``METRIC_POS``, and the figures of sections 4.3, 4.4 and 6.1 hold for it alone. Position ``d`` is
 evaluated once symbol ``d`` + 63 has entered. No position needs a symbol from before the enable, so no
 detection can be made before 64 symbols have entered.
 
 4.3 Plateau and detection
 -------------------------
 
-A run is a sequence of consecutive evaluated positions that are above the threshold, from its first
-position ``F`` to its last ``L``. It ends when position ``L`` + ``S`` is evaluated and is not above the
-threshold. A run of ``n`` = (``L`` - ``F``)/``S`` + 1 positions with ``n`` at most 64/``S`` (32) gives a
-detection with the centre ``c`` = (``F`` + ``L``)/2, which is always a whole symbol. A run of more than 32
-positions is discarded without a detection, however long it lasts, so a threshold set too low gives no
-detection rather than a false one. The run counter saturates and never wraps.
+A run is a sequence of evaluated positions from its first position ``F`` to its last ``L``, both above the
+threshold, with no two consecutive positions between them below it. A single position below the threshold
+between two that are above it belongs to the run, because at the edge of a plateau one position can pass
+alone beside the main run. The run ends when positions ``L`` + ``S`` and ``L`` + 2\ ``S`` are both
+evaluated and neither is above the threshold. A run of ``n`` = (``L`` - ``F``)/``S`` + 1 positions with
+``n`` at most 64/``S`` (32) gives a detection with the centre ``c`` = (``F`` + ``L``)/2, which is always a
+whole symbol. A run of more than 32 positions is discarded without a detection, however long it lasts, so a
+threshold set too low gives no detection rather than a false one. The run counter saturates and never
+wraps.
 
-The run is known to have ended once the word holding symbol ``L`` + ``S`` + 63 has entered. With
+The run is known to have ended once the word holding symbol ``L`` + 2\ ``S`` + 63 has entered. With
 ``t_e`` the cycle in which that word is on ``rx_data``, the detection is reported on ``det_valid``
 together with the first ``cap_data`` word that leaves the partition in cycle ``t_e`` + 11 or later and whose
 first symbol ``W`` satisfies ``W`` - ``c`` >= 63, and ``det_pos`` = ``W`` - ``c``. The 11 cycles are the
-decision pipeline (input register, products, moving sums, metric, plateau and port register). That word contains symbol ``c`` + 70 or a later one, and ``c`` + 70 is the
-last symbol that the fine search needs, so the top has the whole search range once it has written that
-word. ``det_pos`` lies between 63 and 96, because the word that ends the run holds a symbol at most 96
-after the centre. On a continuous stream it is at most 70 when the run spans at most 26 symbols
-(``L`` - ``F`` <= 26), and grows with longer runs. While a detection waits for its word, a second detection is
-discarded, and so is one decided in the cycle in which the waiting one is reported. When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped. A detection can
-still be reported in the cycle that follows the edge that first samples ``cfg_enable`` low, and never
-later.
+decision pipeline (input register, products, moving sums, metric, plateau and port register). That word
+contains symbol ``c`` + 70 or a later one, and ``c`` + 70 is the last symbol that the fine search needs, so
+the top has the whole search range once it has written that word. ``det_pos`` lies between 63 and 98,
+because the word that ends the run holds a symbol at most 98 after the centre. On a continuous stream it is
+at most 70 when the run spans at most 24 symbols (``L`` - ``F`` <= 24), and grows with longer runs.
+
+A detection is decided in cycle ``t_e`` + 11, the first in which it could be reported. Of two runs that
+end in the same cycle, the longer gives the detection and, of two of equal length, the earlier. While a
+detection waits for its word, a later run that is decided no later than the cycle in which the waiting one
+is reported and is longer replaces it. Any other run decided while one waits is discarded.
+
+When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped. A detection whose
+word leaves in the cycle that follows the edge that first samples ``cfg_enable`` low is still reported, and
+none is reported later.
 
 4.4 Usable threshold range
 --------------------------
 
 For a clean training symbol the metric is 1 at ``c`` and falls to about ((32 - x)/32)^2 at ``x`` symbols
 from it. On random data one position passes with a probability of about exp(-64 ``T``). Thresholds
-between 64 (``T`` = 0.25) and 192 (``T`` = 0.75) give one detection per header at moderate noise. At
-the edge of the plateau a position can pass alone, with one failing position between it and the main run.
-The header then gives two detections, and the discard rule can keep the edge one, whose centre lies
-outside the fine search range. The partition bench saw this for
-7 of 7,600 headers over 100 seeds. Above about 240 a header that starts between two positions can be missed, because its best position
-reaches only (31/32)^2 of the peak. Below about 16 the run grows past 32 positions and is discarded. Threshold 0 never detects, since
-every position passes and every run is discarded. Threshold 255 detects only a header with almost no noise.
+between 64 (``T`` = 0.25) and 192 (``T`` = 0.75) give one detection per header at moderate noise. Above
+about 240 a header that starts between two positions can be missed, because its best position reaches only
+(31/32)^2 of the peak. Below about 16 the run grows past 32 positions and is discarded. Threshold 0 never
+detects, since every position passes and every run is discarded. Threshold 255 detects only a header with
+almost no noise.
+
+A stretch that repeats every 32 symbols with ``R`` above 0, a constant non-zero one included, passes like a
+header at every threshold, because ``P`` equals ``R`` there. A stretch whose samples truncate to 0 passes
+no threshold above 0 and gives no detection.
 
 5 Top ports
 ===========
@@ -223,7 +247,7 @@ freezes the window only when all of the following hold:
 - the block is enabled and the subcarrier's enable bit is set;
 - the window is not frozen;
 - the word that comes with the detection is at least the 64th word written since the window was last
-  released, or since the enable rose, or since reset.
+  released, or since the partition's ``cfg_enable`` rose (section 8.2), or since reset.
 
 The word that comes with the detection is written, and the window then stays unchanged until it is
 released. It is released when its result has been accepted on the result port and has landed in the APB
@@ -238,7 +262,7 @@ partition. The write enable and the freeze are decided in that same cycle from `
 The time from the last training symbol at ``rx<k>`` to the frozen window is at most 20 ``clk_dsp`` cycles
 when the stream is continuous. It is counted from the cycle in which the word holding the last training
 symbol is on ``rx<k>_data`` to the first cycle in which the window is frozen. With the 12-cycle stream and
-the 11-cycle decision, that is 13 or 14 cycles for runs that span at most 26 symbols and at most 17 for any run that
+the 11-cycle decision, that is 13 or 14 cycles for runs that span at most 24 symbols and at most 17 for any run that
 gives a detection. Gaps in the stream after the header add their own length.
 
 6.2 Simultaneous detections
@@ -275,10 +299,11 @@ The offset of greatest energy is chosen, the lowest offset winning a tie. At tha
 - the swap flag is set when ``|M_XY|^2 + |M_YX|^2`` exceeds ``|M_XX|^2 + |M_YY|^2`` for the reported
   matrix ``M``.
 
-A search takes 1,024 position cycles, and at most 1,099 ``clk_div2`` cycles from its start to the cycle in
-which its result is ready for the result port. With the port free, ``res_valid`` rises in that cycle, so
-back-to-back searches with ``res_ready`` held high give one result every 1,099 cycles at most. Time spent
-waiting for a busy port is not part of the search.
+A search takes 1,024 position cycles. It starts within three ``clk_div2`` cycles of the later of the
+window's freeze and the rise of ``res_valid`` for the previous result, and its result is ready for the
+result port at most 1,099 ``clk_div2`` cycles from the later of those two events. With the port free,
+``res_valid`` rises in that cycle, so back-to-back searches with ``res_ready`` held high give one result
+every 1,099 cycles at most. Time spent waiting for a busy port is not part of the search.
 
 7.2 Result port
 ---------------
@@ -304,25 +329,30 @@ Bits        Field       Meaning
 [132]       CONJ        conjugation flag
 [133]       SWAP        swap flag
 [136:134]   SUBCARRIER  subcarrier ``k``
-[153:137]   COARSE      symbols from the coarse centre to the next symbol received on ``rx<k>``
-                        from the ``clk_dsp`` cycle that ends with the edge at which ``res_valid``
-                        rises, modulo 2^17
+[153:137]   COARSE      valid words on ``rx<k>`` after the newest stored word, up to and
+                        including the word of the ``clk_dsp`` cycle that ends with the edge at
+                        which ``res_valid`` rises, or the next valid word if that cycle carries
+                        none, modulo 2^17
 [159:154]   NEWEST      ``det_pos`` - 63 of the detection that froze the window
 ==========  ==========  ======================================================================
 
-COARSE counts every valid symbol on ``rx<k>`` in between, so the equalizer controller can find the
-training symbol in its own stream. If ``rx<k>`` carries a valid word in the cycle that ends with the edge
-at which ``res_valid`` rises, the header start lies COARSE - FINE symbols before the first symbol of that word, otherwise before
-the first symbol of the next valid word. The count wraps after 2^17 symbols (about 16 us of continuous
-stream), which is longer than a window waits behind seven searches (about 15 us) with the result port
-accepting every result within 100 ns. A result held longer on the port can wrap it. NEWEST places the newest stored word: its first symbol lies NEWEST + 63 symbols after the coarse centre.
+NEWEST places the newest stored word, whose first symbol lies NEWEST + 63 symbols after the coarse
+centre. COARSE counts the valid words on ``rx<k>`` from there, so the equalizer controller can find the
+training symbol in its own stream. The header start lies 8 x COARSE + NEWEST + 63 - FINE symbols before
+the first symbol of the last word counted.
+
+COARSE wraps after 2^17 words (1,048,576 symbols, about 131 us of continuous stream). A window waits for
+its result for at most its own search and the seven before it, 8 x 1,099 ``clk_div2`` cycles (about
+17.6 us), plus the detection delay, when the result port accepts every result within 100 ns, so the count
+does not wrap then. A result held longer on the port can wrap it.
 
 7.4 Enable and abandoned searches
 ---------------------------------
 
-While the synchronized enable is low no search starts, a running search is abandoned and gives no result,
-every window is released and detections are ignored. A result already offered on ``res_valid`` stays until
-it is accepted. When the enable rises each window starts a new count of 64 words.
+While the synchronized enable is low no search starts, a running search, or a finished one whose result
+waits for the port, is abandoned and gives no result, every window is released and detections are ignored.
+A result already offered on ``res_valid`` stays until it is accepted. When the enable rises each window
+starts a new count of 64 words.
 
 8 APB registers
 ===============
@@ -361,25 +391,33 @@ A write to ``STATUS`` clears RES_LOST where bit 1 is written as 1 and is otherwi
 8.2 Enable and configuration
 ----------------------------
 
-The thresholds and ``SC_EN`` are copied into the core while the synchronized enable is low, and the copy
-is held while it is high. A change of ``SC_EN`` while enabled therefore takes effect at the next enable.
-``BUSY`` is high while the fine correlator sees the block enabled or runs a search, and falls a few
-``pclk`` cycles after ``ENABLE`` is cleared. The correlator reads the references only while ``BUSY`` is high,
-and the write rule of section 8.1 keeps them unchanged during that time.
+The thresholds and ``SC_EN`` are copied into the core while the synchronized enable is low, and the copy is
+held while it is high. A change of ``SC_EN`` while enabled therefore takes effect at the next enable. The
+partitions' ``cfg_enable`` follows a ``CTRL`` write that sets or clears ``ENABLE`` at the third or fourth
+``clk_dsp`` edge after the ``pclk`` edge that completes the write. ``BUSY`` is high while the fine
+correlator sees the block enabled or runs a search, and reads low at most three ``pclk`` cycles after the
+edge that completes the write that clears ``ENABLE``. The correlator reads the references only while
+``BUSY`` is high, and the write rule of section 8.1 keeps them unchanged during that time.
 
 8.3 Result landing
 ------------------
 
 A result that has been accepted on the result port crosses to ``pclk`` by a four-phase request and
 acknowledge handshake on held data, and lands in ``RES0`` to ``RES4`` in one ``pclk`` cycle. Landing
-increments ``RES_CNT`` and sets RES_NEW. If RES_NEW was already set, RES_LOST is set as well. The window
-is released once the handshake has completed.
+increments ``RES_CNT`` and sets RES_NEW. If RES_NEW was already set, RES_LOST is set as well. A landing
+that sets RES_LOST in the cycle of a write that clears it leaves it set. The window is released once the
+handshake has completed.
 
-Reading ``RES0`` returns its value, clears RES_NEW and copies ``RES1`` to ``RES4`` into a shadow
-register. Reads of ``RES1`` to ``RES4`` return the shadow, so the five words always come from one result.
-When a landing and a read of ``RES0`` fall in the same ``pclk`` cycle, the read returns and shadows the
-earlier result, and RES_NEW stays set for the new one. Reads of ``RES1`` to ``RES4`` before any read of
-``RES0`` return the shadow's reset value, 0.
+The result lands at the third to fifth ``pclk`` edge after the ``clk_div2`` edge at which it is accepted,
+and its window is released at most four ``pclk`` cycles after the landing. A result accepted while an
+earlier one is still landing waits in the port register until that handshake has completed, and lands
+within the same bounds from then.
+
+Reading ``RES0`` returns its value, clears RES_NEW and copies ``RES1`` to ``RES4`` into a shadow register.
+Reads of ``RES1`` to ``RES4`` return the shadow, so the five words always come from one result. When a
+landing and a read of ``RES0`` fall in the same ``pclk`` cycle, the read returns and shadows the earlier
+result, and RES_NEW stays set for the new one. RES_LOST is not set. Reads of ``RES1`` to ``RES4`` before
+any read of ``RES0`` return the shadow's reset value, 0.
 
 A reset of either side clears only the handshake state of that side and never creates a request edge on the
 other side. After ``presetn`` alone, a request that is still high lands again, once.
@@ -398,7 +436,12 @@ Ports                               Clock       Input delay     Output delay
 ``res_phase``                       clk_dsp     none            800 ps
 ``apb_*`` inputs                    pclk        4 ns            none
 ``apb_*`` outputs                   pclk        none            5 ns
+``scan_en`` (scan shift)            clk_dsp     0 to 1 ns       none
+``scan_in`` (scan shift)            clk_dsp     4 ns            none
+``scan_out`` (scan shift)           clk_dsp     none            4 ns
 ==================================  ==========  ==============  ==============
 
 ``rst_dsp_n`` and ``presetn`` are asynchronous (section 3). ``scan_mode`` is static in each mode. ``scan_en``,
-``scan_in`` and ``scan_out`` are timed only in the scan shift mode, at 100 MHz on ``clk_dsp``.
+``scan_in`` and ``scan_out`` are timed only in the scan shift mode, at 100 MHz on ``clk_dsp``. Each
+partition takes ``scan_en`` at its own pin 0 to 2 ns after its mean clock arrival, which the top's net from
+the ``scan_en`` pin must meet.

@@ -121,17 +121,17 @@ the latency of a continuous stream is
 
 For a clean header the centre ``c`` is the first training symbol, so the last one is ``c`` + 63. The first
 word start ``W0`` with ``W0`` - ``c`` >= 63 is then ``f`` itself or the word after it. The decision needs
-symbol ``L`` + 65, with ``L`` the last position of the run, and after the 11-cycle decision it still
+symbol ``L`` + 67, with ``L`` the last position of the run, and after the 11-cycle decision it still
 meets ``W0`` when that symbol lies in the word ``W0`` or the next one, which holds while ``L`` - ``c`` <=
-``W0`` - ``c`` - 50. A later decision rides the next word, which adds 8 to ``det_pos`` and one cycle to
+``W0`` - ``c`` - 52. A later decision rides the next word, which adds 8 to ``det_pos`` and one cycle to
 the latency. The cases are listed below, against the specification's limit of 20 cycles.
 
 ==========================================================  ===============  ========
 Case                                                        (W - f)/8        Latency
 ==========================================================  ===============  ========
-Run spanning at most 28 symbols (clean header at a          0 or 1           13 or 14
-threshold of about 73 or more)
-Clean header at a threshold of 64 to 72 (run up to 32       up to 2          15
+Run spanning at most 24 symbols (clean header at a          0 or 1           13 or 14
+threshold of about 91 or more)
+Clean header at a threshold of 64 to 90 (run up to 32       up to 2          15
 symbols)
 Any threshold, run of up to 32 positions                    up to 4          17
 ==========================================================  ===============  ========
@@ -181,7 +181,7 @@ is placed inside the partitions (section 8).
 A window is read only while it is frozen, and a frozen window takes no write, so reads and writes never
 meet at the SRAM's single port. A release while a read is under way comes only with an abandoned search
 (interface specification, section 7.4) or with ``rst_dsp_n``, so the read that it overrides is never used.
-``acq_capture`` also counts the valid ``rx<k>`` symbols after the detection word, including the words still
+``acq_capture`` also counts the valid ``rx<k>`` words after the detection word, including the words still
 inside the partition, to form the 17-bit COARSE field (interface specification, section 7.3).
 
 3.3 Fine correlator
@@ -255,9 +255,11 @@ Every flop has a synchronous reset, because the ASAP7 scan flops have no asynchr
 holds one two-stage ``acq_sync`` per domain and the registers that distribute each reset, including
 ``rst_n`` to every partition. The divider register is never held in reset. The release of ``rst_dsp_n``
 only clears it, which can lengthen one ``clk_div2`` period to three ``clk_dsp`` cycles but never shortens
-one, so ``clk_div2`` runs while its domain is in reset. Every clock gate is open during reset. The
-reference registers and the held result have no reset. The outcome of each reset alone is given in the
-interface specification, section 3.
+one, so ``clk_div2`` runs while its domain is in reset. The ``clk_div2`` reset is also asserted straight
+from the ``clk_dsp`` synchronizer, so the result port stops at the first ``clk_div2`` edge at or after the
+fourth ``clk_dsp`` edge of a reset. Every clock gate is open during reset. The reference registers and the
+held result have no reset. The outcome of each reset alone is given in the interface specification,
+section 3.
 
 5 Clocking
 ==========
@@ -315,10 +317,9 @@ then launches into ``clk_div2`` flops whose clock is no later than its own. The 
 buffers are counted as domain crossings. In ``shift`` the bypass mux gives the ``clk_div2`` flops
 ``clk_dsp`` directly and the test mux ``u_clock.u_pclk_mux`` gives the ``pclk`` flops ``clk_dsp``.
 
-The insertion budget at SS is listed below. The totals were measured by the flat run of R11 as the late
-arrival with the 5% derate. The delay pads that hold the SRAM lead and the balance to the partition
-flops add about 200 ps, so ``clk_dsp`` misses the specification's 600 ps (660.1 ps at the latest
-partition flop), while ``clk_div2`` reaches 700.0 ps against 720 ps.
+The insertion budget at SS is listed below. The delay pads that hold the SRAM lead and the balance to the
+partition flops add to it. The insertion and skew measured by the flat run (``make flat-timing``, late
+arrival with the 5% derate) on the current layout are given in the README's table of targets and results.
 
 =======================================================  =========  ==========  ======================
 Segment                                                  clk_dsp    clk_div2    Measured
@@ -327,7 +328,7 @@ Pin to the centre of the H-tree                          120 ps     120 ps      
 H-tree to column driver                                  150 ps     none        measured
 Clock gate and bypass mux                                none       80 ps
 Partition pin to flop, top branch or clk_div2 tree       250 ps     320 ps      240 ps (R5)
-Total                                                    520 ps     520 ps      660.1, 700.0 ps (R11)
+Total                                                    520 ps     520 ps      README's table
 Specification's limit                                    600 ps     720 ps
 Margin                                                   80 ps      200 ps
 =======================================================  =========  ==========  ======================
@@ -355,7 +356,9 @@ at 2, and 27,550 cells and 4,238.3 um² (5,982 flops, SLVT 6.6%) at 4. ``METRIC_
 the specification's estimate of 25,000 cells among the synthesized counts, so it was set to 4 and the
 coarse resolution is 2 symbols. Note that the estimate is an as-placed figure. As placed, 2 positions a
 cycle gave about 26,000 cells (R2) and 4 gave 32,659 (R8), so 2 would have been nearer. The RTL stays at
-4, and the outline, the die and every routed figure below rest on it.
+4, and the outline, the die and every routed figure below rest on it. 4 is the only supported value. The
+counts at 1 and 2 (``make count``) serve this choice alone, and the figures of the interface
+specification, sections 4.3, 4.4 and 6.1, hold at 4 only.
 The outline was then sized from the synthesized area with the allowances listed below (R3).
 
 ==================================  ================  ================================
@@ -554,15 +557,16 @@ uncommon path holds the whole partition tree. The check at FF, with the flat 5% 
 
    slack = 0.95·(Lp + tcq + D) - 1.05·Ls - thold - U
 
-The terms are listed below. The SRAM figures come from its typical-only Liberty and are estimates. The top
-tree has not been built, so Ls is still the planned offset from Lp.
+The terms are listed below. The SRAM figures come from its typical-only Liberty and are estimates. Ls is
+the planned offset from Lp. The built tree's arrivals and the flat hold of the capture bus at FF are given
+in the README's table of targets and results and in the run records.
 
 =============================================================  =================  ===============
 Term                                                           Planned            Measured
 =============================================================  =================  ===============
 Lp, column driver to port register                             142.5 ps           130 to 144 ps
                                                                                   (R5, pin to flop)
-Ls, column driver to SRAM ``k`` (Lp - 33 ps)                   109.5 ps           not built
+Ls, column driver to SRAM ``k`` (Lp - 33 ps)                   109.5 ps           README's table
 tcq, port register clock to output (SDFHx1 LVT, about 2 fF)    33.8 ps
 thold, SRAM ``wd_in`` hold (estimate)                          50 ps
 U, hold uncertainty                                            10 ps
@@ -579,16 +583,17 @@ well, because it reaches the SRAM's write enable through the capture control in 
 same sum is smaller, so the FF figure binds.
 
 After the partition's clock tree and global route the capture ports meet this requirement at SS and FF
-with no hold cell (R5). The flat hold run at FF across both levels has not been built, so the check of
-this class in the whole design is still open.
+with no hold cell (R5). Across both levels this class is checked by the flat hold run at FF
+(``make flat-timing``), whose figure is in the README's table of targets and results.
 
 8.3 Hold-fix shares
 -------------------
 
 The remaining hold misses are repaired by the flow with a margin, and each hold buffer is classed by the
-endpoint that it fixes. Cells of both modes are counted together. The shares measured by ``make targets``
-on the final databases are listed below, against the specification's limits of 8% in the partition and
-10% at the top. The top repairs hold after its clock tree only (section 5).
+endpoint that it fixes. Cells of both modes are counted together. The shares that ``make targets``
+measured on the final databases of the runs named are listed below, against the specification's limits of
+8% in the partition and 10% at the top. The shares of the current layout are in the README's table of
+targets and results. The top repairs hold after its clock tree only (section 5).
 
 ==================================================  ==========  ============  ======  ==============
 Item                                                Level       Area          Share   Run
@@ -698,8 +703,8 @@ same netlists and stage reports as those runs and ``SIGNOFF PASS`` at both level
 12 RTL freeze
 =============
 
-RTL is frozen at commit c8e4b72, the last change to ``rtl/``. After it, an RTL change needs a reason from a
-report, a review or a failing test. The figures at freeze are listed below. Cell counts are those of the
+RTL is frozen at commit c8e4b72. Every later change to ``rtl/`` needs a reason from a report, a review or a
+failing test. The figures at freeze are listed below. Cell counts are those of the
 synthesized netlists of the flow at freeze, after the array mapping of commit 8b77620.
 
 =============================  =========================================  ==========================================
