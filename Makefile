@@ -380,6 +380,41 @@ $(PART_VIEWS) &: FORCE
 endif
 
 # ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+# The top's LEF abstract and one Liberty view a corner, each corner in a
+# session of its own, from the final database and its extraction. Each
+# session reads the partition's view and the SRAM's Liberty of its corner.
+# The SRAM has a typical view only, which every corner reads.
+.PHONY: top-views
+top-views:
+	@$(MAKE) --no-print-directory LEVEL=acq_top views
+
+ifeq ($(LEVEL),acq_top)
+SRAM_LIB        := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+PART_VIEW_DIR   ?= $(PART_DIR)
+TOP_VIEWS       := $(BUILD)/acq_top.lef $(foreach corner,ss tt ff,$(BUILD)/acq_top_$(corner).lib)
+TOP_VIEW_INPUTS := $(SRAM_LIB) $(foreach corner,ss tt ff,$(PART_VIEW_DIR)/acq_part_$(corner).lib)
+
+views: $(TOP_VIEWS)
+
+$(STAMPS)/views: $(BUILD)/6_final.odb $(TOP_VIEW_INPUTS) FORCE
+	@$(STAMP) $@ $(SETTINGS) -- $(SESSION) flow/final_views.tcl $(SDC_FUNC) $(BUILD)/6_final.odb \
+	  $(BUILD)/6_final.spef $(TOP_VIEW_INPUTS)
+
+$(TOP_VIEWS) &: $(STAMPS)/views | $(LIBS)
+	@mkdir -p $(LOGS)
+	@for corner in ss tt ff; do \
+	  tag=$$(echo $$corner | tr a-z A-Z); \
+	  echo "openroad flow/final_views.tcl ($(LEVEL), $$corner)"; \
+	  env CORNERS=$$corner VIEW_DIR=$(BUILD) VIEW_DB=$(BUILD)/6_final.odb VIEW_SPEF=$(BUILD)/6_final.spef \
+	    "EXTRA_LIBS_$$tag=$(SRAM_LIB) $(PART_VIEW_DIR)/acq_part_$$corner.lib" \
+	    $(OPENROAD) flow/final_views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -40 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+endif
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # The project's own hold of the placed design to the floorplan and scan

@@ -43,8 +43,9 @@ flat-timing:
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
-# A partition without its FF parasitics must stop the run, and skew and
-# insertion limits of 1 ps must fail both clk_dsp checks at SS.
+# A partition without its FF parasitics must stop the run, skew and
+# insertion limits of 1 ps must fail both clk_dsp checks at SS, and a
+# scan_en window of 1999 to 1 ps must fail both of its checks in shift.
 FLAT_FAULT := $(FLAT_BUILD)/fault
 
 flat-timing-fault:
@@ -67,3 +68,11 @@ flat-timing-fault:
 	  grep -q "^check insertion_clk_dsp: FAIL" $(FLAT_FAULT)/limits.log || \
 	  { echo "flat-timing-fault: the run failed, but not on the 1 ps limits"; exit 1; }
 	@echo "flat-timing-fault: 1 ps skew and insertion limits caught"
+	@if FLAT_MODE=shift FLAT_CORNER=SS FLAT_OUT=$(FLAT_FAULT)/scan_en FLAT_SCAN_EN_EARLY_PS=1999 \
+	    FLAT_SCAN_EN_LATE_PS=1 FLAT_PART_DIR=$(FLAT_PART) $(FLAT_RUN) > $(FLAT_FAULT)/scan_en.log 2>&1; then \
+	  echo "flat-timing-fault: the scan_en window of 1999 to 1 ps passed"; exit 1; \
+	fi
+	@grep -q "^check scan_en_early: FAIL" $(FLAT_FAULT)/scan_en.log && \
+	  grep -q "^check scan_en_late: FAIL" $(FLAT_FAULT)/scan_en.log || \
+	  { echo "flat-timing-fault: the run failed, but not on the scan_en window"; exit 1; }
+	@echo "flat-timing-fault: scan_en window of 1999 to 1 ps caught"

@@ -13,6 +13,7 @@ KEYS = [
     r"capture_hold_(wns_ps|violations)(_u_part\d)?",
     r"insertion_(clk_dsp|clk_div2|pclk)(_\w+)?_ps", r"skew_(clk_dsp|clk_div2|pclk)_ps",
     r"unconstrained_endpoints", r"unclocked_sinks", r"failures", r"status",
+    r"scan_en_u_part\d", r"scan_en_(early|late)_ps",
 ]
 
 
@@ -85,6 +86,10 @@ def main():
         mode, _, corner = session.partition(":")
         folder = arguments.build / f"{mode}_{corner}"
         figures, checks, inputs, session_faults = read_session(folder)
+        names = [check.split(" ")[0] for check in checks]
+        if mode == "shift" and not session_faults:
+            session_faults += [f"{folder}: no {name} check" for name in ("scan_en_early", "scan_en_late")
+                               if name not in names]
         sessions.append((mode, corner, figures, checks, inputs))
         faults += [f"{mode} {corner}: {fault}" for fault in session_faults]
 
@@ -134,6 +139,20 @@ def main():
               "constraints' derates. The targets apply to the functional mode at SS.", ""]
     lines += table(["Mode", "Corner", "Domain", "Sinks", "Min", "Mean", "Max", "Skew"], rows)
     lines.append("")
+
+    # Scan enable at the partition pins
+    rows = []
+    for mode, corner, figures, _, _ in sessions:
+        for index in range(8):
+            key = f"scan_en_u_part{index}"
+            if key in figures:
+                rows.append([mode, corner, f"u_part{index}", cell(figures, key, 0), cell(figures, key, 1),
+                             cell(figures, key, 2)])
+    if rows:
+        lines += ["The arrival of scan_en at each partition's pin, from the mean clock arrival at that",
+                  "partition's registers, is listed below. The partition's budget is 0 to 2,000 ps.", ""]
+        lines += table(["Mode", "Corner", "Partition", "Mean clock", "Earliest", "Latest"], rows)
+        lines.append("")
 
     # Checks
     failed = []

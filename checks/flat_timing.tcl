@@ -406,10 +406,11 @@ proc active_edge {vertex} {
   return $active
 }
 
-proc late_latencies {pin edge} {
+# The late (side max) or early (side min) latency of each clock at a pin
+proc clock_latencies {pin edge side} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
-  set paths [$vertex path_iterator $edge max]
+  set paths [$vertex path_iterator $edge $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
@@ -417,7 +418,7 @@ proc late_latencies {pin edge} {
     }
     set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
     set latency [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $source_edge]}]]
-    if {![dict exists $found $clock] || $latency > [dict get $found $clock]} {
+    if {![dict exists $found $clock] || [tcl::mathfunc::$side $latency [dict get $found $clock]] == $latency} {
       dict set found $clock $latency
     }
   }
@@ -446,7 +447,7 @@ foreach pin $sinks {
     set group sram
   }
   regexp {^(u_part\d+)/} $name -> group
-  set found [late_latencies $pin $edge]
+  set found [clock_latencies $pin $edge max]
   if {![dict size $found]} {
     lappend unclocked $name
   }
@@ -522,6 +523,116 @@ foreach partition $partitions {
 }
 verdict partition_sinks [expr {[lindex $counts 0] > 0 && [llength [lsort -unique $counts]] == 1}] \
   "clk_dsp sinks per partition: [join $counts { }]"
+
+# ----------------------------------------------------------------------------
+# Scan enable budget
+# ----------------------------------------------------------------------------
+# Every partition is built for scan_en at its pin within 0 to 2000 ps of the
+# mean clock arrival at its own registers, the midpoint of early and late
+# arrival as at_mean_arrival takes it. The pin is hierarchical and has no
+# timing node, so the latest arrival is read at the earliest of its loads
+# inside the partition and the earliest arrival at the driver in the top.
+# Both bound the arrival at the pin from the safe side.
+if {$mode eq "shift"} {
+  set scan_en_late_limit  [limit FLAT_SCAN_EN_LATE_PS 2000]
+  set scan_en_early_limit [setting FLAT_SCAN_EN_EARLY_PS 0]
+  if {![string is double -strict $scan_en_early_limit] || $scan_en_early_limit < 0} {
+    error "flat_timing: FLAT_SCAN_EN_EARLY_PS may only raise the limit of 0 ps, not set $scan_en_early_limit"
+  }
+
+  # The earliest over the pins of their early (side min) or late (side max)
+  # data arrival
+  proc earliest_arrival {pins side} {
+    set found ""
+    foreach pin $pins {
+      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+      if {$path eq "NULL" || [string match "* (clock *" [$path tag]]} {
+        continue
+      }
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {abs($arrival) < 1e9 && ($found eq "" || $arrival < $found)} {
+        set found $arrival
+      }
+    }
+    return $found
+  }
+
+  set channel [open $out_dir/scan_en.rpt w]
+  puts $channel "scan_en at each partition pin, from the mean clock arrival at its registers, $corner"
+  puts $channel [format "%-9s %12s %12s %12s %8s %8s" partition "mean clock" "earliest" "latest" drivers loads]
+  set scan_en_early ""
+  set scan_en_late ""
+  foreach partition $partitions {
+    set midpoints {}
+    foreach pin $sinks {
+      if {![string match $partition/* [get_full_name $pin]]} {
+        continue
+      }
+      set edge [active_edge [lindex [$pin vertices] 0]]
+      if {$edge eq ""} {
+        continue
+      }
+      set early [clock_latencies $pin $edge min]
+      set late  [clock_latencies $pin $edge max]
+      if {[dict exists $early clk_dsp] && [dict exists $late clk_dsp]} {
+        lappend midpoints [expr {([dict get $early clk_dsp] + [dict get $late clk_dsp]) / 2}]
+      }
+    }
+    if {![llength $midpoints]} {
+      error "flat_timing: no clk_dsp register in $partition for the scan_en reference"
+    }
+    set reference [expr {[tcl::mathop::+ {*}$midpoints] / [llength $midpoints]}]
+
+    set pin [get_pins -quiet $partition/scan_en]
+    if {[llength $pin] != 1} {
+      error "flat_timing: no pin $partition/scan_en"
+    }
+    set loads {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $partition/scan_en]] {
+      if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+        lappend loads $load
+      }
+    }
+    set outside [get_nets -quiet -of_objects $pin]
+    set drivers [lmap port [get_ports -quiet -of_objects $outside -filter "direction == input"] {
+      sta::get_port_pin $port
+    }]
+    foreach driver [get_pins -quiet -of_objects $outside] {
+      if {![get_property $driver is_hierarchical] && [get_property $driver direction] eq "output"} {
+        lappend drivers $driver
+      }
+    }
+    set earliest [earliest_arrival $drivers min]
+    set latest   [earliest_arrival $loads max]
+    if {$earliest eq "" || $latest eq ""} {
+      error "flat_timing: no scan_en arrival at $partition/scan_en ([llength $drivers] drivers, [llength $loads] loads)"
+    }
+    set earliest [expr {$earliest - $reference}]
+    set latest   [expr {$latest - $reference}]
+    figure scan_en_$partition "[ps $reference] [ps $earliest] [ps $latest]"
+    puts $channel [format "%-9s %12s %12s %12s %8d %8d" $partition [ps $reference] [ps $earliest] [ps $latest] \
+      [llength $drivers] [llength $loads]]
+    if {$scan_en_early eq "" || $earliest < [lindex $scan_en_early 0]} {
+      set scan_en_early [list $earliest $partition]
+    }
+    if {$scan_en_late eq "" || $latest > [lindex $scan_en_late 0]} {
+      set scan_en_late [list $latest $partition]
+    }
+  }
+  close $channel
+  lassign $scan_en_early earliest early_partition
+  lassign $scan_en_late latest late_partition
+  figure scan_en_early_ps [ps $earliest]
+  figure scan_en_late_ps  [ps $latest]
+  verdict scan_en_early [expr {$earliest >= $scan_en_early_limit}] \
+    "earliest [ps $earliest] ps at $early_partition/scan_en, limit $scan_en_early_limit ps"
+  verdict scan_en_late [expr {$latest <= $scan_en_late_limit}] \
+    "latest [ps $latest] ps at $late_partition/scan_en, limit $scan_en_late_limit ps"
+  report_checks -path_delay max -through [get_pins $late_partition/scan_en] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $out_dir/scan_en.rpt
+  report_checks -path_delay min -through [get_pins $early_partition/scan_en] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $out_dir/scan_en.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Verdict
