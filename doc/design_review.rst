@@ -448,3 +448,66 @@ some columns clock none and others clock flops of several subcarriers. The parti
 insertion (121.7 to 133.6 ps at SS) lies about 60 ps below the in-context tree, so the SRAM clock leads
 the partition port registers by 113 to 138 ps in the flat run rather than 60 ps. The view had no wires
 (CR-10); written with them, its SS insertion is 163.6 to 190.6 ps.
+
+4 Defects found after the freeze
+================================
+
+The cases below were found on the frozen RTL and its hand-off and were shown to fail. Each changed the RTL,
+constraints or flow, so both levels are laid out anew and signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AF-1
+     - One header on all eight subcarriers in the same cycles, thresholds 128, ``res_ready`` always
+       high. The eighth window waits for its own search and the seven before it, about 137,350 symbols,
+       and the 17-bit COARSE, which counted symbols, wrapped, so the result placed the header 131,072
+       symbols late.
+     - high
+     - COARSE counts words after the newest stored word. The symbols from the coarse centre to that word
+       are NEWEST + 63, so the header lies 8 x COARSE + NEWEST + 63 - FINE symbols back and the count
+       wraps after 2^20 symbols (interface specification, section 7.3).
+     - ``acq_top_tb +test=simultaneous`` and the COARSE check of every top run
+   * - AF-2
+     - A result offered on the port when ``rst_dsp_n`` falls. The ``clk_div2`` reset came three stages
+       after the ``clk_dsp`` one, so ``res_valid`` fell at edge 8 or 9, a result transferred at edges 5
+       and 7, and after a pulse of two or three edges a result could be accepted that never landed.
+     - high
+     - The ``clk_div2`` reset is also asserted from the ``clk_dsp`` synchronizer, from the first
+       ``clk_div2`` edge at or after the fourth ``clk_dsp`` edge, with the release unchanged. The
+       shortest pulse is two ``clk_dsp`` cycles (interface specification, section 3).
+     - ``acq_top_tb +test=reset_port``
+   * - AF-3
+     - Threshold 255 and six words of zero samples. Every position whose later half lies in the stretch
+       has ``P`` = ``R`` = 0 and passed as 0 >= 0, so a detection and a result followed at every
+       threshold.
+     - medium
+     - A position with ``R`` = 0 passes only threshold 0 (interface specification, section 4.2).
+     - ``acq_part_tb +test=zeros``
+   * - AF-4
+     - A clean header whose position at h - 10 passes alone beside the main run at h - 6 to h + 8. The
+       lone position was reported first and the window froze on a centre outside the fine search range
+       (7 of 7,600 headers in the partition bench over 100 seeds).
+     - high
+     - A run bridges one failing position and ends at two in a row, and a longer run replaces a waiting
+       detection decided before it is reported (interface specification, section 4.3).
+     - ``acq_part_tb +test=plateau``, and the fine-range check of every partition run
+   * - AF-5
+     - The top's shift constraints held ``scan_en`` at 1, so nothing timed its net to the partitions'
+       ``scan_en`` pins against the 0 to 2,000 ps that each partition's shift constraints assume.
+     - medium
+     - ``scan_en`` is timed as data in the shift mode with 0 to 1 ns at the pin, and the flat run checks
+       every partition pin against the partition's window.
+     - ``make flat-timing`` (scan_en checks), seen to fail on a planted 1,999 to 1 ps window
+   * - AF-6
+     - No view of ``acq_top`` was written for chip integration beyond its GDS, netlist and SPEF.
+     - medium
+     - ``make top-views`` writes the top's LEF abstract and one Liberty view a corner from its final
+       database, each corner in a session of its own.
+     - the new layout's final database

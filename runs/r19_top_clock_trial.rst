@@ -12,6 +12,8 @@ that pads each ``pclk`` and ``clk_div2`` leaf buffer toward the latest leaf in t
 each column's arrival set by its partition rather than by its latest group. The branch also sets the
 clock routing layers from M6. Its make run started from the floorplan, in a build folder of its own
 outside the checkout, and reached the ECO when the work session ended. It has no signed-off result.
+The branch and that build folder were kept only on the machine that ran them and are not in the
+repository, so the trial's scripts survive only as this description.
 
 1 Causes
 ========

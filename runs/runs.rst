@@ -61,6 +61,8 @@ R28   68918bf   acq_part  make signoff    +14.1     0.0        +3.0       0     
 R28   68918bf   acq_top   make signoff    +10.0     0.0        +5.8       0       0           5,332.9      r18_make_signoff.rst
 R29   (branch   acq_top   detailed route  n/a       n/a        n/a        n/a     26          n/a          r19_top_clock_trial.rst
       bf05bea)            (trial)
+R30   6b0f942   acq_part  whole signoff   +20.0     0.0        +4.0       0       0           5,217.1      r20_relayout_after_mends.rst
+R31   74437a6   acq_top   running         n/a       n/a        n/a        n/a     n/a         n/a          r20_relayout_after_mends.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -121,6 +123,10 @@ was stopped in the top's detailed route by the end of a work session, and was re
 clone at 68918bf, which changes only the slew stage and the README. Both levels rebuilt to the same
 netlist, DEF and stage reports as the builds signed off before (R27 and the partition at b9b2ef6), and
 both whole sign-off runs give ``SIGNOFF PASS``. Its figures are signoff's, read the same way.
-R29 is a trial of the top's tree stage on the branch ``clock-balance`` (bf05bea), not merged. Its make
-run reached the ECO; its DRC column counts the detailed route's violations, and its clock figures are
+R29 is a trial of the top's tree stage on the branch ``clock-balance`` (bf05bea), not merged. The branch
+was kept only in the checkout of the machine that ran it and is not in the repository; its record
+describes its changes. Its make run reached the ECO; its DRC column counts the detailed route's violations, and its clock figures are
 in its record.
+R30 and R31 lay both levels out again after the RTL mends of e58b013 and 6b0f942, in a clean clone with
+an empty build folder. R30's figures are signoff's, read the same way; its sign-off ran at 74437a6.
+R31 is the top's run on R30's views; its row is filled when it ends.

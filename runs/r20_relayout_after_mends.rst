@@ -1,0 +1,67 @@
+.. ============================================================================
+.. r20_relayout_after_mends.rst  R30 and R31, both levels after the RTL mends
+.. ============================================================================
+
+========================================================
+R30 and R31: both levels laid out after the RTL mends
+========================================================
+
+Cause
+=====
+
+Four defects of the frozen RTL (design review, section 4, AF-1 to AF-4) were mended in
+``acq_part_metric``, ``acq_part_plateau``, ``acq_capture`` and ``acq_reset`` (e58b013, 6b0f942), and the
+top's shift constraints now time ``scan_en`` (e99d3b7, AF-5). Every stage of both levels depends on them,
+so both were laid out again from an empty build folder in a clean clone of the repository, outside the
+working checkout. The partition is R30 and the top is R31.
+
+R30, the partition
+==================
+
+The partition ran ``make LEVEL=acq_part THREADS=4 final views`` at 6b0f942. A top make started with
+``THREADS=8`` then rebuilt the partition's first stages through its sub-make, since the thread count is
+part of every stamp. It was stopped in the global route, and the partition was run again at 4 threads
+from synthesis. That global route database differed from the first one, so the detailed route and the
+later stages ran again; the final figures are the same as those of the first pass. The partition's
+stage scripts do not change between 6b0f942 and 74437a6, at which its sign-off ran in the clone with the
+benches of b44845a.
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_part: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels,
+   goals, faults
+   setup/func/SS   0.01998 ns (at least 0), u_products.sym_r[0][1]_reg/QN to part_r[44]_reg/D
+   hold/func/SS    0.022958 ns (at least 0), cfg_thresh[6] to thresh[6]_reg/D
+   drop/VDD        0.51587 % (at most 0.8)
+   drop/VSS        0.58683 % (at most 0.8)
+   lines           99.115 % (at least 90), 224 of 226 covered; not rtl/acq_part_plateau.sv:72, :73
+   all             100 % (at least 85), 30 of 30 caught
+
+The comparison with the last partition signed off on the RTL before the mends is listed below.
+
+=================================  ========================  ========================
+Figure                             R28 (68918bf)             R30 (6b0f942)
+=================================  ========================  ========================
+Synthesized cells                  27,566                    28,076
+Placed cells with taps             32,659                    33,141
+Utilization                        56.2%                     56.72%
+SLVT share                         7.7%                      7.57%
+Setup at SS (sign-off)             +14.1 ps                  +19.98 ps
+Hold at FF (sign-off)              +3.0 ps                   +4.0 ps
+Static drop VDD / VSS              0.47% / 0.50%             0.516% / 0.587%
+Hold-fix share (``make targets``)  0.35%                     0.376%
+=================================  ========================  ========================
+
+The lock check was not applicable in the clone, which had no locked limits beside it. ``make targets
+LEVEL=acq_part`` passes in the clone (utilization 56.72%, SLVT 7.57%, hold-fix 0.376%). The partition's
+two uncovered lines are the saturation of a run after a bridged gap at 32 positions, which no bench run
+reaches.
+
+R31, the top
+============
+
+The top runs ``make LEVEL=acq_top THREADS=4 final`` in the same clone from its floorplan at 74437a6, on
+R30's views. Its placement stage builds the ``scan_en`` net as a chain of buffers, which on a placed top
+outside make reached the outer partitions' pins about 1.7 ns after the port at SS, so with the 1 ns
+allowed at the pin the flat run's ``scan_en`` check is expected to miss the partitions' 2 ns window
+there. The run had not reached its detailed route when this record was written.

@@ -9,26 +9,22 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R27 (commit 9228541). `make final LEVEL=acq_top` writes it as
-`build/acq_top/reports/layout.png`, from which it was copied.
+The picture is the routed top of run R27 (commit 9228541), on the RTL before the mends below. `make
+final LEVEL=acq_top` writes it as `build/acq_top/reports/layout.png`, from which it was copied.
 
-Both levels give `SIGNOFF PASS` in a whole sign-off run. The partition: R8, and again with the same
-figures in R16, R20, R24 and R25, the last on its GDS written again at b9b2ef6. The top: R27 (commit
-9228541, run at 050adc9), 29 checks passed, with setup +9.95 ps at SS and hold +5.76 ps at FF in both
-modes, no slew or capacitance pin over its limit, and clocks, routing, DRC, LVS and IR passing
-(`runs/r17_top_over_macro_route.rst`). `make signoff` in a clean clone (R28, at 68918bf) rebuilt both
-levels to the same netlists, DEF and stage reports, and gave `SIGNOFF PASS` at both levels again
-(`runs/r18_make_signoff.rst`).
+The RTL changed after its freeze to mend four defects (commits e58b013 and 6b0f942, listed in
+`doc/design_review.rst`, section 4): COARSE wrapped for the last of eight windows frozen together, the
+`rst_dsp_n` assertion reached the result port up to nine `clk_dsp` edges late, a stretch of zero samples
+passed every threshold, and a plateau split at its edge gave a centre outside the fine search. The top's
+shift constraints now time `scan_en` (e99d3b7). Both levels are therefore laid out anew from a clean
+clone: the partition as R30, the top as R31.
 
-R27 ran the top from its post-route ECO on R26's detailed route. An ECO session that leaves a figure of
-its own mode and corner worse and none better now writes its input unchanged, which discarded the two
-sessions that had taken R26's setup from +9.8 to -79.4 ps. The slew stage routes a long net whose
-midpoint lies over a partition across it on M7: the net from `rx5_valid`, which ran 187 um on M3 in the
-free strip at the edge of `u_part4` in R26, now runs on M7 (CR-21).
-
-Still open, as listed in `signoff/pending` and below: the clock-tree targets of the flat run
-(`clk_dsp` insertion 653.6 ps against 600, skew over 100 ps in all three domains), the split plateau
-and CR-1.
+- Partition: R30 is routed to GDS at 6b0f942 (flow at 74437a6, whose changes since do not touch the
+  partition's stages). A whole sign-off run gives `SIGNOFF PASS`, 26 checks, with setup +19.98 ps at
+  SS and hold +4.0 ps at FF (`runs/r20_relayout_after_mends.rst`).
+- Top: R31 is running from its floorplan at 74437a6, and the top is not signed off on the current RTL.
+  R27 and R28 signed off the top built from the RTL before the mends (`SIGNOFF PASS`, 29 checks in
+  R27, 30 with the lock in R28), and their figures below describe that design only.
 
 ## Documents
 
@@ -62,7 +58,9 @@ is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
-`make final LEVEL=acq_top`. `make signoff` rebuilds both levels to GDS and runs `signoff` and the own
+`make final LEVEL=acq_top`, `make top-views` (the top's LEF and one Liberty view a corner, not yet run on
+a final top). The thread count is part of every stage's stamp, so runs that are to share stages use the
+same `THREADS`. `make signoff` rebuilds both levels to GDS and runs `signoff` and the own
 checks; it takes about 7 hours in series. R28 ran it in a clean clone with an empty build folder, stopped
 once by the end of a work session and resumed in the same clone (`runs/r18_make_signoff.rst`). While the
 flat run misses its clock targets (pending row `clock_tree_levels`), `make signoff` ends with an error;
@@ -72,7 +70,7 @@ its own checks keep going past a failing one (`make -k`, added after R28). The o
 |---|---|---|
 | `make targets LEVEL=...` | utilization, channels, keep-out, SLVT share, hold-fix share by class | `make targets-faults` |
 | `make ir-sum` | the two levels' static drops added per rail, from their sign-off reports | `make ir-sum-fault` |
-| `make flat-timing` | flat OpenSTA timing of both levels' final netlists and SPEF, func and shift, SS and FF, skew and insertion per domain | `make flat-timing-fault` |
+| `make flat-timing` | flat OpenSTA timing of both levels' final netlists and SPEF, func and shift, SS and FF, skew and insertion per domain, and in shift the arrival of `scan_en` at every partition pin against the partition's window | `make flat-timing-fault` |
 | `make four-state` | Icarus four-state simulation, no unknown control output after reset | `make four-state-fault` |
 | `make proof` | k-induction proof that the read select never changes at the edge before a read register load, the reason for its multicycle path | `make proof-fault` |
 | `make proof-reference` | k-induction proof that no reference word changes while the fine correlator's synchronized enable, search, held result or busy flag is high, the reason for the reference words' bounded crossing with no hold check | `make proof-reference-fault` |
@@ -82,72 +80,86 @@ its own checks keep going past a failing one (`make -k`, added after R28). The o
 
 Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Timing is at SS, 0.63 V,
 100 C with 5% OCV and the specification's uncertainties, and hold also at FF. Figures that rest on the
-partition's abstract or on the SRAM's typical-only model are estimates.
+partition's abstract or on the SRAM's typical-only model are estimates. The top's layout figures come
+from R27, built from the RTL before the mends of e58b013 and 6b0f942; R31 lays out the current top and
+is still running, so the top's rows describe that earlier design and its state is open until R31 is
+signed off.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
-| Throughput | 64 symbols a cycle | 64.00 | top bench `+test=workload`, c8e4b72 | met |
-| Detection latency | at most 20 `clk_dsp` cycles | 14 | top bench `+test=workload`, c8e4b72 | met |
-| Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, c8e4b72 | met |
-| Partition cells | about 25,000 | 27,566 at `METRIC_POS` 4 | R8, 8b77620 | chosen nearest |
-| Top cells | about 17,000 (ceiling 34,000) | 31,616 synthesized | R11, ab5dde8 | 86% over estimate |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R8, 8b77620; again R20, 8f2bf02, with R25, b9b2ef6, and in R28, 68918bf (`make signoff`) | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed (R26: `SIGNOFF OPEN`, slack and electrical open) | R27, 9228541 (run at 050adc9); again R28, 68918bf (`make signoff`, 30 checks with the lock) | met |
-| Partition setup and hold | no violation, both modes, SS and FF | +14.1 ps, +3.0 ps (signoff) | R8, 8b77620 | met |
-| Top setup and hold | no violation, both modes, SS and FF | setup +9.95 ps at SS (+220.3 TT, +287.8 FF), hold +5.76 ps at FF in shift, +6.0 ps in func (signoff, on the partition's views with wires; R26: setup -78.98 ps) | R27, 9228541 | met |
-| Hold in every mode and corner, flat | no violation | func SS +11.4 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps, every shift sink timed; capture bus +24.8 ps at FF (estimate); flat setup +10.0 ps at SS | R27, 9228541 (`make flat-timing`) | met |
-| Top routing | no overflow, no violation | global route 0 overflow; 3 router violations after the detailed route (R26's), none after the last ECO route and the slew stage; sign-off's routing check passes; LVS and DRC pass | R27, 9228541 | met |
-| Utilization, partition | 58% | 56.2% routed | R8, 8b77620 | met |
-| Utilization, top | 52% | 49.74% routed | R27, 9228541 | met |
-| Channels | at most 12 um | 3.186 um | R27, 9228541 | met |
-| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R27, 9228541 | met |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | 653.6 ps at a partition entry latch, partitions' flops up to 600.3 ps (`u_part5`); 645.3 ps (flat, late arrival at SS, on R26's tree; R25 619.9 and 597.8) | R27, 9228541 | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 511.8 (the partitions' means 38 apart; the divider register is clocked early by design), `clk_div2` 118.4 to a lockup latch, `pclk` 159.7 ps (flat, SS, on R26's tree; R25 530.5, 127.2, 109.4) | R27, 9228541 | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.35%, top 3.59% (both modes) after routing and the ECO | R8, R27 (9228541) | met |
-| SLVT share | at most 35% per level | partition 7.7%, top 4.65% | R8, R27 (9228541) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.47% VDD, 0.50% VSS; top 1.11% VDD, 0.82% VSS; sum 1.585% and 1.319% (`make ir-sum`) | R8, R27 (9228541) | met |
-| Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | R8, c8e4b72 | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 16/20 | `signoff --only mutants`, partition 350ec96, top 385de29 | met |
+| Throughput | 64 symbols a cycle | 64.00 | top bench `+test=workload`, b44845a | met |
+| Detection latency | at most 20 `clk_dsp` cycles | 14 (partition bench 15) | top bench `+test=workload`, b44845a | met |
+| Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, b44845a | met |
+| Partition cells | about 25,000 | 28,076 synthesized at `METRIC_POS` 4 | R30, 6b0f942 | chosen nearest |
+| Top cells | about 17,000 (ceiling 34,000) | 31,340 synthesized | R31, 74437a6 | 84% over estimate |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R30, 6b0f942 (sign-off at 74437a6) | met |
+| Top sign-off | `SIGNOFF PASS` | not run on the current RTL (R31 running); on the RTL before the mends `SIGNOFF PASS`, 29 checks (R27), 30 with the lock (R28) | R27, 9228541; R28, 68918bf | open |
+| Partition setup and hold | no violation, both modes, SS and FF | +19.98 ps, +4.0 ps (signoff) | R30, 6b0f942 | met |
+| Top setup and hold | no violation, both modes, SS and FF | before the mends: setup +9.95 ps at SS (+220.3 TT, +287.8 FF), hold +5.76 ps at FF in shift, +6.0 ps in func (signoff) | R27, 9228541 | open (R31) |
+| Hold in every mode and corner, flat | no violation | before the mends: func SS +11.4 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps; capture bus +24.8 ps at FF (estimate); flat setup +10.0 ps at SS | R27, 9228541 (`make flat-timing`) | open (R31) |
+| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | not yet measured on a layout; about 2.7 ns at SS at the outer partitions on a placed top outside make, from the 1 ns at the pin and a chain of 27 buffers | outside make, 74437a6 | open (R31) |
+| Top routing | no overflow, no violation | before the mends: global route 0 overflow; sign-off's routing check, LVS and DRC pass | R27, 9228541 | open (R31) |
+| Utilization, partition | 58% | 56.72% routed | R30, 6b0f942 | met |
+| Utilization, top | 52% | before the mends: 49.74% routed | R27, 9228541 | open (R31) |
+| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R27, 9228541 | met |
+| Keep-out free of cells and M1 to M7 | none inside | before the mends: no cell, macro, signal, special or pin shape | R27, 9228541 | open (R31) |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | before the mends: 653.6 ps at a partition entry latch, partitions' flops up to 600.3 ps (flat, late arrival at SS) | R27, 9228541 | `clk_dsp` missed |
+| Skew | 100 ps per domain | before the mends: `clk_dsp` 511.8 (the divider register is clocked early by design), `clk_div2` 118.4, `pclk` 159.7 ps (flat, SS) | R27, 9228541 | missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.376%; top before the mends 3.59% (both modes) | R30 (6b0f942), R27 (9228541) | partition met, top open (R31) |
+| SLVT share | at most 35% per level | partition 7.57%; top before the mends 4.65% | R30 (6b0f942), R27 (9228541) | partition met, top open (R31) |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.516% VDD, 0.587% VSS; top before the mends 1.11% VDD, 0.82% VSS | R30 (6b0f942), R27 (9228541) | partition met, top and sum open (R31) |
+| Coverage | 90% lines and branches | partition 99.1/97.4%, top 100/99.5% | `signoff --only coverage`, b44845a | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 28/30, 16/20 | `signoff --only mutants`, b44845a | met, six top survivors without a test |
 
 ## RTL freeze
 
-RTL is frozen at commit c8e4b72. At freeze the partition synthesizes to 27,566 cells (4,237 um²) and the
+RTL was frozen at commit c8e4b72. At freeze the partition synthesized to 27,566 cells (4,237 um²) and the
 top to 31,616 cells (4,112 um²). The partition's die is 52.974 x 185.220 um with a core of 50.814 x
-183.060 um, and the top's die was 459.918 x 249.210 um with a core of 457.758 x 247.050 um. The band
-under the SRAMs was widened after freeze (R15), so the top's die is now 459.918 x 253.800 um. After
-freeze an RTL change needs a reason from a report, a review or a failing test.
+183.060 um. The top's die was 459.918 x 249.210 um at freeze and is 459.918 x 253.800 um since the band
+under the SRAMs was widened (R15). After freeze an RTL change needs a reason from a report, a review or
+a failing test. The changes since are e58b013 and 6b0f942, for the four defects of the design review,
+section 4, each with a bench test that fails before them. The partition now synthesizes to 28,076 cells
+and the top to 31,340.
 
 ## Closed and open
 
-Closed: the specification and review table, with the review of the eight changes since the plan
-(`doc/design_review.rst`, section 3); the reference models; the RTL of both levels, now frozen; both
-benches with coverage and mutants passing, the top bench checking from its ports that the reference words
-hold still while the correlator may be enabled, and a proof of the same at the correlator's own
-synchronized enable (`make proof-reference`); the four-state and scan shift simulations; the constraints
-of both levels in both modes; the partition, which gives `SIGNOFF PASS` in a whole run (R8, R16, R20, R24,
-R25); the top, which gives `SIGNOFF PASS` in a whole run (R27), with its one long net across the
-partition row that the last ECO sessions had left behind a BUFx2 on M3 now routed on M7, and ECO
-sessions that make their own figures worse discarded (CR-21);
-the top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
+Closed on the current RTL: the four defects of the design review, section 4 (AF-1 to AF-4), each mended
+with a bench test that fails on the RTL before the mend (`+test=simultaneous`, `+test=reset_port`,
+`+test=zeros`, `+test=plateau`), the split plateau among them; the specifications' statements of the
+mended rules and the gaps of the interface specification; `scan_en` timed in the top's shift
+constraints and ECO, with a flat check of the partitions' window; a make target for the top's LEF and
+Liberty views (`make top-views`); the partition, laid out again and signed off (R30, `SIGNOFF PASS`).
+
+Closed on the RTL before the mends, and to be shown again on R31: the top, which gave `SIGNOFF PASS`
+in a whole run (R27) and in `make signoff` from a clean clone (R28), with its one long net across the
+partition row routed on M7 and ECO sessions that make their own figures worse discarded (CR-21); the
+top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
 route in both modes, the `pclk` mux kept whole and the clock network dont-touch from the tree stage on
-(R23), with every clock sink within 20 um of its leaf buffer, which keeps clock slew at TT to 42.9 ps
-(R26, R27); a converged top placement and a global route with no overflow (R15 to R27); the top's detailed
-route and ECO routes, which pass sign-off's routing check (R19, R23 to R27), with its keep-out free of
-cells and shapes; a post-route ECO, one corner and mode a session, that keeps off the clock network and
-repairs slew only where the extraction misses, with a last FF hold stage, after which sign-off and the
-flat run meet hold in both modes at every corner (R21, R23 to R27); sign-off's setup at every corner
-(R24, R25, R27), with estimates before the detailed route correlated to the extraction, and flat setup
-(R27); sign-off's slew and capacitance limits (R25, R27); the partition's timing views written with its
-extracted wires, on which sign-off and flat timing agree (R26, R27); port-register skew (R23 to R27);
-the top's equivalence, RTL, crossing, DRC and LVS checks; the utilization, channel, keep-out, SLVT and
-hold-fix targets at both levels (R8, R27); the top's static IR drop (1.11% on VDD and 0.82% on VSS in
-R27 against 1.2%, with M5 straps every 5.4 um) and the two levels' sum (1.585% and 1.319% in R27);
-`make signoff` in a clean clone, which rebuilt both levels to the same netlists and stage reports and
-signed both off again (R28).
+(R23), every clock sink within 20 um of its leaf buffer (R26, R27); a converged top placement and a
+global route with no overflow (R15 to R27); the top's detailed route and ECO routes, which pass
+sign-off's routing check, with its keep-out free of cells and shapes; a post-route ECO, one corner and
+mode a session, with a last FF hold stage, after which sign-off and the flat run met hold in both modes
+at every corner (R21, R23 to R27); sign-off's setup at every corner and flat setup (R27); sign-off's
+slew and capacitance limits (R25, R27); port-register skew (R23 to R27); the top's equivalence, RTL,
+crossing, DRC and LVS checks; the top's utilization, channel, keep-out, SLVT and hold-fix targets
+(R27); the top's static IR drop and the two levels' sum (1.585% and 1.319% in R27).
 
 Open:
 
-- flat run of R27, on R26's clock tree: `clk_dsp` insertion 653.6 ps at `lockup_30_157`, the entry
+- the top on the current RTL: R31 runs from its floorplan on R30's views, and the top is not signed
+  off until it ends and a whole sign-off run passes. Its flat run, four-state and scan shift
+  simulations, `make targets`, `make ir-sum` and `make top-views` wait for it;
+- `scan_en` at the partitions' pins: the top's placement builds its net as a chain of buffers (27
+  deep to `u_part0` on a placed top outside make), which at SS puts the outer partitions' pins about
+  1.7 ns after the port, so with the 1 ns allowed at the pin the flat check is expected to miss the
+  partitions' 2 ns window until the net is built as a tree;
+- six mutants of the top's draws survive with no test yet (the partition's delay-line clear with the
+  enable stuck at 1, `wait_len[0]` inverted, the fine fetch's clear stuck at 0, the plateau's
+  `word_count[2]` stuck at 1, the plateau's `valid_in` stuck at 1 in the run update, and
+  `cfg_enable_q[7]` stuck at 1). The bars are met (28/30, 16/20). The replacement of a waiting
+  detection by a longer run and the rule for two runs that end in one word have no directed test, and
+  the partition's coverage misses the saturation of a run after a bridged gap;
+- on the RTL before the mends, the flat run of R27, on R26's clock tree: `clk_dsp` insertion 653.6 ps at `lockup_30_157`, the entry
   latch of chain 30 into `u_part7`, against 600, with the partitions' flops at 541.6 to 600.3 ps;
   `clk_dsp` skew 511.8 ps, since the divider register is clocked early by design (141.8 ps);
   `clk_div2` skew 118.4 ps to the lockup latch `lockup_27_132` and `pclk` skew 159.7 ps to
@@ -159,8 +171,8 @@ Open:
   builder's `pclk` and `clk_div2` leaves spread over 116 and 48 ps at the tree stage. A reroute of the
   ten long nets of the hand-built tree on M6 and M7 only, outside make on R27's database, put the
   partition pins at 345.2 to 373.9 ps, so the layers alone do not close the insertion target;
-- a trial of the top's tree (R29, `runs/r19_top_clock_trial.rst`) is on the branch `clock-balance`, not
-  merged and not signed off: pads made
+- a trial of the top's tree (R29, `runs/r19_top_clock_trial.rst`) ran on the branch `clock-balance`,
+  which was kept only on the machine that ran it and is not in the repository: pads made
   of two equal inverters, set in a line, each `pclk` and `clk_div2` leaf padded to the latest, and the
   partition's arrival setting each column (1,791 pads of two inverters; R27: 133 BUFx4). Its make run
   on R27's placement reached the detailed route. On an extraction of that route outside make (SS,
@@ -184,20 +196,12 @@ Open:
   the last routed session leaves; it did no work in any of these runs;
 - capture flops are assigned to column branches by where they are placed, not by subcarrier;
 - the `pclk` tree's gated branches are not balanced with its free branch;
-- flat timing in shift mode: until R26 the 1,024 reference registers behind the `pclk` clock gates
-  were untimed there, because with the test enable held at 1 OpenSTA disables the gate cell's only
-  rising CLK to GCLK arc. `checks/flat_timing.tcl` reads copies of the SEQ libraries with the
-  condition on the falling arc removed, and R26's run times every shift sink. The flow's own shift
-  sessions read the kit's libraries as shipped, so its shift hold repair still does not see those
-  registers; sign-off times them and meets hold there;
-- a header whose plateau splits at its edge can give a detection 11 symbols off, outside the fine
-  search (7 of 7,600 headers in the partition bench over 100 seeds);
-- the top's surviving mutants (one in the draw of 30, four in the control draw) change nothing at the
-  top's ports. Two are redundant clears (the partition's delay line at the enable, whose stale sums
-  leave the history exactly, and the fine fetch's capture flag, which the next start resets before any
-  use). The other three only change positions whose window straddles a partition's enable, and a
-  detection there comes long before the 64th word that a freeze needs. The partition bench catches
-  those three at its own ports;
+- flat timing in shift mode: `checks/flat_timing.tcl` reads copies of the SEQ libraries with the
+  condition on the clock gate's falling arc removed, because with the gate's test enable held at 1
+  OpenSTA disables its only rising CLK to GCLK arc and left the 1,024 reference registers untimed
+  until R26. The shift constraints now leave `scan_en`, the gates' test enable, free, so the flow's own
+  shift sessions time those registers with the kit's libraries as shipped too; R31 is the first run
+  to do so;
 - the reference words' write lock holds after an APB reset only through the clock ratio. The reset
   also clears the busy synchronizer, so a write can complete two `pclk` edges after it. The proof
   assumes at least two `clk_div2` edges between `pclk` edges, and fails with one, so the margin at the
