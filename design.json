@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 27,
     "plusargs": [
       "+test=workload",
       "+test=swapconj",

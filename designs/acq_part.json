@@ -42,7 +42,10 @@
       "+test=highthresh",
       "+test=boundary",
       "+test=zeros",
-      "+test=plateau"
+      "+test=plateau",
+      "+test=replace",
+      "+test=sameword",
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,6 +35,32 @@ package acq_detect_model;
     return left >= right;
   endfunction
 
+  // Whether position d of a list of symbols ({Y I, Y Q, X I, X Q} each) is
+  // above the threshold
+  function automatic bit position_passes(logic [31:0] symbols[$], int d, int thresh);
+    int a_re;
+    int a_im;
+    int b_re;
+    int b_im;
+    int p_re;
+    int p_im;
+    int r;
+    p_re = 0;
+    p_im = 0;
+    r    = 0;
+    for (int k = 0; k < HALF; k++)
+      for (int p = 0; p < 2; p++) begin
+        a_re = truncate4(symbols[d + k][16 * p + 8 +: 8]);
+        a_im = truncate4(symbols[d + k][16 * p +: 8]);
+        b_re = truncate4(symbols[d + k + HALF][16 * p + 8 +: 8]);
+        b_im = truncate4(symbols[d + k + HALF][16 * p +: 8]);
+        p_re += a_re * b_re + a_im * b_im;
+        p_im += a_re * b_im - a_im * b_re;
+        r    += b_re * b_re + b_im * b_im;
+      end
+    return above_threshold(p_re, p_im, r, thresh);
+  endfunction
+
   // One detection: the run from first to last, its centre, and the cycle in
   // which the word that ended the run was sampled on rx_data.
   typedef struct packed {

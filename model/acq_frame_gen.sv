@@ -289,6 +289,65 @@ package acq_frame_gen;
   endfunction
 
   // ==========================================================================
+  // Runs placed by sign patterns
+  // ==========================================================================
+
+  localparam int PATTERN_THRESH = 200;
+
+  typedef int sign_list_t[$];
+
+  // Symbol 32 + r of a pattern is symbol r times signs[r], and every component
+  // truncates to +4 or -4, so all symbols have the same energy E. A position
+  // whose first half starts at pattern symbol r has P = E times the sum of
+  // signs[r] to signs[r + 31] and R = 32 E. At thresholds 197 to 225 it passes
+  // with one minus sign or none in that sum, and fails with two.
+  function automatic acq_frame build_signed(acq_reference reference, acq_channel channel, int lead,
+                                            sign_list_t signs, int tail);
+    acq_frame frame;
+    acq_frame data;
+    int       level[$];
+    int       length;
+    length = SEQUENCE_LENGTH + signs.size();
+    for (int n = 0; n < length; n++)
+      for (int c = 0; c < 4; c++)
+        if (n < SEQUENCE_LENGTH)
+          level.push_back(random_percent(50) ? 4 : -4);
+        else
+          level.push_back(signs[n - SEQUENCE_LENGTH] * level[4 * (n - SEQUENCE_LENGTH) + c]);
+
+    frame               = build_frame(reference, channel, lead, 0, 0);
+    frame.header_start  = frame.length();
+    frame.header_length = length;
+    for (int n = 0; n < length; n++)
+      frame.symbols.push_back(pack_symbol(8'(16 * level[4 * n] + random_range(0, 15)),
+                                          8'(16 * level[4 * n + 1] + random_range(0, 15)),
+                                          8'(16 * level[4 * n + 2] + random_range(0, 15)),
+                                          8'(16 * level[4 * n + 3] + random_range(0, 15))));
+    data = build_frame(reference, channel, tail, 0, 0);
+    foreach (data.symbols[n])
+      frame.symbols.push_back(data.symbols[n]);
+    return frame;
+  endfunction
+
+  // Signs whose passing positions are exactly the stretches first[s] to
+  // last[s] (pattern symbols, even, the first at 8). Eight minus signs at
+  // each end stop the outer positions. A gap from position a to b gets minus
+  // signs at b and a + 31, which only the positions from a to b hold
+  // together, so a gap must be shorter than 16 positions.
+  function automatic sign_list_t stretch_signs(int first[$], int last[$]);
+    sign_list_t signs;
+    int         final_last;
+    final_last = last[last.size() - 1];
+    for (int r = 0; r < final_last + 40; r++)
+      signs.push_back((r < 8 || r >= final_last + 32) ? -1 : 1);
+    for (int s = 1; s < first.size(); s++) begin
+      signs[first[s] - 2]     = -1;
+      signs[last[s - 1] + 33] = -1;
+    end
+    return signs;
+  endfunction
+
+  // ==========================================================================
   // Stream of words
   // ==========================================================================
 

@@ -1090,6 +1090,163 @@ module acq_part_tb;
   endtask
 
   // ==========================================================================
+  // Runs placed by sign patterns
+  // ==========================================================================
+
+  // Pattern whose positions pass exactly on the given stretches, from 40
+  // symbols before it to 40 after
+  function automatic acq_frame stretch_frame(int lead, int first[$], int last[$], int tail);
+    acq_frame   frame;
+    sign_list_t signs;
+    bit         wanted;
+    bit         match;
+    signs = stretch_signs(first, last);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      frame = build_signed(reference, channel, lead, signs, tail);
+      match = 1;
+      for (int r = -40; r < signs.size() + 40 && match; r += STEP) begin
+        wanted = 0;
+        foreach (first[s])
+          if (r >= first[s] && r <= last[s])
+            wanted = 1;
+        if (frame_passes(frame, lead + r, PATTERN_THRESH) != wanted)
+          match = 0;
+      end
+      if (match)
+        return frame;
+    end
+    fail($sformatf("no pattern passes exactly on the stretches %p to %p", first, last));
+    return frame;
+  endfunction
+
+  // Expects one detection of the run from first to last of the pattern that
+  // starts at stream symbol start, or none
+  function automatic void expect_run(int start, int first, int last, int expectation);
+    acq_frame marker;
+    marker               = new();
+    marker.header_start  = start + (first + last) / 2;
+    marker.header_length = 1;
+    add_header(marker, 0, expectation, 0, 0, expectation == EXPECT_DETECT && last - first <= 24, 0);
+  endfunction
+
+  // A run of length_a positions, failing positions, then a run of length_b.
+  // On a continuous stream the second run is decided no later than the cycle
+  // in which the first is reported when the word of its symbol L + 2S + 63
+  // comes at most one word after the first run's detection word. It then
+  // replaces the first if it is longer and is discarded if not. Otherwise
+  // both detect.
+  function automatic void send_pair(int length_a, int failing, int length_b, int residue);
+    acq_frame frame;
+    int       lead;
+    int       start;
+    int       last_a;
+    int       first_b;
+    int       last_b;
+    int       end_b;
+    int       report_a;
+    last_a  = 8 + STEP * (length_a - 1);
+    first_b = last_a + STEP * (failing + 1);
+    last_b  = first_b + STEP * (length_b - 1);
+    lead    = aligned_lead(80, 160, residue);
+    frame   = stretch_frame(lead, '{8, first_b}, '{last_a, last_b}, 100);
+    start   = stream.push_frame(frame, reference.amplitude) + lead;
+
+    end_b    = (start + last_b + 2 * STEP + 63) / WORD_SYMBOLS;
+    report_a = (start + last_a + 2 * STEP + 63) / WORD_SYMBOLS - 1;
+    if (WORD_SYMBOLS * report_a - (start + (8 + last_a) / 2) < DET_POS_MIN)
+      report_a = (start + (8 + last_a) / 2 + DET_POS_MIN + WORD_SYMBOLS - 1) / WORD_SYMBOLS;
+    if (verbose)
+      $display("NOTE runs of %0d and %0d positions at %0d: second ends in word %0d, first reported with word %0d",
+               length_a, length_b, start + 8, end_b, report_a);
+    if (end_b > report_a + 1) begin
+      expect_run(start, 8, last_a, EXPECT_DETECT);
+      expect_run(start, first_b, last_b, EXPECT_DETECT);
+    end else begin
+      expect_run(start, 8, last_a, length_b > length_a ? EXPECT_NONE : EXPECT_DETECT);
+      expect_run(start, first_b, last_b, length_b > length_a ? EXPECT_DETECT : EXPECT_NONE);
+    end
+  endfunction
+
+  // Pairs of runs at threshold 200, each at every even alignment. The
+  // lengths 2 and 3 and the equal lengths 3 and 3 tell a stored length from
+  // one that is off by one in either direction.
+  task automatic test_replace();
+    int pairs[7][3] = '{'{2, 2, 3}, '{3, 2, 3}, '{1, 2, 2}, '{3, 2, 4}, '{2, 2, 2}, '{2, 6, 3}, '{1, 7, 1}};
+
+    strays_allowed = 0;
+    stream_on      = 1;
+    next_thresh    = PATTERN_THRESH;
+    next_enable    = 0;
+    reset_sequence();
+    enable_cycle(2, PATTERN_THRESH);
+    foreach (pairs[p])
+      for (int residue = 0; residue < 8; residue += STEP)
+        send_pair(pairs[p][0], pairs[p][1], pairs[p][2], residue);
+    run_until_empty();
+  endtask
+
+  // Two runs that end in one word. The second is then always a single
+  // position two failing positions after the first, so the first gives the
+  // detection: as the longer one, or as the earlier one of equal length.
+  task automatic test_sameword();
+    acq_frame frame;
+    int       lead;
+    int       start;
+    int       last_a;
+    int       single;
+
+    strays_allowed = 0;
+    stream_on      = 1;
+    next_thresh    = PATTERN_THRESH;
+    next_enable    = 0;
+    reset_sequence();
+    enable_cycle(2, PATTERN_THRESH);
+    for (int n = 0; n < 8; n++) begin
+      last_a = 8 + STEP * (n % 4);
+      single = last_a + 3 * STEP;
+      lead   = aligned_lead(80, 160, ((1 - last_a - 2 * STEP - 63) % 8 + 8) % 8);
+      frame  = stretch_frame(lead, '{8, single}, '{last_a, single}, 100);
+      start  = stream.push_frame(frame, reference.amplitude) + lead;
+      if ((start + last_a + 2 * STEP + 63) / WORD_SYMBOLS != (start + single + 2 * STEP + 63) / WORD_SYMBOLS)
+        fail("the two runs do not end in one word; the test is wrong");
+      expect_run(start, 8, last_a, EXPECT_DETECT);
+      expect_run(start, single, single, EXPECT_NONE);
+    end
+    run_until_empty();
+  endtask
+
+  // Runs of 32 positions and more with one failing position bridged, given
+  // as the bridged position and the last one, the first being at 8. With the
+  // bridged position at 72 the count is 32 just before it, so the bridge
+  // takes the count past the limit, where it saturates. Only runs of at most
+  // 32 positions, the bridged one counted, detect.
+  task automatic test_saturate();
+    int       runs[7][2] = '{'{40, 70}, '{68, 70}, '{10, 70}, '{72, 80}, '{70, 76}, '{70, 72}, '{72, 140}};
+    acq_frame frame;
+    int       lead;
+    int       start;
+    int       bridged;
+    int       last;
+
+    strays_allowed = 0;
+    stream_on      = 1;
+    next_thresh    = PATTERN_THRESH;
+    next_enable    = 0;
+    reset_sequence();
+    enable_cycle(2, PATTERN_THRESH);
+    foreach (runs[i])
+      for (int residue = 0; residue < 8; residue += 4) begin
+        bridged = runs[i][0];
+        last    = runs[i][1];
+        lead    = aligned_lead(80, 160, residue + STEP * (i % 2));
+        frame   = stretch_frame(lead, '{8, bridged + STEP}, '{bridged - STEP, last}, 100);
+        start   = stream.push_frame(frame, reference.amplitude) + lead;
+        expect_run(start, 8, last, (last - 8) / STEP + 1 <= RUN_LIMIT ? EXPECT_DETECT : EXPECT_NONE);
+      end
+    run_until_empty();
+  endtask
+
+  // ==========================================================================
   // Probes at the threshold boundary
   // ==========================================================================
 
@@ -1632,6 +1789,9 @@ module acq_part_tb;
       "boundary":   test_boundary();
       "zeros":      test_zeros();
       "plateau":    test_plateau();
+      "replace":    test_replace();
+      "sameword":   test_sameword();
+      "saturate":   test_saturate();
       default:      fail({"unknown test ", test_name});
     endcase
     finish_test();

@@ -424,6 +424,37 @@ module acq_top_tb;
     send_frame(k, (lead < 0) ? 0 : lead, tail);
   endfunction
 
+  // Sign pattern at stream symbol start whose positions pass exactly on the
+  // stretches first[s] to last[s] of its symbols
+  function automatic void send_stretches(int k, int start, int first[$], int last[$]);
+    acq_frame   frame;
+    sign_list_t signs;
+    int         lead;
+    bit         wanted;
+    bit         match;
+    signs = stretch_signs(first, last);
+    lead  = start - lanes[k].stream.symbols_queued;
+    if (lead < 40)
+      fail($sformatf("lane %0d: sign pattern placed %0d symbols after the queued ones, under 40", k, lead));
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      frame = build_signed(reference, lanes[k].channel, lead, signs, 100);
+      match = 1;
+      for (int r = -40; r < signs.size() + 40 && match; r += acq_detect_model::STEP) begin
+        wanted = 0;
+        foreach (first[s])
+          if (r >= first[s] && r <= last[s])
+            wanted = 1;
+        if (position_passes(frame.symbols, lead + r, PATTERN_THRESH) != wanted)
+          match = 0;
+      end
+      if (match)
+        break;
+    end
+    if (!match)
+      fail($sformatf("lane %0d: no pattern passes exactly on the stretches %p to %p", k, first, last));
+    void'(push_frame(lanes[k], frame));
+  endfunction
+
   function automatic void top_up(lane_t lane);
     acq_frame frame;
     if (lane.copy_of >= 0 || lane.stream.words_pending() >= 3)
@@ -661,6 +692,9 @@ module acq_top_tb;
     end
     detection     = lane.detections[index];
     record.centre = detection.centre;
+    if (detection.replaced)
+      fail($sformatf("lane %0d: result of the run at centre %0d, which a longer run replaced before its report",
+                     k, detection.centre));
 
     // Detection word from NEWEST
     newest_symbol = detection.centre + newest + 63;
@@ -1464,11 +1498,11 @@ module acq_top_tb;
   endfunction
 
   // Fine offset and detection word of a noise-free header
-  function automatic void check_header_found(int k);
+  function automatic void check_header_found(int k, int nth = 0);
     int r;
     int centre;
     int fine;
-    r = result_of(k, 0);
+    r = result_of(k, nth);
     if (r < 0 || results[r].centre < 0) begin
       fail($sformatf("lane %0d: no result to check against its header", k));
       return;
@@ -1706,6 +1740,9 @@ module acq_top_tb;
     int start[LANES];
     int last_word;
     int det_word;
+    int round_first;
+    int pattern_align[4]   = '{0, 2, 4, 6};
+    int pattern_runs[4][4] = '{'{10, 16, 20, 1}, '{12, 18, 22, 0}, '{10, 24, 28, 0}, '{8, 14, 14, 0}};
     start_block(14);
     for (int k = 0; k < LANES; k++)
       set_mixing(lanes[k].channel, 0.4, (k < 2 || k == 4) ? 0.0 : 2.0, 0, k == 3);
@@ -1766,6 +1803,62 @@ module acq_top_tb;
     check_header_found(1);
     check_header_found(4);
     expect_no_result(7, "no training symbol");
+    drain(4);
+
+    // Second round. Lane 0 has a one-cycle gap before every word in which
+    // its run is evaluated. Lanes 4 to 7 carry two runs each, placed by sign
+    // patterns (last of the first, first and last of the second, and whether
+    // the second freezes the window), at positions 8 and on.
+    // Lane 4: runs of 2 and 3 positions, the second decided in the cycle in
+    // which the first is reported, so it replaces the first.
+    // Lane 5: runs of 3 and 3, so the second is discarded.
+    // Lane 6: runs of 2 and 3 with six failing positions between, so the
+    // second is decided after the first is reported.
+    // Lane 7: runs of 1 and 1 that end in one word, so the earlier detects.
+    disable_block();
+    wait_not_busy();
+    lanes[5].stream.gap_percent = 0;
+    lanes[7].stream.gap_percent = 0;
+    thresh_regs[0] = 128;
+    for (int k = 4; k < LANES; k++)
+      thresh_regs[k] = PATTERN_THRESH;
+    load_thresholds();
+    round_first = results.size();
+    enable_block(8'hff);
+    wait_cycles(40);
+
+    start[0] = symbol_in(0, 90, 2);
+    send_header_at(0, start[0], 160);
+    for (int w = (start[0] + 55) / 8; w <= (start[0] + 79) / 8; w++)
+      lanes[0].stream.add_gap(w, 1);
+    for (int k = 4; k < LANES; k++) begin
+      start[k] = symbol_in(k, 90, pattern_align[k - 4]);
+      if (start[k] - lanes[k].stream.symbols_queued < 48)
+        start[k] += 64;
+      send_stretches(k, start[k], '{8, pattern_runs[k - 4][1]}, '{pattern_runs[k - 4][0], pattern_runs[k - 4][2]});
+    end
+
+    wait_results(round_first + 5, 20);
+    for (int r = round_first; r < results.size(); r++) begin
+      int k;
+      int first;
+      int last;
+      k = results[r].lane;
+      if (k == 0) begin
+        check_header_found(0, 1);
+        continue;
+      end
+      if (k < 4) begin
+        fail($sformatf("lane %0d: result in the second round, which sends it no training symbol", k));
+        continue;
+      end
+      first = pattern_runs[k - 4][3] ? pattern_runs[k - 4][1] : 8;
+      last  = pattern_runs[k - 4][3] ? pattern_runs[k - 4][2] : pattern_runs[k - 4][0];
+      if (lanes[k].headers.size() == 0
+          || results[r].centre != lanes[k].headers[lanes[k].headers.size() - 1].start + (first + last) / 2)
+        fail($sformatf("lane %0d: window frozen by the run centred at %0d, expected the %s run of the pattern",
+                       k, results[r].centre, pattern_runs[k - 4][3] ? "second" : "first"));
+    end
     drain(4);
   endtask
 
