@@ -144,7 +144,7 @@ $(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn | $(LIBS)
 
 $(STAMPS)/place: $(BUILD)/2_2_pdn.odb FORCE
 	@$(STAMP) $@ $(SETTINGS) -- $(SESSION) flow/place.tcl flow/scan_stitch.tcl \
-	  $(wildcard flow/scan_stitch_$(TAG).tcl) $(SDC_FUNC) $(BUILD)/2_2_pdn.odb
+	  $(wildcard flow/scan_stitch_$(TAG).tcl flow/scan_enable_$(TAG).tcl) $(SDC_FUNC) $(BUILD)/2_2_pdn.odb
 
 $(BUILD)/3_place.odb $(BUILD)/scan_chains.txt &: $(STAMPS)/place | $(LIBS)
 	$(call run_openroad,flow/place.tcl,3_place)

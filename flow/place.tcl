@@ -27,10 +27,16 @@ global_placement -density $place_density -incremental
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+# Buffer trees that the level builds itself
+if {[file exists $flow_dir/scan_enable_$level_tag.tcl]} {
+  source $flow_dir/scan_enable_$level_tag.tcl
+}
+
 # repair_design passes over nets that case analysis holds constant. The
 # functional SDC holds scan_en low, so its fanout to every scan flop is
 # repaired with the case lifted, and the case is set again after.
-estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
