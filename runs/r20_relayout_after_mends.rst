@@ -57,11 +57,28 @@ LEVEL=acq_part`` passes in the clone (utilization 56.72%, SLVT 7.57%, hold-fix 0
 two uncovered lines are the saturation of a run after a bridged gap at 32 positions, which no bench run
 reaches.
 
-R31, the top
-============
+R31 and R32, the top
+====================
 
-The top runs ``make LEVEL=acq_top THREADS=4 final`` in the same clone from its floorplan at 74437a6, on
-R30's views. Its placement stage builds the ``scan_en`` net as a chain of buffers, which on a placed top
-outside make reached the outer partitions' pins about 1.7 ns after the port at SS, so with the 1 ns
-allowed at the pin the flat run's ``scan_en`` check is expected to miss the partitions' 2 ns window
-there. The run had not reached its detailed route when this record was written.
+R31 ran ``make LEVEL=acq_top THREADS=4 final`` in the same clone from its floorplan at 74437a6, on R30's
+views. Its placement stage built the ``scan_en`` net as a chain of about 184 BUFx16f along its Steiner
+tree, 24 to 28 deep to the outer partitions, whose pins then saw ``scan_en`` about 1.6 to 1.7 ns after
+the port at SS on estimated wires. With the 1 ns allowed at the pin, that misses the partitions' 2 ns
+window. Its global route had no overflow, and after the global route's hold sessions it read:
+
+.. code-block:: text
+
+   5_1_grt_hold_ss_func_slack.txt     ss  setup  -26.0 ps  TNS -47.0 ps  2 violators
+   5_1_grt_hold_ff_func_slack.txt     ff  hold    +5.6 ps
+   5_1_grt_shift_hold_ff (repaired)   ff  hold    +5.1 ps
+   5_1_grt_shift_hold_ss (repaired)   ss  hold    +9.3 ps
+
+The setup misses are on the long nets from the north ports to the capture strip (``rx7_valid`` to
+``u_capture.rx_tap_q[7]_reg``, -21.0 ps), the class that the ECO and slew stages repair. The shift
+sessions now time the ``scan_en`` paths and the reference registers behind the clock gates, and their
+hold repair met FF hold there.
+
+R31 was stopped in its detailed route when the ``scan_en`` tree of 188506d (``flow/scan_enable_top.tcl``)
+changed the placement stage. On replays of R31's placement stage outside make, the tree puts every
+partition pin 342 to 369 ps after the port at SS, against 1,594 to 1,688 ps with the chain, with the
+worst SE-pin hold at FF +210.7 ps on ideal clocks. R32 runs the top from its placement at 188506d.

@@ -62,7 +62,9 @@ R28   68918bf   acq_top   make signoff    +10.0     0.0        +5.8       0     
 R29   (branch   acq_top   detailed route  n/a       n/a        n/a        n/a     26          n/a          r19_top_clock_trial.rst
       bf05bea)            (trial)
 R30   6b0f942   acq_part  whole signoff   +20.0     0.0        +4.0       0       0           5,217.1      r20_relayout_after_mends.rst
-R31   74437a6   acq_top   running         n/a       n/a        n/a        n/a     n/a         n/a          r20_relayout_after_mends.rst
+R31   74437a6   acq_top   detailed route  -26.0     -47.0      +5.1       0       n/a         5,389.2      r20_relayout_after_mends.rst
+                          (stopped)
+R32   188506d   acq_top   running         n/a       n/a        n/a        n/a     n/a         n/a          r20_relayout_after_mends.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -129,4 +131,7 @@ describes its changes. Its make run reached the ECO; its DRC column counts the d
 in its record.
 R30 and R31 lay both levels out again after the RTL mends of e58b013 and 6b0f942, in a clean clone with
 an empty build folder. R30's figures are signoff's, read the same way; its sign-off ran at 74437a6.
-R31 is the top's run on R30's views; its row is filled when it ends.
+R31 is the top's first run on R30's views. Its figures are the flow's, after the global route and its
+hold sessions (setup at SS, hold at FF in both modes); it was stopped in the detailed route when the
+``scan_en`` tree of 188506d replaced its placement. R32 runs the top from its placement at 188506d;
+its row is filled when it ends.
