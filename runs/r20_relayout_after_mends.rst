@@ -52,7 +52,10 @@ Static drop VDD / VSS              0.47% / 0.50%             0.516% / 0.587%
 Hold-fix share (``make targets``)  0.35%                     0.376%
 =================================  ========================  ========================
 
-The lock check was not applicable in the clone, which had no locked limits beside it. ``make targets
+The lock check was not applicable in that run, since the clone had no locked limits beside it. A second
+whole run at 188506d, with the benches of 50b5ba2 (the directed plateau tests) and the locked limits
+beside the clone, gives the same verdict and figures with the lock check passing, and wrote
+``runs/signoff.csv``. ``make targets
 LEVEL=acq_part`` passes in the clone (utilization 56.72%, SLVT 7.57%, hold-fix 0.376%). The partition's
 two uncovered lines are the saturation of a run after a bridged gap at 32 positions, which no bench run
 reaches.
@@ -82,3 +85,19 @@ R31 was stopped in its detailed route when the ``scan_en`` tree of 188506d (``fl
 changed the placement stage. On replays of R31's placement stage outside make, the tree puts every
 partition pin 342 to 369 ps after the port at SS, against 1,594 to 1,688 ps with the chain, with the
 worst SE-pin hold at FF +210.7 ps on ideal clocks. R32 runs the top from its placement at 188506d.
+
+R32 reached its detailed route with no global-route overflow. After the global route's hold sessions
+it read:
+
+.. code-block:: text
+
+   5_1_grt_hold_ss_func_slack.txt     ss  setup  -75.4 ps  1 violator (rx7_valid to u_capture.rx_tap_q[7]_reg)
+   5_1_grt_hold_ff_func_slack.txt     ff  hold    -3.5 ps  1 violator (u_fine.u_fetch.current_word[225]_reg)
+   5_1_grt_shift_hold_ff (repaired)   ff  hold    +2.2 ps
+   5_1_grt_shift_hold_ss (repaired)   ss  hold   +22.5 ps
+
+The setup miss is the long net from ``rx7_valid`` at the north edge of ``u_part7`` to its tap register,
+which the placer put under column 3 of the capture strip; it is the class that the ECO's setup repair
+and the slew stage took on in R27. The ECO sessions after the detailed route repair both misses, and
+the last FF hold stage repeats the hold repair. R32 was in its detailed route when this record was
+written; nothing after the global route has been read.

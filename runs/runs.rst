@@ -64,7 +64,8 @@ R29   (branch   acq_top   detailed route  n/a       n/a        n/a        n/a   
 R30   6b0f942   acq_part  whole signoff   +20.0     0.0        +4.0       0       0           5,217.1      r20_relayout_after_mends.rst
 R31   74437a6   acq_top   detailed route  -26.0     -47.0      +5.1       0       n/a         5,389.2      r20_relayout_after_mends.rst
                           (stopped)
-R32   188506d   acq_top   running         n/a       n/a        n/a        n/a     n/a         n/a          r20_relayout_after_mends.rst
+R32   188506d   acq_top   global route    -75.4     -75.4      -3.5       0       n/a         n/a          r20_relayout_after_mends.rst
+                          (running)
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -134,4 +135,4 @@ an empty build folder. R30's figures are signoff's, read the same way; its sign-
 R31 is the top's first run on R30's views. Its figures are the flow's, after the global route and its
 hold sessions (setup at SS, hold at FF in both modes); it was stopped in the detailed route when the
 ``scan_en`` tree of 188506d replaced its placement. R32 runs the top from its placement at 188506d;
-its row is filled when it ends.
+its row gives the flow's figures after the global route's hold sessions and is filled when it ends.

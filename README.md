@@ -21,7 +21,8 @@ clone: the partition as R30, the top as R31 and R32.
 
 - Partition: R30 is routed to GDS at 6b0f942 (flow at 74437a6, whose changes since do not touch the
   partition's stages). A whole sign-off run gives `SIGNOFF PASS`, 26 checks, with setup +19.98 ps at
-  SS and hold +4.0 ps at FF (`runs/r20_relayout_after_mends.rst`).
+  SS and hold +4.0 ps at FF, at 74437a6 and again at 188506d with the benches of 50b5ba2 and the
+  locked limits compared (`runs/r20_relayout_after_mends.rst`, `runs/signoff.csv`).
 - Top: R32 is running from its placement at 188506d, which builds the `scan_en` net as a tree, and the
   top is not signed off on the current RTL. R31, the first start at 74437a6, was stopped in its
   detailed route for that change.
@@ -94,7 +95,7 @@ signed off.
 | Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, b44845a | met |
 | Partition cells | about 25,000 | 28,076 synthesized at `METRIC_POS` 4 | R30, 6b0f942 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,340 synthesized | R31, 74437a6; R32, 188506d | 84% over estimate |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R30, 6b0f942 (sign-off at 74437a6) | met |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R30, 6b0f942 (sign-off at 74437a6, and at 188506d with the lock) | met |
 | Top sign-off | `SIGNOFF PASS` | not run on the current RTL (R32 running); on the RTL before the mends `SIGNOFF PASS`, 29 checks (R27), 30 with the lock (R28) | R27, 9228541; R28, 68918bf | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +19.98 ps, +4.0 ps (signoff) | R30, 6b0f942 | met |
 | Top setup and hold | no violation, both modes, SS and FF | before the mends: setup +9.95 ps at SS (+220.3 TT, +287.8 FF), hold +5.76 ps at FF in shift, +6.0 ps in func (signoff) | R27, 9228541 | open (R32) |
