@@ -55,8 +55,10 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at bo
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
 --early` on the placed partition and the synthesized top, the four-state simulation, the proofs of the
 read select's two-cycle path and of the reference crossing, and the IR-drop sum check, each with its
-planted fault. A run from a clean clone of commit 9910414 with an empty HOME passed in 1,339 s, and
-CI's own run on 68918bf passed in 1,170 s. `make rc-correlation`
+planted fault. `make ci` with `CI_JOBS=6`, from a clean clone of commit 5824264 with an empty HOME,
+passed in 2,817 s on a machine shared with a layout run and a sign-off run; the commits after it change
+only records and the README. The last timing of `bash .ci/run` itself (12 jobs, idle machine) is
+1,339 s at 9910414, before the benches gained the tests of the mends, and it has not been timed since. `make rc-correlation`
 is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
