@@ -19,8 +19,8 @@ passed every threshold, and a plateau split at its edge gave a centre outside th
 shift constraints now time `scan_en` (e99d3b7). Both levels are therefore laid out anew from a clean
 clone: the partition as R30, the top as R31 and R32.
 
-- Partition: R30 is routed to GDS at 6b0f942 (flow at 74437a6, whose changes since do not touch the
-  partition's stages). A whole sign-off run gives `SIGNOFF PASS`, 26 checks, with setup +19.98 ps at
+- Partition: R30 is routed to GDS at 6b0f942. The flow changes since then left its stage outputs
+  as they were (its placement and tree stages ran again at 188506d and matched). A whole sign-off run gives `SIGNOFF PASS`, 26 checks, with setup +19.98 ps at
   SS and hold +4.0 ps at FF, at 74437a6 and again at 188506d with the benches of 50b5ba2 and the
   locked limits compared (`runs/r20_relayout_after_mends.rst`, `runs/signoff.csv`).
 - Top: R32 is running from its placement at 188506d, which builds the `scan_en` net as a tree, and the
