@@ -56,7 +56,7 @@ The lock check was not applicable in that run, since the clone had no locked lim
 whole run at 188506d, with the benches of 50b5ba2 (the directed plateau tests) and the locked limits
 beside the clone, gives the same verdict and figures with the lock check passing, and wrote
 ``runs/signoff.csv``. ``make targets
-LEVEL=acq_part`` passes in the clone (utilization 56.72%, SLVT 7.57%, hold-fix 0.376%). The partition's
+LEVEL=acq_part`` passes in the clone (utilization 56.72%, SLVT 7.57%, hold-fix 0.376%). ``make scan-shift`` passes on R30's netlist (4 chains, 5,999 flops, 0 wrong). The partition's
 two uncovered lines are the saturation of a run after a bridged gap at 32 positions, which no bench run
 reaches.
 

@@ -22,7 +22,8 @@ clone: the partition as R30, the top as R31 and R32.
 - Partition: R30 is routed to GDS at 6b0f942. The flow changes since then left its stage outputs
   as they were (its placement and tree stages ran again at 188506d and matched). A whole sign-off run gives `SIGNOFF PASS`, 26 checks, with setup +19.98 ps at
   SS and hold +4.0 ps at FF, at 74437a6 and again at 188506d with the benches of 50b5ba2 and the
-  locked limits compared (`runs/r20_relayout_after_mends.rst`, `runs/signoff.csv`).
+  locked limits compared (`runs/r20_relayout_after_mends.rst`, `runs/signoff.csv`). `make targets
+  LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass on it.
 - Top: R32 is running from its placement at 188506d, which builds the `scan_en` net as a tree, and the
   top is not signed off on the current RTL. R31, the first start at 74437a6, was stopped in its
   detailed route for that change.
