@@ -473,24 +473,43 @@ FORCE:
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each signoff run gets a folder of its own, since a run empties its folder.
-# CI has the machine to itself, so its signoff runs take 12 cores.
-CI_OUT  := build/ci
-CI_JOBS ?= 12
+# CI has the machine (15 cores) to itself. The top's function run, whose
+# mutants take longest, goes side by side with the partition's function run
+# and with the chain of flow steps and own checks, which runs in order.
+CI_OUT        := build/ci
+CI_JOBS_TOP   ?= 8
+CI_JOBS_PART  ?= 4
+CI_JOBS_EARLY ?= 4
+CI_CHAIN      := ci-flow check-floorplan-faults four-state four-state-fault proof proof-fault \
+                 proof-reference proof-reference-fault ir-sum-fault ci-early
 
-.PHONY: ci ci-function ci-early
-ci: ci-function ci-flow check-floorplan-faults four-state four-state-fault proof proof-fault \
-    proof-reference proof-reference-fault ir-sum-fault ci-early
+.PHONY: ci ci-function ci-function-part ci-function-top ci-chain ci-early
+ci:
+	@$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-function-top ci-function-part ci-chain
 	@echo "ci: all steps passed"
 
-ci-function:
-	signoff run signoff/acq_part.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/acq_part_function
-	signoff run signoff/acq_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/acq_top_function
+ci-function: ci-function-part ci-function-top
+
+ci-function-part:
+	@start=$$(date +%s); \
+	signoff run signoff/acq_part.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS_PART) --out $(CI_OUT)/acq_part_function; \
+	echo "ci-function-part: $$(( $$(date +%s) - start )) s"
+
+ci-function-top:
+	@start=$$(date +%s); \
+	signoff run signoff/acq_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS_TOP) --out $(CI_OUT)/acq_top_function; \
+	echo "ci-function-top: $$(( $$(date +%s) - start )) s"
+
+ci-chain:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 $(CI_CHAIN); \
+	echo "ci-chain: $$(( $$(date +%s) - start )) s"
 
 ci-early:
 	$(MAKE) --no-print-directory LEVEL=acq_part VIEW_SOURCE=3_place.odb views
-	signoff run signoff/acq_part.toml --early build/acq_part/3_place.odb -j $(CI_JOBS) --out $(CI_OUT)/acq_part_early
+	signoff run signoff/acq_part.toml --early build/acq_part/3_place.odb -j $(CI_JOBS_EARLY) --out $(CI_OUT)/acq_part_early
 	$(MAKE) --no-print-directory LEVEL=acq_top synth
-	signoff run signoff/acq_top.toml --early build/acq_top/1_synth.v -j $(CI_JOBS) --out $(CI_OUT)/acq_top_early
+	signoff run signoff/acq_top.toml --early build/acq_top/1_synth.v -j $(CI_JOBS_EARLY) --out $(CI_OUT)/acq_top_early
 
 # ----------------------------------------------------------------------------
 # Pictures
