@@ -474,12 +474,13 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Each signoff run gets a folder of its own, since a run empties its folder.
 # CI has the machine (15 cores) to itself. The top's function run, whose
-# mutants take longest, goes side by side with the partition's function run
-# and with the chain of flow steps and own checks, which runs in order.
+# mutants take longest, runs at 10 jobs side by side with the partition's
+# function run at 3 and with the chain of flow steps and own checks, which
+# runs in order.
 CI_OUT        := build/ci
-CI_JOBS_TOP   ?= 8
-CI_JOBS_PART  ?= 4
-CI_JOBS_EARLY ?= 4
+CI_JOBS_TOP   ?= 10
+CI_JOBS_PART  ?= 3
+CI_JOBS_EARLY ?= 3
 CI_CHAIN      := ci-flow check-floorplan-faults four-state four-state-fault proof proof-fault \
                  proof-reference proof-reference-fault ir-sum-fault ci-early
 

@@ -56,10 +56,12 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants,coverage` at bo
 flow through placement with the floorplan and scan check (and the check's planted faults), `signoff run
 --early` on the placed partition and the synthesized top, the four-state simulation, the proofs of the
 read select's two-cycle path and of the reference crossing, and the IR-drop sum check, each with its
-planted fault. `make ci` with `CI_JOBS=6`, from a clean clone of commit 5824264 with an empty HOME,
-passed in 2,817 s on a machine shared with a layout run and a sign-off run; the commits after it change
-only records and the README. The last timing of `bash .ci/run` itself (12 jobs, idle machine) is
-1,339 s at 9910414, before the benches gained the tests of the mends, and it has not been timed since. `make rc-correlation`
+planted fault. Three streams run side by side: the top's function run (10 jobs, the longest, for its
+mutants), the partition's (3 jobs), and the flow steps and own checks in order; each prints its time.
+The last CI run of the serial `make ci` (12 jobs, at c77b66e) took 1,958 s. The three streams, at 5, 2
+and 2 jobs on a machine shared with a detailed route, passed from a clean clone of 394fbe1 with an empty
+HOME in 1,726 s (top function 1,725 s, flow chain 905 s); `bash .ci/run` at the committed job counts has
+not been timed here. `make rc-correlation`
 is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
