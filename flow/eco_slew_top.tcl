@@ -14,6 +14,29 @@ if {$corners ne "ss"} {
 set stage 5_6_eco_slew
 
 read_db $::env(SLEW_INPUT)
+
+# The placement stage gives each buffer of the scan_en tree and the net that
+# it drives one name. OpenSTA reads a SPEF node 'name:N' as a pin of the
+# instance of that name when there is one, and drops the node with STA-1652,
+# so every later extraction would lose part of those nets. Each net that is
+# named as an instance gets the suffix _net here, before the final stage's
+# extraction and sign-off's.
+proc rename_nets_named_as_instances {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      if {[$block findNet ${name}_net] ne "NULL"} {
+        error "eco_slew: cannot rename net $name, ${name}_net exists"
+      }
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "eco_slew: $renamed nets named as an instance renamed with the suffix _net"
+}
+rename_nets_named_as_instances
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
