@@ -99,5 +99,22 @@ it read:
 The setup miss is the long net from ``rx7_valid`` at the north edge of ``u_part7`` to its tap register,
 which the placer put under column 3 of the capture strip; it is the class that the ECO's setup repair
 and the slew stage took on in R27. The ECO sessions after the detailed route repair both misses, and
-the last FF hold stage repeats the hold repair. R32 was in its detailed route when this record was
-written; nothing after the global route has been read.
+the last FF hold stage repeats the hold repair.
+
+R32's detailed route (``5_2_route.odb``) ended with 0 violations after about 1 h 50 min on 8 threads.
+Its ECO stage kept its first session (func, FF: 89 hold buffers, FF hold -7.8 ps to +5.9 ps, SS setup
++157.4 ps read in that session, 0 routing violations) and was in its second session (func, SS) when
+the machine that ran it was replaced. Its build folder lay outside the checkout and is lost; the
+figures above were read from its logs before that. Nothing of R32 after the ECO's first session exists.
+
+The ECO sessions of R32 read the SPEF that each writes of its own routed database, and OpenSTA reads a
+SPEF node ``name:N`` whose ``name`` is also an instance as a pin of that instance and drops it
+(warning STA-1652, more than 1,000 in the first session). The ``scan_en`` tree of
+``flow/scan_enable_top.tcl`` names each buffer and its output net alike (202 nets:
+``scan_en_group_*``, ``scan_en_column_*``, ``scan_en_trunk_*``, ``scan_en_partition_*``), so those
+sessions timed these nets with part of their parasitics missing. The slew stage renames every net
+that shares an instance's name (suffix ``_net``, b97fa9d) before the final extraction; on R32's routed
+database, outside make, the SPEF read back gave 1,001 STA-1652 warnings without the rename and none with
+it. Sign-off and the final extraction read the renamed nets. The ECO sessions before the slew stage
+still time the ``scan_en`` nets with partial parasitics, which is listed as a weakness;
+``flow/scan_enable_top.tcl`` is unchanged, since the placement is built from it.

@@ -64,8 +64,8 @@ R29   (branch   acq_top   detailed route  n/a       n/a        n/a        n/a   
 R30   6b0f942   acq_part  whole signoff   +20.0     0.0        +4.0       0       0           5,217.1      r20_relayout_after_mends.rst
 R31   74437a6   acq_top   detailed route  -26.0     -47.0      +5.1       0       n/a         5,389.2      r20_relayout_after_mends.rst
                           (stopped)
-R32   188506d   acq_top   global route    -75.4     -75.4      -3.5       0       n/a         n/a          r20_relayout_after_mends.rst
-                          (running)
+R32   188506d   acq_top   ECO, 1 of 6     -75.4     -75.4      -3.5       0       0           n/a          r20_relayout_after_mends.rst
+                          sessions (lost)
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -134,5 +134,6 @@ R30 and R31 lay both levels out again after the RTL mends of e58b013 and 6b0f942
 an empty build folder. R30's figures are signoff's, read the same way; its sign-off ran at 74437a6.
 R31 is the top's first run on R30's views. Its figures are the flow's, after the global route and its
 hold sessions (setup at SS, hold at FF in both modes); it was stopped in the detailed route when the
-``scan_en`` tree of 188506d replaced its placement. R32 runs the top from its placement at 188506d;
-its row gives the flow's figures after the global route's hold sessions and is filled when it ends.
+``scan_en`` tree of 188506d replaced its placement. R32 ran the top from its placement at 188506d;
+its row gives the flow's figures after the global route's hold sessions, and its DRC column the detailed
+route's violations. It was lost in its ECO stage with the machine that ran it.

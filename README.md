@@ -17,16 +17,17 @@ The RTL changed after its freeze to mend four defects (commits e58b013 and 6b0f9
 `rst_dsp_n` assertion reached the result port up to nine `clk_dsp` edges late, a stretch of zero samples
 passed every threshold, and a plateau split at its edge gave a centre outside the fine search. The top's
 shift constraints now time `scan_en` (e99d3b7). Both levels are therefore laid out anew from a clean
-clone: the partition as R30, the top as R31 and R32.
+clone: the partition as R30, the top as R31, R32 and R33.
 
 - Partition: R30 is routed to GDS at 6b0f942. The flow changes since then left its stage outputs
   as they were (its placement and tree stages ran again at 188506d and matched). A whole sign-off run gives `SIGNOFF PASS`, 26 checks, with setup +19.98 ps at
   SS and hold +4.0 ps at FF, at 74437a6 and again at 188506d with the benches of 50b5ba2 and the
   locked limits compared (`runs/r20_relayout_after_mends.rst`, `runs/signoff.csv`). `make targets
   LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass on it.
-- Top: R32 is running from its placement at 188506d, which builds the `scan_en` net as a tree, and the
-  top is not signed off on the current RTL. R31, the first start at 74437a6, was stopped in its
-  detailed route for that change.
+- Top: not signed off on the current RTL. R33 is running both levels again from a clean clone of
+  b97fa9d with an empty build folder. R32, from its placement at 188506d, which builds the `scan_en`
+  net as a tree, routed with 0 violations and was lost in its ECO stage with the machine that ran it.
+  R31, the first start at 74437a6, was stopped in its detailed route for the `scan_en` change.
   R27 and R28 signed off the top built from the RTL before the mends (`SIGNOFF PASS`, 29 checks in
   R27, 30 with the lock in R28), and their figures below describe that design only.
 
@@ -89,8 +90,8 @@ its own checks keep going past a failing one (`make -k`, added after R28). The o
 Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Timing is at SS, 0.63 V,
 100 C with 5% OCV and the specification's uncertainties, and hold also at FF. Figures that rest on the
 partition's abstract or on the SRAM's typical-only model are estimates. The top's layout figures come
-from R27, built from the RTL before the mends of e58b013 and 6b0f942; R32 lays out the current top and
-is still running, so the top's rows describe that earlier design and its state is open until R32 is
+from R27, built from the RTL before the mends of e58b013 and 6b0f942; R33 lays out the current top and
+is still running, so the top's rows describe that earlier design and its state is open until R33 is
 signed off.
 
 | Target | Limit | Result | Run, commit | State |
@@ -101,21 +102,21 @@ signed off.
 | Partition cells | about 25,000 | 28,076 synthesized at `METRIC_POS` 4 | R30, 6b0f942 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,340 synthesized | R31, 74437a6; R32, 188506d | 84% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R30, 6b0f942 (sign-off at 74437a6, and at 188506d with the lock) | met |
-| Top sign-off | `SIGNOFF PASS` | not run on the current RTL (R32 running); on the RTL before the mends `SIGNOFF PASS`, 29 checks (R27), 30 with the lock (R28) | R27, 9228541; R28, 68918bf | open |
+| Top sign-off | `SIGNOFF PASS` | not run on the current RTL (R33 running); on the RTL before the mends `SIGNOFF PASS`, 29 checks (R27), 30 with the lock (R28) | R27, 9228541; R28, 68918bf | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +19.98 ps, +4.0 ps (signoff) | R30, 6b0f942 | met |
-| Top setup and hold | no violation, both modes, SS and FF | before the mends: setup +9.95 ps at SS (+220.3 TT, +287.8 FF), hold +5.76 ps at FF in shift, +6.0 ps in func (signoff) | R27, 9228541 | open (R32) |
-| Hold in every mode and corner, flat | no violation | before the mends: func SS +11.4 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps; capture bus +24.8 ps at FF (estimate); flat setup +10.0 ps at SS | R27, 9228541 (`make flat-timing`) | open (R32) |
-| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | not yet measured on a layout; on replays of the placement stage outside make the tree reaches every partition pin 342 to 369 ps after the port at SS (chain of R31: up to 1,688 ps), so about 1.3 ns with the 1 ns at the pin and the partitions' later clock (estimate) | outside make, 188506d | open (R32) |
-| Top routing | no overflow, no violation | before the mends: global route 0 overflow; sign-off's routing check, LVS and DRC pass | R27, 9228541 | open (R32) |
+| Top setup and hold | no violation, both modes, SS and FF | before the mends: setup +9.95 ps at SS (+220.3 TT, +287.8 FF), hold +5.76 ps at FF in shift, +6.0 ps in func (signoff) | R27, 9228541 | open (R33) |
+| Hold in every mode and corner, flat | no violation | before the mends: func SS +11.4 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps; capture bus +24.8 ps at FF (estimate); flat setup +10.0 ps at SS | R27, 9228541 (`make flat-timing`) | open (R33) |
+| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | not yet measured on a layout; on replays of the placement stage outside make the tree reaches every partition pin 342 to 369 ps after the port at SS (chain of R31: up to 1,688 ps), so about 1.3 ns with the 1 ns at the pin and the partitions' later clock (estimate) | outside make, 188506d | open (R33) |
+| Top routing | no overflow, no violation | before the mends: global route 0 overflow; sign-off's routing check, LVS and DRC pass | R27, 9228541 | open (R33) |
 | Utilization, partition | 58% | 56.72% routed | R30, 6b0f942 | met |
-| Utilization, top | 52% | before the mends: 49.74% routed | R27, 9228541 | open (R32) |
+| Utilization, top | 52% | before the mends: 49.74% routed | R27, 9228541 | open (R33) |
 | Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R27, 9228541 | met |
-| Keep-out free of cells and M1 to M7 | none inside | before the mends: no cell, macro, signal, special or pin shape | R27, 9228541 | open (R32) |
+| Keep-out free of cells and M1 to M7 | none inside | before the mends: no cell, macro, signal, special or pin shape | R27, 9228541 | open (R33) |
 | Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | before the mends: 653.6 ps at a partition entry latch, partitions' flops up to 600.3 ps (flat, late arrival at SS) | R27, 9228541 | `clk_dsp` missed |
 | Skew | 100 ps per domain | before the mends: `clk_dsp` 511.8 (the divider register is clocked early by design), `clk_div2` 118.4, `pclk` 159.7 ps (flat, SS) | R27, 9228541 | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.376%; top before the mends 3.59% (both modes) | R30 (6b0f942), R27 (9228541) | partition met, top open (R32) |
-| SLVT share | at most 35% per level | partition 7.57%; top before the mends 4.65% | R30 (6b0f942), R27 (9228541) | partition met, top open (R32) |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.516% VDD, 0.587% VSS; top before the mends 1.11% VDD, 0.82% VSS | R30 (6b0f942), R27 (9228541) | partition met, top and sum open (R32) |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.376%; top before the mends 3.59% (both modes) | R30 (6b0f942), R27 (9228541) | partition met, top open (R33) |
+| SLVT share | at most 35% per level | partition 7.57%; top before the mends 4.65% | R30 (6b0f942), R27 (9228541) | partition met, top open (R33) |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.516% VDD, 0.587% VSS; top before the mends 1.11% VDD, 0.82% VSS | R30 (6b0f942), R27 (9228541) | partition met, top and sum open (R33) |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | `signoff --only coverage`, 50b5ba2 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 17/20 | `signoff --only mutants`, 50b5ba2 | met |
 
@@ -139,7 +140,7 @@ mended rules and the gaps of the interface specification; `scan_en` timed in the
 constraints and ECO, with a flat check of the partitions' window; a make target for the top's LEF and
 Liberty views (`make top-views`); the partition, laid out again and signed off (R30, `SIGNOFF PASS`).
 
-Closed on the RTL before the mends, and to be shown again on R32: the top, which gave `SIGNOFF PASS`
+Closed on the RTL before the mends, and to be shown again on R33: the top, which gave `SIGNOFF PASS`
 in a whole run (R27) and in `make signoff` from a clean clone (R28), with its one long net across the
 partition row routed on M7 and ECO sessions that make their own figures worse discarded (CR-21); the
 top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
@@ -155,13 +156,18 @@ crossing, DRC and LVS checks; the top's utilization, channel, keep-out, SLVT and
 
 Open:
 
-- the top on the current RTL: R32 runs from its placement on R30's views, and the top is not signed
+- the top on the current RTL: R33 runs both levels from a clean clone, and the top is not signed
   off until it ends and a whole sign-off run passes. Its flat run, four-state and scan shift
   simulations, `make targets`, `make ir-sum` and `make top-views` wait for it;
 - `scan_en` at the partitions' pins: the placement stage builds the net as a tree by partition column
   (188506d), which on replays of the stage outside make reaches every partition pin 342 to 369 ps after
   the port at SS. Before it, repair_design built a chain that reached the outer pins after about 1.7 ns
-  (R31). No routed layout has the tree yet, and the flat check has not run on it;
+  (R31). R32 routed the tree but was lost before its end, and the flat check has not run on it;
+- the top's ECO sessions, before the slew stage, read the SPEF of their own routed database, in which
+  the 202 nets of the `scan_en` tree carry their buffer's name; OpenSTA reads such a node as an
+  instance pin and drops it (STA-1652), so those sessions time the tree with part of its parasitics.
+  The slew stage renames such nets before the final extraction (b97fa9d), so sign-off and the
+  final extraction read them whole; the placement script that names them is unchanged;
 - the top's four surviving mutants (one in the draw of 30, three in the control draw) change nothing at
   the top's ports by the reasoning below, and a side-by-side simulation of the top with all four
   against the original over every top run (about 283,000 `clk_dsp` cycles) found no difference at the
