@@ -102,8 +102,8 @@ and the slew stage took on in R27. The ECO sessions after the detailed route rep
 the last FF hold stage repeats the hold repair.
 
 R32's detailed route (``5_2_route.odb``) ended with 0 violations after about 1 h 50 min on 8 threads.
-Its ECO stage kept its first session (func, FF: 89 hold buffers, FF hold -7.8 ps to +5.9 ps, SS setup
-+157.4 ps read in that session, 0 routing violations) and was in its second session (func, SS) when
+Its ECO stage kept its first session (func, FF: 89 hold buffers, FF hold -7.8 ps to +5.9 ps, FF setup
++157.4 ps, 0 routing violations) and was in its second session (func, SS) when
 the machine that ran it was replaced. Its build folder lay outside the checkout and is lost; the
 figures above were read from its logs before that. Nothing of R32 after the ECO's first session exists.
 
