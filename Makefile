@@ -244,16 +244,35 @@ $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
 	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/routed_db.tcl flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) $(SDC_SHIFT) \
 	  $(BUILD)/5_2_route.odb
 
+# Each session writes its database to $(ECO_KEEP)/<n>.odb and then the
+# stage's stamp to <n>.key. A run of the stage that was stopped resumes
+# after the latest session whose database exists and whose key, and every
+# earlier session's key, match the stamp, so a stop costs at most the
+# sessions after that one; a changed stamp runs every session again.
+ECO_KEEP := $(BUILD)/eco_sessions
+
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
-	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(BUILD)/5_3_eco_in.odb $(REPORTS)/5_3_eco_*_drc.rpt
-	@cp $(BUILD)/5_2_route.odb $(BUILD)/5_3_eco_in.odb
-	@n=0; for session in $(ECO_SESSIONS); do \
+	@mkdir -p $(LOGS) $(REPORTS) $(ECO_KEEP)
+	@key=$$(cat $(STAMPS)/eco); start=0; match=yes; n=0; \
+	for session in $(ECO_SESSIONS); do \
+	  n=$$((n + 1)); \
+	  if [ $$match = yes ] && [ "$$(cat $(ECO_KEEP)/$$n.key 2>/dev/null)" = "$$key" ]; then \
+	    if [ -f $(ECO_KEEP)/$$n.odb ]; then start=$$n; fi; \
+	  else match=no; fi; \
+	done; \
+	input=$(BUILD)/5_2_route.odb; n=0; \
+	for session in $(ECO_SESSIONS); do \
 	  n=$$((n + 1)); mode=$${session%:*}; corner=$${session#*:}; stage=5_3_eco_$${n}_$${mode}_$$corner; \
-	  $(call eco_session,$(BUILD)/5_3_eco_in.odb,$$mode,$$corner,$$stage,$(BUILD)); \
-	  mv $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_in.odb; \
-	done
-	@mv $(BUILD)/5_3_eco_in.odb $(BUILD)/5_3_eco.odb
+	  if [ $$n -le $$start ]; then \
+	    echo "ECO session $$n ($$mode, $$corner) kept: written on the same stamp"; \
+	  else \
+	    rm -f $(ECO_KEEP)/$$n.key $(ECO_KEEP)/$$n.odb $(REPORTS)/$${stage}_drc.rpt; \
+	    $(call eco_session,$$input,$$mode,$$corner,$$stage,$(BUILD)); \
+	    mv $(BUILD)/5_3_eco.odb $(ECO_KEEP)/$$n.odb; echo "$$key" > $(ECO_KEEP)/$$n.key; \
+	  fi; \
+	  input=$(ECO_KEEP)/$$n.odb; \
+	done; \
+	cp $$input $(BUILD)/5_3_eco.tmp.odb && mv $(BUILD)/5_3_eco.tmp.odb $(BUILD)/5_3_eco.odb
 
 # The SS sessions after the first FF session time SS alone and can undo FF
 # hold: in R20 they left two reset paths into SRAM 4's write enable at
@@ -465,7 +484,7 @@ count:
 	  done; } | tee $(COUNT_DIR)/counts.txt
 
 clean:
-	rm -rf $(BUILD)/[0-9]* $(BUILD)/eco_hold $(STAMPS) $(LOGS) $(REPORTS)
+	rm -rf $(BUILD)/[0-9]* $(BUILD)/eco_hold $(BUILD)/eco_sessions $(STAMPS) $(LOGS) $(REPORTS)
 
 FORCE:
 
