@@ -118,3 +118,49 @@ database, outside make, the SPEF read back gave 1,001 STA-1652 warnings without 
 it. Sign-off and the final extraction read the renamed nets. The ECO sessions before the slew stage
 still time the ``scan_en`` nets with partial parasitics, which is listed as a weakness;
 ``flow/scan_enable_top.tcl`` is unchanged, since the placement is built from it.
+
+R33, both levels from a clean clone of b97fa9d
+==============================================
+
+R32's build folder was lost with its machine, so R33 ran both levels again in a clean clone of b97fa9d
+with an empty build folder: ``make LEVEL=acq_part THREADS=4 final views`` beside the top's synthesis,
+then ``make LEVEL=acq_top THREADS=4 final``. b97fa9d changes only the slew stage since 188506d.
+
+The partition took 46 minutes to its views. Its whole sign-off run gives the figures of R30 to the last
+digit, and its record check passes against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+   faults
+   figures: synth_cells=28076 cell_area_um2=5217.1 wire_length_um=1.4812e+05 power_mw=20.513
+   setup_slack_ns=0.01998 hold_slack_ns=0.003995 timed_endpoints=30533
+
+``make targets LEVEL=acq_part`` passes (utilization 56.72%, SLVT 7.57%, hold-fix 0.376%) and ``make
+scan-shift`` passes (4 chains, 5,999 flops, 0 wrong).
+
+The top repeated R32 through its detailed route: the global route's hold sessions read the same
+figures (SS setup -75.4 ps, FF hold -3.5 ps, shift FF hold +2.2 ps, shift SS hold +22.5 ps), and the
+detailed route ended with 0 violations in 1 h 39 min on 8 threads. The ECO sessions and the stages
+after them read:
+
+.. code-block:: text
+
+   session                      before repair                    after
+   5_3_eco_1_func_ff            FF hold -7.8 ps, 2 violators     +5.9 ps (89 hold buffers)
+   5_3_eco_2_func_ss            SS setup +15.0 ps, hold +9.7 ps  3 buffers in 9 nets
+   5_3_eco_3_shift_ff           FF hold -10.7 ps, 52 violators   +2.6 ps (52 hold buffers)
+   5_3_eco_4_shift_ss           SS hold +22.2 ps                 nothing misses, unchanged
+   5_3_eco_5_func_ss            SS setup +15.0 ps                nothing misses, unchanged
+   5_3_eco_6_func_ss            SS setup +15.0 ps                nothing misses, unchanged
+   5_4_eco_hold_ff              FF hold +6.0 ps                  nothing misses, unchanged
+
+The 52 shift hold misses at FF were the ``scan_en`` paths from the port to the top's own scan flops
+(``u_apb.count_q[*]_reg`` at -10.7 ps), which the shift constraints time since e99d3b7.
+
+The third session's incremental route left 15 violations (shorts and spacing on M2 in the band under
+the SRAMs, and one short of ``scan_en_root`` to VSS on M4), and the sessions after it found nothing to
+repair and did not route, so the route repair stage did work for the first time: it rerouted the 17
+nets that the report names, and its first pass over the die took 20 minutes and left 50 violations.
+R33 was in that stage's later passes when this record was written; its slew stage, final stage and
+sign-off had not run.

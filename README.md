@@ -23,9 +23,15 @@ clone: the partition as R30, the top as R31, R32 and R33.
   as they were (its placement and tree stages ran again at 188506d and matched). A whole sign-off run gives `SIGNOFF PASS`, 26 checks, with setup +19.98 ps at
   SS and hold +4.0 ps at FF, at 74437a6 and again at 188506d with the benches of 50b5ba2 and the
   locked limits compared (`runs/r20_relayout_after_mends.rst`, `runs/signoff.csv`). `make targets
-  LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass on it.
-- Top: not signed off on the current RTL. R33 is running both levels again from a clean clone of
-  b97fa9d with an empty build folder. R32, from its placement at 188506d, which builds the `scan_en`
+  LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass on it. R33 rebuilt it from a clean
+  clone of b97fa9d, and its whole sign-off run gives the same figures (`SIGNOFF PASS`, 27 checks with
+  the record check), with `make targets` and `make scan-shift` passing again.
+- Top: not signed off on the current RTL. R33 runs both levels again from a clean clone of
+  b97fa9d with an empty build folder. Its top repeated R32's figures through the detailed route (0
+  violations), and its ECO sessions met setup at SS (+15.0 ps) and hold at FF in both modes (+5.9 ps
+  func, +2.6 ps shift) on the flow's own extraction; the third session's route left 15 violations,
+  which its route repair stage was working on when this was written. Its slew stage, final stage,
+  sign-off and own checks have not run. R32, from its placement at 188506d, which builds the `scan_en`
   net as a tree, routed with 0 violations and was lost in its ECO stage with the machine that ran it.
   R31, the first start at 74437a6, was stopped in its detailed route for the `scan_en` change.
   R27 and R28 signed off the top built from the RTL before the mends (`SIGNOFF PASS`, 29 checks in
@@ -69,7 +75,9 @@ The flow is run by make, with stamps computed from the content of each stage's i
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
 `make final LEVEL=acq_top`, `make top-views` (the top's LEF and one Liberty view a corner, not yet run on
 a final top). The thread count is part of every stage's stamp, so runs that are to share stages use the
-same `THREADS`. `make signoff` rebuilds both levels to GDS and runs `signoff` and the own
+same `THREADS`. The top's ECO stage keeps each of its six sessions' databases in
+`build/acq_top/eco_sessions/` and, when stopped, resumes after the last one written on the same stamp
+(ddb006c; not yet used by a run). `make signoff` rebuilds both levels to GDS and runs `signoff` and the own
 checks; it takes about 7 hours in series. R28 ran it in a clean clone with an empty build folder, stopped
 once by the end of a work session and resumed in the same clone (`runs/r18_make_signoff.rst`). While the
 flat run misses its clock targets (pending row `clock_tree_levels`), `make signoff` ends with an error;
