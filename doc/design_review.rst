@@ -42,8 +42,8 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
      - Top floorplan check on the placed top (keep-out, macro orientation, pin sides), seen to fail on
        three planted faults, and ``make targets LEVEL=acq_top`` on the routed top. R11 found 348 signal
        wire shapes in the keep-out left by the detailed router with its violations; on R27's final top it
-       finds 0 cells, 0 macros and 0 signal, special or pin shapes inside
-     - pass (R27)
+       finds 0 cells, 0 macros and 0 signal, special or pin shapes inside, and on R33's the same
+     - pass (R27, R33)
    * - DR-3
      - Column driver ``k`` is the last shared tree cell. At FF the SRAM clock leads the port registers
        by only 33 ps, and the capture-bus hold slack is about -7.5 ps before any delay cell. Padding the
@@ -111,8 +111,8 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
        expected) (design specification, sections 6.1 and 6.2).
      - ``make targets`` at both levels after routing: partition 56.19% (R8); top 52.17% in R11, which
        missed 52% by 0.17 points after the tree, delay pads and hold cells, and 49.74% in R27, after the
-       band under the SRAMs was widened (R15)
-     - pass (R27)
+       band under the SRAMs was widened (R15); 49.88% in R33
+     - pass (R27, R33)
    * - DR-10
      - A window freezes while the block is enabled. Software disables the block, writes new references
        and enables it again, and the old window is searched against the new references and reported as
@@ -129,9 +129,9 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
      - Each ``acq_part`` instance is loaded with its own SS workload power in the top's IR analysis, and
        the run fails on zero current (design specification, section 7).
      - The top's whole sign-off run: 3.72% on VDD and 2.88% on VSS in R11 against the top's 1.2%, worst
-       at the keep-out's east edge; 1.113% and 0.819% in R27, with M5 straps every 5.4 um. The run's
+       at the keep-out's east edge; 1.113% and 0.819% in R27, with M5 straps every 5.4 um, and 1.113% and 0.750% in R33. The run's
        notes state that each ``acq_part`` counts with the 20.49 mW of its own run
-     - pass (R27)
+     - pass (R27, R33)
    * - DR-12
      - With a fixed search order, low subcarriers that freeze again within one search keep winning, and a
        high subcarrier's window can wait without bound.
@@ -166,7 +166,8 @@ results are those of commit 55d73c0, and flow figures name their run in the run 
      - ``acq_part_tb +test=highthresh`` and ``+test=gaps``, ``acq_top_tb +test=gaps``
      - pass
 
-Every case passes its test. DR-2, DR-9 and DR-11 failed on R11's routed top and pass on R27's.
+Every case passes its test. DR-2, DR-9 and DR-11 failed on R11's routed top and pass on R27's; DR-2 and DR-9
+are shown again on R33's, and DR-11 by its whole sign-off run.
 
 2 Changes since the review
 ==========================

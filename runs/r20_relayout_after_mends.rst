@@ -1,5 +1,5 @@
 .. ============================================================================
-.. r20_relayout_after_mends.rst  R30 and R31, both levels after the RTL mends
+.. r20_relayout_after_mends.rst  R30 to R33, both levels after the RTL mends
 .. ============================================================================
 
 ========================================================
@@ -161,6 +161,39 @@ The 52 shift hold misses at FF were the ``scan_en`` paths from the port to the t
 The third session's incremental route left 15 violations (shorts and spacing on M2 in the band under
 the SRAMs, and one short of ``scan_en_root`` to VSS on M4), and the sessions after it found nothing to
 repair and did not route, so the route repair stage did work for the first time: it rerouted the 17
-nets that the report names, and its first pass over the die took 20 minutes and left 50 violations.
-R33 was in that stage's later passes when this record was written; its slew stage, final stage and
-sign-off had not run.
+nets that the report names. Its first pass over the die took 20 minutes and left 50 violations, its
+second pass 1, and the guide-tile pass after it 0. The slew stage renamed the 202 ``scan_en`` nets
+that share their buffer's name, read no STA-1652 warning in its extraction, found no pin over the slew
+limit and wrote the database unchanged (SS setup +15.0 ps, hold +9.7 ps).
+
+The top's whole sign-off run (``signoff run signoff/acq_top.toml -j 8 --record``, 76 minutes beside
+``make scan-shift-top``) gives:
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=31340 cell_area_um2=5385 wire_length_um=5.665e+05 power_mw=244.28
+   setup_slack_ns=0.015025 hold_slack_ns=0.006007 timed_endpoints=34170
+
+``make ir-sum`` passes (VDD 1.629%, VSS 1.337%, limit 2%), ``make scan-shift-top`` passes (32 chains,
+52,952 flops, 0 wrong) and ``make top-views`` writes the top's LEF and its three Liberty views.
+
+The final stage's own timing (SS setup +15.0 ps, FF hold +6.0 ps in both modes) agrees with sign-off:
+
+.. code-block:: text
+
+   signoff timing    func  SS setup +15.0 ps  hold +9.7 ps    shift  SS setup +680.4 ps  hold +22.3 ps
+                     func  TT setup +91.5 ps  hold +10.6 ps   shift  TT setup +748.1 ps  hold +12.1 ps
+                     func  FF setup +116.9 ps hold +6.0 ps    shift  FF setup +789.0 ps  hold +6.0 ps
+   make targets      utilization 49.88%, channels 3.186 um, keep-out empty, SLVT 4.74%,
+                     hold-fix 5.403% (scan 3.520%, domain crossings 1.466%, other 0.412%)
+   make flat-timing  func SS setup +15.0 ps, hold +9.7 ps; func FF hold +4.0 ps; shift SS hold +22.3 ps,
+                     shift FF hold +4.0 ps; capture bus hold +24.1 ps at FF;
+                     scan_en at the partitions' pins 190.7 ps (FF, u_part2) to 1,577.3 ps (SS, u_part4),
+                     window 0 to 2,000 ps;
+                     misses: clk_dsp insertion 673.5 ps at lockup_30_157 (600), skew clk_dsp 526.8 ps,
+                     clk_div2 147.6 ps, pclk 162.0 ps (100 each)
+   make four-state   acq_part 800 checks, acq_top 1,844 checks, none unknown
+
+The flat hold at FF is 2 ps under the top's own sign-off figure (its paths were not compared). The clock-tree misses are of the size that R27 and R28 read on the tree of the same
+scripts (653.6 ps, 511.8, 118.4 and 159.7 ps) and stay on the pending list.

@@ -67,8 +67,7 @@ R31   74437a6   acq_top   detailed route  -26.0     -47.0      +5.1       0     
 R32   188506d   acq_top   ECO, 1 of 6     -75.4     -75.4      -3.5       0       0           n/a          r20_relayout_after_mends.rst
                           sessions (lost)
 R33   b97fa9d   acq_part  whole signoff   +20.0     0.0        +4.0       0       0           5,217.1      r20_relayout_after_mends.rst
-R33   b97fa9d   acq_top   ECO (route      +15.0     0.0        +2.6       0       15          n/a          r20_relayout_after_mends.rst
-                          repair)
+R33   b97fa9d   acq_top   whole signoff   +15.0     0.0        +6.0       0       0           5,385.0      r20_relayout_after_mends.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -141,5 +140,5 @@ hold sessions (setup at SS, hold at FF in both modes); it was stopped in the det
 its row gives the flow's figures after the global route's hold sessions, and its DRC column the detailed
 route's violations. It was lost in its ECO stage with the machine that ran it.
 R33 runs both levels again from a clean clone of b97fa9d. Its partition row is signoff's and equals
-R30's. Its top row gives the flow's figures after the ECO sessions (setup at SS, hold at FF in both
-modes), and its DRC column the violations that the third ECO session's route left.
+R30's. Its top row is signoff's, read the same way: the top gives ``SIGNOFF PASS`` on the
+current RTL.

@@ -9,7 +9,7 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R27 (commit 9228541), on the RTL before the mends below. `make
+The picture is the routed top of run R33 (commit b97fa9d), on the mended RTL. `make
 final LEVEL=acq_top` writes it as `build/acq_top/reports/layout.png`, from which it was copied.
 
 The RTL changed after its freeze to mend four defects (commits e58b013 and 6b0f942, listed in
@@ -26,12 +26,10 @@ clone: the partition as R30, the top as R31, R32 and R33.
   LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass on it. R33 rebuilt it from a clean
   clone of b97fa9d, and its whole sign-off run gives the same figures (`SIGNOFF PASS`, 27 checks with
   the record check), with `make targets` and `make scan-shift` passing again.
-- Top: not signed off on the current RTL. R33 runs both levels again from a clean clone of
-  b97fa9d with an empty build folder. Its top repeated R32's figures through the detailed route (0
-  violations), and its ECO sessions met setup at SS (+15.0 ps) and hold at FF in both modes (+5.9 ps
-  func, +2.6 ps shift) on the flow's own extraction; the third session's route left 15 violations,
-  which its route repair stage was working on when this was written. Its slew stage, final stage,
-  sign-off and own checks have not run. R32, from its placement at 188506d, which builds the `scan_en`
+- Top: R33 laid both levels out again from a clean clone of b97fa9d with an empty build folder, and
+  its whole sign-off run of the top gives `SIGNOFF PASS`, 29 checks` with the locked limits compared (`runs/signoff.csv`).
+  `make targets`, `make top-views`, `make four-state`, `make ir-sum`, `make scan-shift-top` (32 chains,
+  52,952 flops, 0 wrong) and the flat run's timing and `scan_en` checks pass on it; the flat run still misses the clock-tree targets (pending row `clock_tree_levels`). R32, from its placement at 188506d, which builds the `scan_en`
   net as a tree, routed with 0 violations and was lost in its ECO stage with the machine that ran it.
   R31, the first start at 74437a6, was stopped in its detailed route for the `scan_en` change.
   R27 and R28 signed off the top built from the RTL before the mends (`SIGNOFF PASS`, 29 checks in
@@ -73,8 +71,7 @@ is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
-`make final LEVEL=acq_top`, `make top-views` (the top's LEF and one Liberty view a corner, not yet run on
-a final top). The thread count is part of every stage's stamp, so runs that are to share stages use the
+`make final LEVEL=acq_top`, `make top-views` (the top's LEF and one Liberty view a corner, run on R33's final top). The thread count is part of every stage's stamp, so runs that are to share stages use the
 same `THREADS`. The top's ECO stage keeps each of its six sessions' databases in
 `build/acq_top/eco_sessions/` and, when stopped, resumes after the last one written on the same stamp
 (ddb006c; not yet used by a run). `make signoff` rebuilds both levels to GDS and runs `signoff` and the own
@@ -98,9 +95,7 @@ its own checks keep going past a failing one (`make -k`, added after R28). The o
 Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Timing is at SS, 0.63 V,
 100 C with 5% OCV and the specification's uncertainties, and hold also at FF. Figures that rest on the
 partition's abstract or on the SRAM's typical-only model are estimates. The top's layout figures come
-from R27, built from the RTL before the mends of e58b013 and 6b0f942; R33 lays out the current top and
-is still running, so the top's rows describe that earlier design and its state is open until R33 is
-signed off.
+from R33, on the current RTL.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
@@ -108,23 +103,23 @@ signed off.
 | Detection latency | at most 20 `clk_dsp` cycles | 14 (partition bench 15) | top bench `+test=workload`, b44845a | met |
 | Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, b44845a | met |
 | Partition cells | about 25,000 | 28,076 synthesized at `METRIC_POS` 4 | R30, 6b0f942 | chosen nearest |
-| Top cells | about 17,000 (ceiling 34,000) | 31,340 synthesized | R31, 74437a6; R32, 188506d | 84% over estimate |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks | R30, 6b0f942 (sign-off at 74437a6, and at 188506d with the lock) | met |
-| Top sign-off | `SIGNOFF PASS` | not run on the current RTL (R33 running); on the RTL before the mends `SIGNOFF PASS`, 29 checks (R27), 30 with the lock (R28) | R27, 9228541; R28, 68918bf | open |
+| Top cells | about 17,000 (ceiling 34,000) | 31,340 synthesized | R31, 74437a6; R32, 188506d; R33, b97fa9d | 84% over estimate |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks; 27 with the record check in R33 | R30, 6b0f942 (sign-off at 74437a6, and at 188506d with the lock); R33, b97fa9d | met |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks` | R33, b97fa9d | met |
 | Partition setup and hold | no violation, both modes, SS and FF | +19.98 ps, +4.0 ps (signoff) | R30, 6b0f942 | met |
-| Top setup and hold | no violation, both modes, SS and FF | before the mends: setup +9.95 ps at SS (+220.3 TT, +287.8 FF), hold +5.76 ps at FF in shift, +6.0 ps in func (signoff) | R27, 9228541 | open (R33) |
-| Hold in every mode and corner, flat | no violation | before the mends: func SS +11.4 ps, FF +3.0 ps; shift SS +22.4 ps, FF +3.0 ps; capture bus +24.8 ps at FF (estimate); flat setup +10.0 ps at SS | R27, 9228541 (`make flat-timing`) | open (R33) |
-| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | not yet measured on a layout; on replays of the placement stage outside make the tree reaches every partition pin 342 to 369 ps after the port at SS (chain of R31: up to 1,688 ps), so about 1.3 ns with the 1 ns at the pin and the partitions' later clock (estimate) | outside make, 188506d | open (R33) |
-| Top routing | no overflow, no violation | before the mends: global route 0 overflow; sign-off's routing check, LVS and DRC pass | R27, 9228541 | open (R33) |
+| Top setup and hold | no violation, both modes, SS and FF | setup +15.0 ps at SS (+91.5 TT, +116.9 FF), hold +6.0 ps at FF in func and in shift, +9.7 ps at SS (signoff) | R33, b97fa9d | met |
+| Hold in every mode and corner, flat | no violation | func SS +9.7 ps, FF +4.0 ps; shift SS +22.3 ps, FF +4.0 ps; capture bus +24.1 ps at FF (estimate); flat setup +15.0 ps at SS | R33, b97fa9d (`make flat-timing`) | met |
+| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | earliest 190.7 ps at `u_part2` (FF), latest 1,577.3 ps at `u_part4` (SS), in shift | R33, b97fa9d (`make flat-timing`) | met |
+| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; sign-off's routing check, LVS and DRC pass | R33, b97fa9d | met |
 | Utilization, partition | 58% | 56.72% routed | R30, 6b0f942 | met |
-| Utilization, top | 52% | before the mends: 49.74% routed | R27, 9228541 | open (R33) |
-| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R27, 9228541 | met |
-| Keep-out free of cells and M1 to M7 | none inside | before the mends: no cell, macro, signal, special or pin shape | R27, 9228541 | open (R33) |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | before the mends: 653.6 ps at a partition entry latch, partitions' flops up to 600.3 ps (flat, late arrival at SS) | R27, 9228541 | `clk_dsp` missed |
-| Skew | 100 ps per domain | before the mends: `clk_dsp` 511.8 (the divider register is clocked early by design), `clk_div2` 118.4, `pclk` 159.7 ps (flat, SS) | R27, 9228541 | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.376%; top before the mends 3.59% (both modes) | R30 (6b0f942), R27 (9228541) | partition met, top open (R33) |
-| SLVT share | at most 35% per level | partition 7.57%; top before the mends 4.65% | R30 (6b0f942), R27 (9228541) | partition met, top open (R33) |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.516% VDD, 0.587% VSS; top before the mends 1.11% VDD, 0.82% VSS | R30 (6b0f942), R27 (9228541) | partition met, top and sum open (R33) |
+| Utilization, top | 52% | 49.88% routed | R33, b97fa9d (`make targets`) | met |
+| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R33, b97fa9d (`make targets`) | met |
+| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R33, b97fa9d (`make targets`) | met |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | `clk_dsp` 673.5 ps at the entry latch `lockup_30_157` (mean 585.9 ps), `clk_div2` 679.3 ps (flat, late arrival at SS) | R33, b97fa9d (`make flat-timing`) | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 526.8 (the divider register is clocked early by design), `clk_div2` 147.6, `pclk` 162.0 ps (flat, SS) | R33, b97fa9d (`make flat-timing`) | missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.376%; top 5.403% (both modes; 3.520% of it scan, 1.466% domain crossings) | R30 (6b0f942) and R33 (b97fa9d) | met |
+| SLVT share | at most 35% per level | partition 7.57%; top 4.74% | R30 (6b0f942) and R33 (b97fa9d) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.516% VDD, 0.587% VSS; top 1.113% VDD, 0.750% VSS; sum 1.629% VDD, 1.337% VSS (`make ir-sum`) | R30 (6b0f942) and R33 (b97fa9d) | met |
 | Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | `signoff --only coverage`, 50b5ba2 | met |
 | Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 17/20 | `signoff --only mutants`, 50b5ba2 | met |
 
@@ -148,7 +143,10 @@ mended rules and the gaps of the interface specification; `scan_en` timed in the
 constraints and ECO, with a flat check of the partitions' window; a make target for the top's LEF and
 Liberty views (`make top-views`); the partition, laid out again and signed off (R30, `SIGNOFF PASS`).
 
-Closed on the RTL before the mends, and to be shown again on R33: the top, which gave `SIGNOFF PASS`
+Closed on the current RTL by R33 (b97fa9d): the top's whole sign-off run (`SIGNOFF PASS`, 29 checks), its
+`make targets`, `make ir-sum`, `make four-state`, `make scan-shift-top`, `make top-views`, and the flat
+run's setup, hold and `scan_en` checks (the `scan_en` tree by partition column of 188506d reaches
+every partition pin 190.7 to 1,577.3 ps after its clock, inside the 0 to 2,000 ps window). Closed on the RTL before the mends: the top, which gave `SIGNOFF PASS`
 in a whole run (R27) and in `make signoff` from a clean clone (R28), with its one long net across the
 partition row routed on M7 and ECO sessions that make their own figures worse discarded (CR-21); the
 top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
@@ -164,13 +162,6 @@ crossing, DRC and LVS checks; the top's utilization, channel, keep-out, SLVT and
 
 Open:
 
-- the top on the current RTL: R33 runs both levels from a clean clone, and the top is not signed
-  off until it ends and a whole sign-off run passes. Its flat run, four-state and scan shift
-  simulations, `make targets`, `make ir-sum` and `make top-views` wait for it;
-- `scan_en` at the partitions' pins: the placement stage builds the net as a tree by partition column
-  (188506d), which on replays of the stage outside make reaches every partition pin 342 to 369 ps after
-  the port at SS. Before it, repair_design built a chain that reached the outer pins after about 1.7 ns
-  (R31). R32 routed the tree but was lost before its end, and the flat check has not run on it;
 - the top's ECO sessions, before the slew stage, read the SPEF of their own routed database, in which
   the 202 nets of the `scan_en` tree carry their buffer's name; OpenSTA reads such a node as an
   instance pin and drops it (STA-1652), so those sessions time the tree with part of its parasitics.
