@@ -27,13 +27,13 @@ clone: the partition as R30, the top as R31, R32 and R33.
   clone of b97fa9d, and its whole sign-off run gives the same figures (`SIGNOFF PASS`, 27 checks with
   the record check), with `make targets` and `make scan-shift` passing again.
 - Top: R33 laid both levels out again from a clean clone of b97fa9d with an empty build folder, and
-  its whole sign-off run of the top gives `SIGNOFF PASS`, 29 checks` with the locked limits compared (`runs/signoff.csv`).
+  its whole sign-off run of the top gives `SIGNOFF PASS`, 29 checks, with the locked limits compared (`runs/signoff.csv`).
   `make targets`, `make top-views`, `make four-state`, `make ir-sum`, `make scan-shift-top` (32 chains,
   52,952 flops, 0 wrong) and the flat run's timing and `scan_en` checks pass on it; the flat run still misses the clock-tree targets (pending row `clock_tree_levels`). R32, from its placement at 188506d, which builds the `scan_en`
   net as a tree, routed with 0 violations and was lost in its ECO stage with the machine that ran it.
   R31, the first start at 74437a6, was stopped in its detailed route for the `scan_en` change.
   R27 and R28 signed off the top built from the RTL before the mends (`SIGNOFF PASS`, 29 checks in
-  R27, 30 with the lock in R28), and their figures below describe that design only.
+  R27, 30 with the lock in R28); the top's figures below are R33's unless a row says otherwise.
 
 ## Documents
 
@@ -105,7 +105,7 @@ from R33, on the current RTL.
 | Partition cells | about 25,000 | 28,076 synthesized at `METRIC_POS` 4 | R30, 6b0f942 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,340 synthesized | R31, 74437a6; R32, 188506d; R33, b97fa9d | 84% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks; 27 with the record check in R33 | R30, 6b0f942 (sign-off at 74437a6, and at 188506d with the lock); R33, b97fa9d | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks` | R33, b97fa9d | met |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | R33, b97fa9d | met |
 | Partition setup and hold | no violation, both modes, SS and FF | +19.98 ps, +4.0 ps (signoff) | R30, 6b0f942 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup +15.0 ps at SS (+91.5 TT, +116.9 FF), hold +6.0 ps at FF in func and in shift, +9.7 ps at SS (signoff) | R33, b97fa9d | met |
 | Hold in every mode and corner, flat | no violation | func SS +9.7 ps, FF +4.0 ps; shift SS +22.3 ps, FF +4.0 ps; capture bus +24.1 ps at FF (estimate); flat setup +15.0 ps at SS | R33, b97fa9d (`make flat-timing`) | met |
