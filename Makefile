@@ -260,6 +260,7 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 	    if [ -f $(ECO_KEEP)/$$n.odb ]; then start=$$n; fi; \
 	  else match=no; fi; \
 	done; \
+	if [ $$start = 0 ]; then rm -f $(REPORTS)/5_3_eco_*_drc.rpt; fi; \
 	input=$(BUILD)/5_2_route.odb; n=0; \
 	for session in $(ECO_SESSIONS); do \
 	  n=$$((n + 1)); mode=$${session%:*}; corner=$${session#*:}; stage=5_3_eco_$${n}_$${mode}_$$corner; \
