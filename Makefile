@@ -85,7 +85,7 @@ define run_openroad
 	@$(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn place cts grt route eco eco-hold route-repair eco-slew final count ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco clock-sinks eco-hold route-repair eco-slew final count ci-flow check-floorplan check-floorplan-faults early clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -275,21 +275,43 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(LIBS)
 	done; \
 	cp $$input $(BUILD)/5_3_eco.tmp.odb && mv $(BUILD)/5_3_eco.tmp.odb $(BUILD)/5_3_eco.odb
 
+# A lockup latch opens on the falling edge, which reaches a pclk or clk_div2
+# leaf 40 to 57 ps after the rising edge. A falling-edge sink that lies more
+# than 5 ps past the latest rising-edge sink of its domain is moved to a
+# leaf of the same tree within 20 um that clocks it no later than that sink,
+# and both nets are routed again (flow/clock_sinks_top.tcl). With no such
+# sink the database is written unchanged.
+clock-sinks: $(BUILD)/5_3_clock_sinks.odb
+
+$(STAMPS)/clock_sinks: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- \
+	  $(ROUTE_SESSION) flow/clock_sinks_top.tcl flow/routed_db.tcl flow/eco_route.tcl flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) \
+	  $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_clock_sinks.odb: $(STAMPS)/clock_sinks | $(LIBS)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/5_3_clock_sinks_drc.rpt
+	@echo "openroad flow/clock_sinks_top.tcl ($(LEVEL), $(ROUTE_THREADS) threads)"
+	@SINKS_INPUT=$(BUILD)/5_3_eco.odb CORNERS=ss THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/clock_sinks_top.tcl \
+	  > $(LOGS)/5_3_clock_sinks.log 2>&1 || { tail -40 $(LOGS)/5_3_clock_sinks.log; exit 1; }
+
 # The SS sessions after the first FF session time SS alone and can undo FF
 # hold: in R20 they left two reset paths into SRAM 4's write enable at
 # -20.7 ps at FF. A last functional FF session repairs hold on the ECO's
-# output. It writes into a folder of its own, since the ECO script names
-# its database 5_3_eco.odb.
+# output, after the clock sinks' moves. It writes into a folder of its own,
+# since the ECO script names its database 5_3_eco.odb.
 eco-hold: $(BUILD)/5_4_eco_hold.odb
 
-$(STAMPS)/eco_hold: $(BUILD)/5_3_eco.odb FORCE
+$(STAMPS)/eco_hold: $(BUILD)/5_3_clock_sinks.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- \
-	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/routed_db.tcl flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) $(BUILD)/5_3_eco.odb
+	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/routed_db.tcl flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) \
+	  $(BUILD)/5_3_clock_sinks.odb
 
 $(BUILD)/5_4_eco_hold.odb: $(STAMPS)/eco_hold | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS) $(BUILD)/eco_hold
 	@rm -f $(REPORTS)/5_4_eco_hold_*_drc.rpt
-	@$(call eco_session,$(BUILD)/5_3_eco.odb,func,ff,5_4_eco_hold_ff,$(BUILD)/eco_hold)
+	@$(call eco_session,$(BUILD)/5_3_clock_sinks.odb,func,ff,5_4_eco_hold_ff,$(BUILD)/eco_hold)
 	@mv $(BUILD)/eco_hold/5_3_eco.odb $(BUILD)/5_4_eco_hold.odb
 
 # An ECO route that stops with DRT-1231 and starts again can leave
@@ -297,7 +319,7 @@ $(BUILD)/5_4_eco_hold.odb: $(STAMPS)/eco_hold | $(LIBS)
 # routed session's report names are rerouted once from their guides; with
 # no violation left, the database is written unchanged.
 REPAIR_REPORTS  = $(REPORTS)/5_2_route_drc.rpt $(sort $(wildcard $(REPORTS)/5_3_eco_*_drc.rpt)) \
-                  $(wildcard $(REPORTS)/5_4_eco_hold_*_drc.rpt)
+                  $(wildcard $(REPORTS)/5_3_clock_sinks_drc.rpt $(REPORTS)/5_4_eco_hold_*_drc.rpt)
 route-repair: $(BUILD)/5_5_route_repair.odb
 
 $(STAMPS)/route_repair: $(BUILD)/5_4_eco_hold.odb FORCE
@@ -321,7 +343,7 @@ FINAL_INPUT := $(BUILD)/5_6_eco_slew.odb
 eco-slew: $(BUILD)/5_6_eco_slew.odb
 
 $(STAMPS)/eco_slew: $(BUILD)/5_5_route_repair.odb FORCE
-	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) flow/eco_slew_top.tcl flow/routed_db.tcl \
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) flow/eco_slew_top.tcl flow/routed_db.tcl flow/eco_route.tcl \
 	  flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) $(BUILD)/5_5_route_repair.odb
 
 $(BUILD)/5_6_eco_slew.odb: $(STAMPS)/eco_slew | $(LIBS)

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
 source $flow_dir/grt_top.tcl
 source $flow_dir/routed_db.tcl
+source $flow_dir/eco_route.tcl
 suppress_message STA 1111
 
 set corner [lindex $corners 0]
@@ -358,21 +359,7 @@ foreach {net driver load} $over_macros {
   set guides [guide_over_macros $net $driver $load]
   puts "eco_slew: [$net getName] has $guides guides over the macros"
 }
-detailed_route \
-  -output_drc      $report_dir/${stage}_drc.rpt \
-  -droute_end_iter 10 \
-  -verbose         1
-set violations [drt::detailed_route_num_drvs]
-
-set unrouted [unrouted_nets]
-if {$unrouted} {
-  error "eco_slew: $unrouted signal nets have no wire after the detailed route"
-}
-
-check_placement -verbose
-global_connect
-check_supplies
-write_db $build_dir/5_6_eco_slew.odb
+set violations [detail_route_and_write $stage $build_dir/5_6_eco_slew.odb]
 
 # ----------------------------------------------------------------------------
 # Extracted timing after repair
