@@ -35,9 +35,6 @@ set excess_ps 5.0
 set max_um    20.0
 
 read_db $::env(SINKS_INPUT)
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 apply_dont_use
 apply_parasitics
 apply_routing_layers
@@ -187,6 +184,10 @@ proc write_domains {handle title figures} {
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_routed $build_dir/${stage}_before.spef
+# Read after the SPEF, as in the ECO sessions (flow/eco_top.tcl)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 set sinks_before [sink_latencies]
 set before [domain_figures $sinks_before]
 set leaves [leaf_nets]

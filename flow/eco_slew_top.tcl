@@ -38,9 +38,6 @@ proc rename_nets_named_as_instances {} {
   puts "eco_slew: $renamed nets named as an instance renamed with the suffix _net"
 }
 rename_nets_named_as_instances
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
 apply_dont_use
 apply_parasitics
 apply_routing_layers
@@ -209,6 +206,11 @@ proc guide_over_macros {net driver load} {
 
 define_process_corner -ext_model_index 0 X
 extract_routed $build_dir/${stage}_unrepaired.spef
+# Read after the SPEF, as in the ECO sessions (flow/eco_top.tcl), so that the
+# port budgets' reference register is the one nearest the mean arrival.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 report_slack_figures ${stage}_unrepaired func
 set setup_before [expr {[sta::worst_slack_scene [lindex [sta::scenes] 0] max] * 1e12}]
 set pins_before [slew_pins]

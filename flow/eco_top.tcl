@@ -30,9 +30,6 @@ if {[info exists ::env(ECO_STAGE)]} {
 }
 
 read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_constraints [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
-set_propagated_clock [all_clocks]
 
 # The partition's FF timing view was optimistic on its inputs from top
 # registers: on R16 it gave +32.0 ps of hold slack from cfg_thresh[4]_reg
@@ -45,9 +42,6 @@ set_propagated_clock [all_clocks]
 # place of 10 ps, which covers that 8.5 ps. This is the flow's own setting;
 # the constraints are unchanged.
 set partition_hold_uncertainty_ps 20
-if {$corner eq "ff"} {
-  set_clock_uncertainty -hold $partition_hold_uncertainty_ps [get_pins u_part*/clk_dsp]
-}
 apply_dont_use
 apply_parasitics
 apply_routing_layers
@@ -137,6 +131,18 @@ if {$unrouted} {
 
 define_process_corner -ext_model_index 0 X
 extract_routed $build_dir/${stage}_unrepaired.spef
+
+# The constraints are read after the SPEF: their port budgets take as
+# reference the register nearest the mean clock arrival, and only the
+# extracted wires give that mean. OpenSTA cannot replace an input delay that
+# has a reference pin, so they are read once, and the second extraction
+# keeps that reference.
+set ::clock_tree_built 1
+read_constraints [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+set_propagated_clock [all_clocks]
+if {$corner eq "ff"} {
+  set_clock_uncertainty -hold $partition_hold_uncertainty_ps [get_pins u_part*/clk_dsp]
+}
 report_slack_figures ${stage}_unrepaired $mode
 set before [slack_figures]
 
