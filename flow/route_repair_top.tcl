@@ -41,6 +41,11 @@ puts "route_repair: [llength $listed] violations in $report"
 set nets {}
 foreach {line names} $sources {
   foreach source [regexp -all -inline {\S+} $names] {
+    # An obstruction (the keep-out's or a macro's blockage) is named by its
+    # kind alone; its shape stays, and the net beside it is rerouted.
+    if {$source eq "obstruction:"} {
+      continue
+    }
     if {![regexp {^(net|inst|iterm|bterm|obs):(.+)$} $source -> kind name]} {
       error "route_repair: source $source in $report does not parse"
     }
