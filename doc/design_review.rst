@@ -443,6 +443,27 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        routed the crossing net, now behind ``wire11748``, as 187.1 um of M7, and sign-off meets setup
        (+9.95 ps) with no slew pin over the limit (``runs/r17_top_over_macro_route.rst``).
      - closed by R27
+   * - CR-22
+     - The port budgets of the top's constraints take as reference the register nearest the mean
+       clock arrival, and the ECO sessions read the constraints before any parasitics. In R34's first
+       ECO the functional ``clk_dsp`` reference fell on the entry latch ``lockup_17_157``, whose rising
+       edge arrives about 80 ps before the mean once the wires are read: the sessions read -30.5 ps at
+       the output ``res_phase``, which no repair could mend, and missed an input path into
+       ``u_capture.rx_tap_q[7]_reg`` that reads -45.4 ps with the reference chosen after the SPEF.
+     - high
+     - The ECO, clock-sink and slew sessions read the constraints once, after the first extraction
+       (ebc92fa). The tree, global route and hold sessions still read them before their estimates.
+     - open until R34's sign-off
+   * - CR-23
+     - The tree builder gives each sink the nearest leaf whatever its active edge, and a falling edge
+       reaches a ``pclk`` or ``clk_div2`` leaf 40 to 57 ps after the rising one. On R34's routed top
+       the ``pclk`` lockup latch ``lockup_6_46`` hung on a late leaf and stood 46 ps past every other
+       ``pclk`` sink, which made the ``pclk`` skew 164.8 ps in a flat session on the routed database.
+     - medium
+     - A stage after the ECO moves such a sink to an earlier leaf of its tree within 20 um
+       (``flow/clock_sinks_top.tcl``, 298e8b7). The ``clk_div2`` lockup latches at the east end have no
+       earlier leaf within 20 um and stay.
+     - open until R34's flat run
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

@@ -297,7 +297,12 @@ since both modes hold ``scan_mode`` constant and no repair reaches that net. The
 where the placer put it, beside that inverter, before the tree builder runs: the builder clones any clock
 gate that is not fixed whose sinks lie in groups far apart, and moves it to the middle of its sinks, and
 in R22 its clone of the ``pclk`` mux drove 77 ``pclk`` pins with 651.6 ps of slew at TT. The clock
-network is dont-touch from the tree stage's setup repair on. The tree builder makes only
+network is dont-touch from the tree stage's setup repair on. A lockup latch opens on the falling edge,
+which reaches a ``pclk`` or ``clk_div2`` leaf 40 to 57 ps after the rising edge, so one that hangs on a
+late leaf can become the latest sink of its domain. After the ECO, each ``pclk`` or ``clk_div2`` sink
+whose active edge falls and whose late arrival at SS lies more than 5 ps past the latest rising-edge
+sink of its domain moves to the latest leaf of the same tree within 20 um that clocks it no later than
+that sink, and both nets are routed again (``flow/clock_sinks_top.tcl``). The tree builder makes only
 the leaf trees, under the capture branches, the top branch, ``clk_div2``, ``pclk`` and the ``pclk`` clock
 gates. Delay pads (BUFx4) are then added one at a time at the head of a branch until it reaches its
 target. The partition's flops are taken to lie behind its pin by the insertion that its slow-corner view
@@ -696,7 +701,8 @@ top. Thread counts are fixed, so runs repeat exactly. Flops and clock buffers ar
 only where a path needs it, at most 35% of the cells of each level.
 
 The top's route is followed by a post-route ECO, one mode and corner a session, which discards a
-session that makes its own figures worse and none better; a last FF hold session; a route repair of
+session that makes its own figures worse and none better; a move of late falling-edge clock sinks to an
+earlier leaf of their tree (section 5); a last FF hold session; a route repair of
 what the last routed session left; and a slew stage for the nets still over the limit, which routes a
 long net across a partition on M7. At the top, hold is repaired in one session per corner.
 

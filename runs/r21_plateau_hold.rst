@@ -245,6 +245,110 @@ of (245, 25), at the east edge of the keep-out where the east corridor meets the
    detailed route: 28 violations are left
    14 Lef58SpacingEndOfLine or EolKeepOut, 10 shorts, 4 metal spacing, on M2 to M7 and V3
 
-The ECO stage started on it; each ECO session routes incrementally, and the route repair stage after
-the ECO reroutes whatever the last routed session leaves. The ECO, the stages after it, sign-off, the
-own checks and the flat run had not run when this record was written.
+First ECO, at 801385c
+---------------------
+
+The work session that ran the detailed route ended in the ECO's first session. The next one resumed
+``make LEVEL=acq_top THREADS=4 final`` in the same clone; no session had been kept, so the ECO started
+from the routed database and ran five of its six sessions (12:18 to 14:17, 8 threads):
+
+.. code-block:: text
+
+   session       result  cells  setup after  hold after  violations
+   1 func FF     kept    74     +61.3        +5.8        1
+   2 func SS     kept    11     -30.5        +11.7       1
+   3 shift FF    kept    12     +858.6       +4.8        1
+   4 shift SS    (2 minutes; its summary was overwritten by the rerun before it was read)
+   5 func SS     kept    0      -30.5        +11.7       1
+
+The -30.5 ps of sessions 2 and 5 is the output ``res_phase``, whose budget the sessions measured from
+the entry latch ``lockup_17_157``: they read the constraints before the SPEF, and the reference
+register of the port budgets was chosen on timing without wires (design review, CR-22). On session 5's
+database and SPEF, read outside make with the constraints after the SPEF, the reference is
+``det_pos[64]_reg``, ``res_phase`` has +50.4 ps, and the input path into ``u_capture.rx_tap_q[7]_reg``
+reads -45.4 ps, which the sessions never saw. ebc92fa reads the constraints after the first
+extraction in the ECO, clock-sink and slew sessions; the ECO's stamp changed, and the stage ran again
+from the routed database.
+
+Falling-edge clock sinks
+------------------------
+
+A flat ``func`` SS session (``checks/flat_timing.tcl``) on the routed database, with R34's partition
+sign-off outputs and an extraction of the route (the top's SPEF then lacked the ``scan_en`` nets named
+as instances, so its annotation checks failed; it is not a result), gave the clock figures before any
+ECO:
+
+.. code-block:: text
+
+   check insertion_clk_dsp: PASS  max 598.7 ps, mean 571.7 ps, at u_part4/u_stream.stage_data[10][181]_reg/CLK
+   check skew_clk_dsp: FAIL  407.4 ps over 48830 sinks, 191.3 to 598.7 ps
+   check skew_clk_div2: FAIL  115.6 ps over 2782 sinks, 532.4 to 648.0 ps
+   check skew_pclk: FAIL  164.8 ps over 1476 sinks, 486.8 to 651.6 ps
+
+Every figure but ``pclk``'s is better than R27's (653.6, 511.8, 118.4 and 159.7 ps). The latest
+``pclk`` sink is the lockup latch ``lockup_6_46``, which opens on the falling edge and hangs on
+``clkbuf_leaf_28_pclk_int_regs``, whose falling edge arrives 48.8 ps after its rising edge (SS, mean
+of early and late); the next ``pclk`` sink is 46 ps earlier. Every ``pclk`` and ``clk_div2`` leaf shows
+40 to 57 ps between its rising and falling edges. Leaves 100 ps earlier lie within 20 um of the latch
+(design review, CR-23). 298e8b7 adds a stage after the ECO that moves such a sink. Its dry run on the
+routed database chose one move, ``lockup_6_46`` to ``clknet_leaf_31_pclk_int_regs`` at 550.4 ps
+predicted (from 651.6), which leaves ``pclk`` at 486.8 to 605.7 ps, and kept the ``clk_div2`` lockup
+latches at the east end, which have no earlier leaf within 20 um.
+
+Second ECO, at ebc92fa
+----------------------
+
+The clone was brought to ebc92fa and ``make LEVEL=acq_top THREADS=4 final`` run again at 14:28. The
+stamps of every stage up to the detailed route were unchanged; the ECO's stamp had changed, so its six
+sessions ran again from the routed database (14:28 to 16:19):
+
+.. code-block:: text
+
+   session       result     cells  resized  setup before/after  hold before/after  slew pins  violations
+   1 func FF     kept       74     0        +77.5 / +77.5       -4.4 / +5.8        10 / 10    1
+   2 func SS     kept       11     5        -45.7 / -72.0       +10.9 / +11.7      51 / 3     2
+   3 shift FF    kept       12     0        +824.4 / +824.4     -3.3 / +4.9        1 / 1      1
+   4 shift SS    unchanged  0      0        +746.1              +11.7              3          not routed
+   5 func SS     kept       0      0        -67.4 / -45.9       +11.7 / +11.7      3 / 3      1
+   6 func SS     discarded  0      0        -45.9 / -60.4       +11.7 / +11.7      3 / 3      1
+
+The one setup miss left is the input path from ``rx7_valid`` to ``u_capture.rx_tap_q[7]_reg``: the
+port lies at (401, 251) at the top of ``u_part7``'s column, and the placer put the capture flop and its
+AND gate at (169.5, 31.3), west of the keep-out. The path runs down the east side and then 133 um west
+on the net of ``place8113`` (52.6 fF, 439 ps of slew at the AND gate's input, against a limit of
+320 ps), and the flop's clock arrives 72 ps before the port budget's reference. Session 2 sized the
+path for +17.1 ps on its estimate, and its route gave -72.0 ps; session 5 won back 21.5 ps with a pin
+swap. The slew stage, which splits a buffer-driven net with one load more than 60 um away at its
+midpoint, is the next to take that net.
+
+Clock sinks and the stages after the ECO
+----------------------------------------
+
+``make clock-sinks`` (298e8b7, reading the constraints after the SPEF from ebc92fa) moved one sink and
+rerouted two nets in 16 minutes:
+
+.. code-block:: text
+
+   Before
+     domain     sinks    min ps    max ps  rising max ps   skew ps
+     clk_div2    2782     532.4     647.5          616.8     115.2
+     pclk        1476     487.1     652.4          596.5     165.3
+   moved lockup_6_46/CLK (pclk) from clknet_leaf_28_pclk_int_regs at 652.4 ps to
+     clknet_leaf_31_pclk_int_regs, 550.7 ps predicted, driver 16.1 um away
+   After, on the extraction of the rerouted database
+     clk_div2    2782     532.4     647.5          616.8     115.1
+     pclk        1476     487.1     605.1          596.5     118.0
+   lockup_6_46/CLK now 553.6 ps (predicted 550.7)
+   nets rerouted 2, routing violations 1
+
+Nine ``pclk`` and eight ``clk_div2`` lockup latches more than 5 ps past their domain's latest
+rising-edge sink were kept, with no earlier leaf within 20 um. The last FF hold session found nothing
+missing (setup +77.2 ps at FF, hold +6.0 ps) and wrote the database unchanged.
+
+The route's one violation is a metal spacing on M3 at (228.28, 25.0), between ``net11032`` and the
+keep-out's obstruction at its top edge. The route repair stage stopped on it: the router names the
+keep-out's shapes ``obstruction:`` with no name, a source that the stage had not met. 30e6ab2 lets the
+stage pass over such a source, and ``make final`` went on from the route repair.
+
+The route repair, slew stage, final stage, sign-off, own checks and flat run of this layout had not
+finished when this record was written.

@@ -9,36 +9,31 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R33 (commit b97fa9d), on the RTL before the plateau hold of
-01a2834. `make final LEVEL=acq_top` writes it as `build/acq_top/reports/layout.png`, from which it was
-copied.
+The picture is the routed top of run R34 (its stages up to the detailed route at 801385c, from the ECO
+on at ebc92fa), on the current RTL. `make final LEVEL=acq_top` writes it as
+`build/acq_top/reports/layout.png`, from which it was copied.
 
 The RTL changed after its freeze to mend five defects (commits e58b013, 6b0f942 and 01a2834, listed in
 `doc/design_review.rst`, section 4): COARSE wrapped for the last of eight windows frozen together, the
 `rst_dsp_n` assertion reached the result port up to nine `clk_dsp` edges late, a stretch of zero samples
-passed every threshold, and a plateau split at its edge gave a centre outside the fine search, first
-with one failing position between the lone position and the main run (AF-4) and then with two or more
-(AF-7). The partition now holds each detection until the first word that starts 104 symbols after its
-centre, so the main run replaces the lone one, and the detection latency is 19 or 20 cycles. The top's
-shift constraints time `scan_en` (e99d3b7), and the top's tree stage gives the scan entry latches
-branches of their own and `clk_div2` a tree per region (801385c). Both levels are therefore laid out
-anew from a clean clone as R34.
+passed every threshold, and a plateau split at its edge gave a centre outside the fine search (AF-4,
+AF-7). The partition holds each detection until the first word that starts 104 symbols after its
+centre, so the main run of a plateau replaces a lone position before it, and the detection latency is
+19 or 20 cycles. Both levels were laid out anew on this RTL from a clean clone as R34.
 
-**State: the partition is signed off on the current RTL; the top is not.** The top's last sign-off
-(R33) is of the RTL before 01a2834, and R34's top is still being laid out.
+**State: the partition is signed off on the current RTL; the top is not yet.** The top was last
+signed off on the RTL before 01a2834 (R33, `SIGNOFF PASS`, 29 checks), and R34's top is in the stages
+after its ECO.
 
 - Partition: R34 is routed to GDS at 01a2834, and its whole sign-off run at 7852332 gives `SIGNOFF
   PASS`, 26 checks, with setup +23.63 ps at SS and hold +3.68 ps at FF (`runs/r21_plateau_hold.rst`,
   `runs/signoff.csv`). `make targets LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass
   on it.
-- Top: R34 runs from its floorplan at 801385c in the same clone, on R34's partition views; the README
-  table gives the stage that it has reached. R33 (b97fa9d) gave `SIGNOFF PASS`, 29 checks, with
-  `make targets`, `make top-views`, `make four-state`, `make ir-sum`, `make scan-shift-top` (32
-  chains, 52,952 flops, 0 wrong) and the flat run's timing and `scan_en` checks passing, on the RTL
-  before 01a2834 and with the tree stage before 801385c. Its flat run missed the clock-tree targets
-  by more than R27 had (pending row `clock_tree_levels`); R35 found where (`runs/r21_plateau_hold.rst`).
-  R27 and R28 signed off the top built from the RTL before the mends (`SIGNOFF PASS`, 29 checks in
-  R27, 30 with the lock in R28). The top's figures below are R33's unless a row says otherwise.
+- Top: R34 ran from its floorplan to the detailed route at 801385c, on R34's partition views, and from
+  the ECO on at ebc92fa and 30e6ab2 in the same clone (`runs/r21_plateau_hold.rst`). After its ECO
+  and clock-sink stage it reads setup -45.8 ps at SS on one input path and hold met; its route
+  repair, slew stage, final stage, sign-off, own checks and flat run were running when this was
+  written. The top's layout figures below are R33's unless a row names R34.
 
 ## Documents
 
@@ -70,22 +65,24 @@ planted fault. The edge-run benches replay `tests/cases/edge_runs_stream.hex` an
 `tests/cases/edge_runs.py` generated (its header line gives the command); CI does not run the generator.
 Three streams run side by side: the top's function run (10 jobs, the longest, for its
 mutants), the partition's (3 jobs), and the flow steps and own checks in order; each prints its time.
-The last CI run of the serial `make ci` (12 jobs, at c77b66e) took 1,958 s. The three streams, at 5, 2
-and 2 jobs on a machine shared with a detailed route, passed from a clean clone of 41b8948 with an empty
-HOME in 1,796 s (top function 1,795 s, partition function 907 s, flow chain 848 s); `bash .ci/run` at
-the committed job counts has not been timed here. `make rc-correlation`
-is outside CI.
+CI's own run of `bash .ci/run` at a2e19a8, at the committed job counts, passed in 1,301 s. At 5, 2 and
+2 jobs, on a machine shared with the top's ECO, the three streams passed from a clean clone of 298e8b7
+with an empty HOME in 1,782 s (top function 1,782 s, partition function 922 s, flow chain 937 s).
+`make rc-correlation` is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
 `make final LEVEL=acq_part`, `make views` (the partition's LEF and one Liberty view a corner),
-`make final LEVEL=acq_top`, `make top-views` (the top's LEF and one Liberty view a corner, run on R33's final top). The thread count is part of every stage's stamp, so runs that are to share stages use the
-same `THREADS`. The top's ECO stage keeps each of its six sessions' databases in
-`build/acq_top/eco_sessions/` and, when stopped, resumes after the last one written on the same stamp
-(ddb006c; not yet used by a run). `make signoff` rebuilds both levels to GDS and runs `signoff` and the own
-checks; it takes about 7 hours in series. R28 ran it in a clean clone with an empty build folder, stopped
-once by the end of a work session and resumed in the same clone (`runs/r18_make_signoff.rst`). While the
-flat run misses its clock targets (pending row `clock_tree_levels`), `make signoff` ends with an error;
-its own checks keep going past a failing one (`make -k`, added after R28). The own checks outside CI are listed below.
+`make final LEVEL=acq_top`, `make top-views` (the top's LEF and one Liberty view a corner). The thread
+count is part of every stage's stamp, so runs that are to share stages use the same `THREADS`. After
+its detailed route the top runs six ECO sessions, one mode and corner each, then `make clock-sinks`,
+which moves a `pclk` or `clk_div2` lockup latch that opens well after the rest of its domain to an
+earlier leaf of the same tree (`flow/clock_sinks_top.tcl`; design specification, section 5), a last FF
+hold session, a route repair and a slew stage. The ECO stage keeps each session's database in
+`build/acq_top/eco_sessions/` and, when stopped, resumes after the last one written on the same stamp.
+`make signoff` rebuilds both levels to GDS and runs `signoff` and the own checks, each check run even
+when another fails (`make -k`); it takes 7 to 8 hours in series. While the flat run misses its clock
+targets (pending row `clock_tree_levels`), `make signoff` ends with an error. The own checks outside
+CI are listed below.
 
 | Target | Check | Planted faults |
 |---|---|---|
@@ -111,10 +108,10 @@ tree stage before 801385c, until R34's top is signed off.
 | Detection latency | at most 20 `clk_dsp` cycles | 20 (partition bench 20), with centres up to 7 symbols after the header | top bench `+test=workload`, partition sign-off's bench, 7f07dfd | met |
 | Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, b44845a | met |
 | Partition cells | about 25,000 | 28,034 synthesized at `METRIC_POS` 4 | R34, 01a2834 | chosen nearest |
-| Top cells | about 17,000 (ceiling 34,000) | 31,340 synthesized | R31, 74437a6; R32, 188506d; R33, b97fa9d | 84% over estimate |
+| Top cells | about 17,000 (ceiling 34,000) | 31,356 synthesized | R34, 801385c | 84% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (record written) | R34, 01a2834 (sign-off at 7852332) | met |
-| Top sign-off | `SIGNOFF PASS` | not run on the current RTL; R33 gave `SIGNOFF PASS`, 29 checks, on the RTL before 01a2834 | R33, b97fa9d; R34 in progress at 801385c | open |
-| Top layout of the current RTL | routed, ECO, final | global route with 0 overflow, SS setup -53.6 ps and hold met in both modes after its hold sessions; detailed route ended with 28 violations at the east edge of the keep-out; ECO stage started | R34, 801385c | open |
+| Top sign-off | `SIGNOFF PASS` | not yet run on the current RTL; R33 gave `SIGNOFF PASS`, 29 checks, on the RTL before 01a2834 | R33, b97fa9d; R34 running | open |
+| Top layout of the current RTL | routed, ECO, final | ECO's six sessions and the clock-sink stage done; setup -45.8 ps at SS on one input path, hold met; route repair, slew and final stages running | R34, 801385c to the detailed route, ebc92fa and 30e6ab2 after it | open |
 | Partition setup and hold | no violation, both modes, SS and FF | +23.63 ps, +3.68 ps (signoff) | R34, 01a2834 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup +15.0 ps at SS (+91.5 TT, +116.9 FF), hold +6.0 ps at FF in func and in shift, +9.7 ps at SS (signoff) | R33, b97fa9d | met |
 | Hold in every mode and corner, flat | no violation | func SS +9.7 ps, FF +4.0 ps; shift SS +22.3 ps, FF +4.0 ps; capture bus +24.1 ps at FF (estimate); flat setup +15.0 ps at SS | R33, b97fa9d (`make flat-timing`) | met |
@@ -146,62 +143,43 @@ and the top to 31,340.
 
 Closed on the current RTL: the five defects of the design review, section 4 (AF-1 to AF-4 and AF-7),
 each mended with a bench test that fails on the RTL before the mend (`+test=simultaneous`,
-`+test=reset_port`, `+test=zeros`, `+test=plateau`, `+test=edgerun` in both benches), the split plateau
-among them, with directed tests of the plateau's replacement, same-word and saturation rules
-(`+test=replace`, `+test=sameword,saturate`); the specifications' statements of the mended rules, the
-hold and its latency, and of `BUSY` after `ENABLE` is cleared; `scan_en` timed in the top's shift
-constraints and ECO, with a flat check of the partitions' window; a make target for the top's LEF and
-Liberty views (`make top-views`); the partition, laid out again and signed off (R34, `SIGNOFF PASS`),
-with `make targets` and `make scan-shift` passing.
-
-Closed on the RTL before 01a2834 by R33 (b97fa9d), and to be run again on R34's top: the top's whole
-sign-off run (`SIGNOFF PASS`, 29 checks), its `make targets`, `make ir-sum`, `make four-state`, `make
-scan-shift-top`, `make top-views`, and the flat run's setup, hold and `scan_en` checks (the `scan_en`
-tree by partition column of 188506d reaches every partition pin 190.7 to 1,577.3 ps after its clock,
-inside the 0 to 2,000 ps window). Closed on the RTL before the mends: the top, which gave `SIGNOFF PASS`
-in a whole run (R27) and in `make signoff` from a clean clone (R28), with its one long net across the
-partition row routed on M7 and ECO sessions that make their own figures worse discarded (CR-21); the
-top's clock tree of the plan, with hold repaired one corner a session after the tree and after global
-route in both modes, the `pclk` mux kept whole and the clock network dont-touch from the tree stage on
-(R23), every clock sink within 20 um of its leaf buffer (R26, R27); a converged top placement and a
-global route with no overflow (R15 to R27); the top's detailed route and ECO routes, which pass
-sign-off's routing check, with its keep-out free of cells and shapes; a post-route ECO, one corner and
-mode a session, with a last FF hold stage, after which sign-off and the flat run met hold in both modes
-at every corner (R21, R23 to R27); sign-off's setup at every corner and flat setup (R27); sign-off's
-slew and capacitance limits (R25, R27); port-register skew (R23 to R27); the top's equivalence, RTL,
-crossing, DRC and LVS checks; the top's utilization, channel, keep-out, SLVT and hold-fix targets
-(R27); the top's static IR drop and the two levels' sum (1.585% and 1.319% in R27).
+`+test=reset_port`, `+test=zeros`, `+test=plateau`, `+test=edgerun` in both benches), with directed
+tests of the plateau's replacement, same-word and saturation rules (`+test=replace`,
+`+test=sameword,saturate`); the specifications' statements of the mended rules, the hold and its
+latency, and of `BUSY` after `ENABLE` is cleared; the partition of R34, signed off (`SIGNOFF PASS`, 26
+checks) with `make targets` and `make scan-shift` passing; the top's ECO on the current RTL with the constraints read after the SPEF, and the
+move of a late `pclk` lockup latch to an earlier leaf (R34, design review CR-22 and CR-23).
 
 Open:
 
-- the top on the current RTL: R34's top runs at 801385c from its floorplan on R34's partition views and
-  is not signed off. Its global route had no overflow, and after its hold sessions it read SS setup
-  -53.6 ps on two bounded `pclk` to `clk_dsp` crossings (`sc_enable[2]_reg` to
-  `u_capture.sc_copy_q[2]_reg`), which the ECO repairs, and hold met at FF and SS in both modes. Its
-  detailed route (1 h 43 min on 8 threads) left 28 violations, all within about 1 um of (245, 25) at the
-  east edge of the keep-out, for the ECO's routes and the route repair stage. Its ECO, final stage,
-  sign-off, own checks and flat run are still to come, and the ECO stage's resume has still not been
-  used by a run;
+- the top on the current RTL (R34): after its six ECO sessions and the clock-sink stage, setup at SS
+  misses by 45.8 ps on one path, from `rx7_valid` to `u_capture.rx_tap_q[7]_reg`, whose flop the placer
+  put west of the keep-out, 133 um of wire round it from its driver, with 439 ps of slew at its AND gate
+  (limit 320 ps); the slew stage is the next to take that net. Its route repair, slew stage, final
+  stage, sign-off, own checks and flat run had not finished when this was written;
+- the clock-tree targets (pending row `clock_tree_levels`): R34 has no flat run yet. A flat `func` SS session on its routed
+  database before the ECO (not a result: that extraction left the `scan_en` nets named as instances
+  unannotated) read `clk_dsp` insertion 598.7 ps, skews of 407.4 ps on `clk_dsp`, 115.6 ps on
+  `clk_div2` and 164.8 ps on `pclk`, against R27's 653.6, 511.8, 118.4 and 159.7 ps. The latest `pclk`
+  sink was the lockup latch `lockup_6_46`, 46 ps past every other; the clock-sink stage moved it and
+  put `pclk` at 487.1 to 605.1 ps (118.0 ps) on its own late SS measure. `clk_dsp` skew is set by the
+  divider register, which the design specification clocks from an early point;
 - the plateau hold reaches every lone position before the main run from THRESH 96 upward, but at 64 a
   lone position 28 to 31 symbols before the header, where the header adds almost nothing to the metric,
   is still reported instead of the main run in about one header in 200,000 at 4 to 8 LSB of noise, and
   a lone position more than 44 symbols after the centre gives a second detection in about one header in
   38,000 (`tests/cases/edge_reach.py`, `runs/r21_plateau_hold.rst`; interface specification, section
   4.4). No bench run holds such a header;
-- the clock-tree targets (pending row `clock_tree_levels`, still with R33's flat figures): R35 found
-  that R33's regression from R27 came at the global route, on clock nets through the east corridor or
-  across SRAM 4, and 801385c gives the scan entry latches and the three `clk_div2` regions branches of
-  their own. On R33's placement that put the latest `clk_dsp` sink at 571.0 ps and `clk_div2` at 520.6
-  to 616.0 ps at the global route (R33 673.0 and 515.0 to 656.6), but `pclk`, whose tree is unchanged,
-  came out 490.8 to 667.3 ps (R33 486.9 to 644.9) and varies from one global route to the next. A
-  `pclk` tree by region narrowed `pclk` to 112.1 ps in one global route outside make, but made the
-  partition pins 20 to 30 ps later, and was not kept. R34's tree stage and global route use 801385c;
-  no flat figure exists for it yet;
+- the top's tree stage, global route and hold sessions read the constraints before their parasitic
+  estimates, so their port budgets take a reference register chosen on timing without wires; the
+  routed stages read them after the SPEF (design review, CR-22);
 - the top's ECO sessions, before the slew stage, read the SPEF of their own routed database, in which
   the 202 nets of the `scan_en` tree carry their buffer's name; OpenSTA reads such a node as an
   instance pin and drops it (STA-1652), so those sessions time the tree with part of its parasitics.
-  The slew stage renames such nets before the final extraction (b97fa9d), so sign-off and the
-  final extraction read them whole; the placement script that names them is unchanged;
+  The slew stage renames such nets before the final extraction, so sign-off and the final extraction
+  read them whole; the placement script that names them is unchanged;
+- the ECO stage's resume after a kept session has not been used by a run: R34's ECO ran its six
+  sessions through, once stopped in its first session and once started again on a changed stamp;
 - the top's four surviving mutants (one in the draw of 30, three in the control draw) change nothing at
   the top's ports by the reasoning below, and a side-by-side simulation of the top with all four
   against the original over every top run (about 283,000 `clk_dsp` cycles) found no difference at the
@@ -211,58 +189,26 @@ Open:
   partition's enable rises, long before the 64th word that a freeze needs. Of two runs that end in one
   word the later can only be a single position, so the rule that the longer wins never favours it, and
   the saturation of the run counter after a bridged gap has no effect that a test can see;
-- on the RTL before the mends, the flat run of R27, on R26's clock tree: `clk_dsp` insertion 653.6 ps at `lockup_30_157`, the entry
-  latch of chain 30 into `u_part7`, against 600, with the partitions' flops at 541.6 to 600.3 ps;
-  `clk_dsp` skew 511.8 ps, since the divider register is clocked early by design (141.8 ps);
-  `clk_div2` skew 118.4 ps to the lockup latch `lockup_27_132` and `pclk` skew 159.7 ps to
-  `apb_prdata[25]_reg`, against 100. `make flat-timing` fails on these four checks alone (R28: the
-  same figures). What sets them, read on R27's routed top: the partitions' clock pins lie 34 ps apart
-  (335.1 to 369.3 ps at SS, mean of early and late), set by the unbuffered 100 to 140 um legs of the
-  hand-built tree, whose far-end slew reaches 157 ps; the top branch's twelve BUFx4 pads delay the
-  falling edge, which opens the lockup latches, 60 ps more than the rising edge; and the tree
-  builder's `pclk` and `clk_div2` leaves spread over 116 and 48 ps at the tree stage. A reroute of the
-  ten long nets of the hand-built tree on M6 and M7 only, outside make on R27's database, put the
-  partition pins at 345.2 to 373.9 ps, so the layers alone do not close the insertion target;
-- a trial of the top's tree (R29, `runs/r19_top_clock_trial.rst`) ran on the branch `clock-balance`,
-  which was kept only on the machine that ran it and is not in the repository: pads made
-  of two equal inverters, set in a line, each `pclk` and `clk_div2` leaf padded to the latest, and the
-  partition's arrival setting each column (1,791 pads of two inverters; R27: 133 BUFx4). Its make run
-  on R27's placement reached the detailed route. On an extraction of that route outside make (SS,
-  mean of early and late), the partitions' clock pins lie at 321.3 to 344.4 ps (R27 335.1 to 369.3),
-  the `clk_div2` sinks at 510.7 to 577.0 ps (R27 494.8 to 603.3), the latest `clk_dsp` lockup latch
-  at 581.7 ps (R27 616.7) and the `pclk` sinks at 600.5 to 707.3 ps (R27 478.4 to 630.0), the latest
-  on two leaves in the band under SRAM 2. The top branch came 28 ps past its target at the tree
-  stage, which keeps its lockup latches over the insertion target;
 - the slew stage writes the route guides of a net over a macro itself, for a route from the driver's
   column straight across and then along the load's row. It has been run on one net of this floorplan
-  (R27, and outside make on R26's database). Since R27 it takes its layers from the level's top
-  routing layer and the tech (530ef8d); R28 ran that version through make, and it wrote the same
-  guides and route as R27. The other seven nets with vertical runs of more than
-  100 um still run on M3 or M5 beside or between the partitions (their wire delay was not read); they
-  meet timing, and the stage takes only nets over the slew limit;
+  (R27, R28); the other nets with vertical runs of more than 100 um run on M3 or M5 beside or between
+  the partitions, and the stage takes only nets over the slew limit;
 - incremental global route, in a session that reads a routed database, neither reroutes a resized
   net nor honours a region adjustment or a changed layer range (tried in single sessions on R26's
-  database), which is why the stage writes its own guides;
-- routing: in R25, R26 and R27 the first ECO session's route stalled (222, 30 and 30 violations), and
-  the next session's route cleared them (CR-18). The route repair stage after the ECO reroutes whatever
-  the last routed session leaves; it did no work in any of these runs;
+  database), which is why the slew stage writes its own guides;
 - capture flops are assigned to column branches by where they are placed, not by subcarrier;
 - the `pclk` tree's gated branches are not balanced with its free branch;
+- `flow/clock_tree_top.tcl` finds a sink's logic column with the same loop for the capture sinks and
+  for the entry latches; its older comments still name runs;
 - flat timing in shift mode: `checks/flat_timing.tcl` reads copies of the SEQ libraries with the
   condition on the clock gate's falling arc removed, because with the gate's test enable held at 1
-  OpenSTA disables its only rising CLK to GCLK arc and left the 1,024 reference registers untimed
-  until R26. The shift constraints now leave `scan_en`, the gates' test enable, free, so the flow's own
-  shift sessions time those registers with the kit's libraries as shipped too; R31 was the first run
-  to do so, and its shift hold sessions met FF hold there;
+  OpenSTA disables its only rising CLK to GCLK arc and leaves the 1,024 reference registers untimed.
+  The flow's own shift sessions time those registers with the kit's libraries as shipped, since the
+  shift constraints leave `scan_en`, the gates' test enable, free;
 - the reference words' write lock holds after an APB reset only through the clock ratio. The reset
   also clears the busy synchronizer, so a write can complete two `pclk` edges after it. The proof
   assumes at least two `clk_div2` edges between `pclk` edges, and fails with one, so the margin at the
   specified clocks is about two. The proof also assumes an APB3 master that holds its address and
   controls through the access, models the clock gate as a latch and an AND, and covers the functional
   mode only;
-- `METRIC_POS` was chosen against the estimate on synthesized rather than placed counts (CR-1);
-- R28's `make signoff` was not one uninterrupted command. It started in a clean clone of fe2c606, was
-  stopped by the end of a work session in the top's detailed route, and was resumed in the same clone
-  at 68918bf, whose only flow change is the slew stage's layer lookup. The partition's two sign-off runs
-  in the clone had no locked limits beside them (lock check not applicable); the top's run compared
-  them.
+- `METRIC_POS` was chosen against the estimate on synthesized rather than placed counts (CR-1).
