@@ -237,7 +237,7 @@ if {![llength $pins_before]} {
 # a driver of about twice the drive.
 set split_um       60.0
 set split_buffer   BUFx4_ASAP7_75t_L
-set driver_sizes   {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f}
+set driver_sizes   {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f}
 
 global_route -start_incremental
 set nets {}
