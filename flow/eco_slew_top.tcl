@@ -234,7 +234,7 @@ if {![llength $pins_before]} {
 # driven by a buffer to one load more than split_um away gets a buffer at
 # its midpoint, unless that lies over a macro, where the net is routed over
 # the macro on M7 as above; that net and any other net over the limit get
-# a driver of about twice the drive.
+# the driver of the next size in driver_sizes.
 set split_um       60.0
 set split_buffer   BUFx4_ASAP7_75t_L
 set driver_sizes   {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f}
