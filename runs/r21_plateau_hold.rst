@@ -350,5 +350,27 @@ keep-out's obstruction at its top edge. The route repair stage stopped on it: th
 keep-out's shapes ``obstruction:`` with no name, a source that the stage had not met. 30e6ab2 lets the
 stage pass over such a source, and ``make final`` went on from the route repair.
 
-The route repair, slew stage, final stage, sign-off, own checks and flat run of this layout had not
-finished when this record was written.
+The route repair rerouted ``net11032`` and ended with the same violation, now at (242.35, 25.0): the
+net runs from ``load_slew11032`` east of the keep-out to twelve loads west of it, and its M4 run along
+the keep-out's top edge lands a via on M3 within spacing of the obstruction.
+
+The slew stage (842a3c4, which added BUFx3 and BUFx12f to the sizes it takes) found three pins over
+the slew limit, each a single load 72 to 139 um from its buffer, and split all three at their
+midpoints; none lay over a macro. The split of ``net8113`` at (236.2, 28.6) mended the ``rx7_valid``
+path:
+
+.. code-block:: text
+
+   slew_pins_before 3   nets_split 3   drc_violations 1
+   setup_wns_before_ps -45.8   setup_wns_after_ps 13.6   slew_pins_after 0
+
+The final stage wrote the GDS at 17:34. Its timing sessions, one mode and corner each, read:
+
+.. code-block:: text
+
+   func   SS  setup +13.6 ps  hold +11.7 ps      func   FF  setup +120.9 ps  hold +6.0 ps
+   shift  SS  setup +746.0 ps hold +11.7 ps      shift  FF  setup +824.4 ps  hold +4.9 ps
+   cells 38,252 (taps 3,901), cell area 5,329.5 um2, SLVT 4.85%, hold-fix cells 2.56% of cell area
+   0 antenna, unrouted, slew, capacitance or fanout violations
+
+Sign-off, the own checks and the flat run of this layout were running when this record was written.

@@ -10,7 +10,7 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
 The picture is the routed top of run R34 (its stages up to the detailed route at 801385c, from the ECO
-on at ebc92fa), on the current RTL. `make final LEVEL=acq_top` writes it as
+on at ebc92fa to 842a3c4), on the current RTL. `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The RTL changed after its freeze to mend five defects (commits e58b013, 6b0f942 and 01a2834, listed in
@@ -30,10 +30,10 @@ after its ECO.
   `runs/signoff.csv`). `make targets LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass
   on it.
 - Top: R34 ran from its floorplan to the detailed route at 801385c, on R34's partition views, and from
-  the ECO on at ebc92fa and 30e6ab2 in the same clone (`runs/r21_plateau_hold.rst`). After its ECO
-  and clock-sink stage it reads setup -45.8 ps at SS on one input path and hold met; its route
-  repair, slew stage, final stage, sign-off, own checks and flat run were running when this was
-  written. The top's layout figures below are R33's unless a row names R34.
+  the ECO on at ebc92fa to 842a3c4 in the same clone (`runs/r21_plateau_hold.rst`). Its final stage
+  wrote the GDS with setup +13.6 ps at SS and hold +6.0 ps (func) and +4.9 ps (shift) at FF in the
+  flow's own timing; its sign-off, own checks and flat run were running when this was written. The
+  top's sign-off figures below are R33's unless a row names R34.
 
 ## Documents
 
@@ -111,7 +111,7 @@ tree stage before 801385c, until R34's top is signed off.
 | Top cells | about 17,000 (ceiling 34,000) | 31,356 synthesized | R34, 801385c | 84% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (record written) | R34, 01a2834 (sign-off at 7852332) | met |
 | Top sign-off | `SIGNOFF PASS` | not yet run on the current RTL; R33 gave `SIGNOFF PASS`, 29 checks, on the RTL before 01a2834 | R33, b97fa9d; R34 running | open |
-| Top layout of the current RTL | routed, ECO, final | ECO's six sessions and the clock-sink stage done; setup -45.8 ps at SS on one input path, hold met; route repair, slew and final stages running | R34, 801385c to the detailed route, ebc92fa and 30e6ab2 after it | open |
+| Top layout of the current RTL | routed, ECO, final | GDS written; flow's final timing setup +13.6 ps at SS, hold +6.0 ps (func) and +4.9 ps (shift) at FF; one route violation against the keep-out's edge | R34, 801385c to the detailed route, ebc92fa to 842a3c4 after it | open until sign-off |
 | Partition setup and hold | no violation, both modes, SS and FF | +23.63 ps, +3.68 ps (signoff) | R34, 01a2834 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup +15.0 ps at SS (+91.5 TT, +116.9 FF), hold +6.0 ps at FF in func and in shift, +9.7 ps at SS (signoff) | R33, b97fa9d | met |
 | Hold in every mode and corner, flat | no violation | func SS +9.7 ps, FF +4.0 ps; shift SS +22.3 ps, FF +4.0 ps; capture bus +24.1 ps at FF (estimate); flat setup +15.0 ps at SS | R33, b97fa9d (`make flat-timing`) | met |
@@ -152,11 +152,13 @@ move of a late `pclk` lockup latch to an earlier leaf (R34, design review CR-22 
 
 Open:
 
-- the top on the current RTL (R34): after its six ECO sessions and the clock-sink stage, setup at SS
-  misses by 45.8 ps on one path, from `rx7_valid` to `u_capture.rx_tap_q[7]_reg`, whose flop the placer
-  put west of the keep-out, 133 um of wire round it from its driver, with 439 ps of slew at its AND gate
-  (limit 320 ps); the slew stage is the next to take that net. Its route repair, slew stage, final
-  stage, sign-off, own checks and flat run had not finished when this was written;
+- the top on the current RTL (R34) is routed to GDS, and its sign-off, own checks and flat run had not
+  finished when this was written. The slew stage split the net of the one setup miss that the ECO
+  left (`rx7_valid` to `u_capture.rx_tap_q[7]_reg`, whose flop the placer put west of the keep-out),
+  and the final stage reads setup +13.6 ps at SS;
+- the top's route keeps one violation that the router reports: `net11032` runs from east of the
+  keep-out to twelve loads west of it, along the keep-out's top edge, and a via on M3 lies within
+  spacing of the keep-out's obstruction at (242.35, 25.0);
 - the clock-tree targets (pending row `clock_tree_levels`): R34 has no flat run yet. A flat `func` SS session on its routed
   database before the ECO (not a result: that extraction left the `scan_en` nets named as instances
   unannotated) read `clk_dsp` insertion 598.7 ps, skews of 407.4 ps on `clk_dsp`, 115.6 ps on
