@@ -453,7 +453,7 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - high
      - The ECO, clock-sink and slew sessions read the constraints once, after the first extraction
        (ebc92fa). The tree, global route and hold sessions still read them before their estimates.
-     - open until R34's sign-off
+     - closed by R34: its sign-off's slack check passes in every mode and corner (setup +13.61 ps at SS)
    * - CR-23
      - The tree builder gives each sink the nearest leaf whatever its active edge, and a falling edge
        reaches a ``pclk`` or ``clk_div2`` leaf 40 to 57 ps after the rising one. On R34's routed top
@@ -463,7 +463,24 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
      - A stage after the ECO moves such a sink to an earlier leaf of its tree within 20 um
        (``flow/clock_sinks_top.tcl``, 298e8b7). The ``clk_div2`` lockup latches at the east end have no
        earlier leaf within 20 um and stay.
-     - open until R34's flat run
+     - closed by R34: flat ``pclk`` skew 118.2 ps (R27 159.7 ps)
+   * - CR-24
+     - R34's route keeps one M3 spacing violation at (242.36, 25.01) between ``net11032`` and the
+       keep-out's obstruction. The net runs from ``load_slew11032`` east of the keep-out to twelve loads
+       west of it, round the keep-out's top edge; the detailed route, the ECO routes, the route repair
+       and the slew stage all kept it, and sign-off's routing check fails on it.
+     - high
+     - None yet. A net that must pass round the keep-out needs its route held off the keep-out's edge,
+       or its driver and loads on one side of it.
+     - open
+   * - CR-25
+     - The tree stage sets each column's exit branch buffer beside the column driver. In R34 the placer
+       put ``u_part4``'s four exit latches at x = 231 to 235 um, 55 to 58 um from ``clk_exit4_buffer``
+       at x = 289 um, and their clock-pin slew at TT reaches 78.0 ps against sign-off's 60 ps.
+     - high
+     - None yet. The exit buffer belongs beside its latches; that is a change to the tree stage and a
+       run of the top from it.
+     - open
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

@@ -373,4 +373,44 @@ The final stage wrote the GDS at 17:34. Its timing sessions, one mode and corner
    cells 38,252 (taps 3,901), cell area 5,329.5 um2, SLVT 4.85%, hold-fix cells 2.56% of cell area
    0 antenna, unrouted, slew, capacitance or fanout violations
 
-Sign-off, the own checks and the flat run of this layout were running when this record was written.
+Sign-off, own checks and flat run
+---------------------------------
+
+``signoff run signoff/acq_top.toml -j 10 --record --out build/signoff_top_r34`` at 842a3c4 (17:35 to 18:06):
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/M3: 1 ... net11032 and obstruction: ... at 242.361 25.008 um
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 78.044 ps (at most 60), lockup_16_158/CLK; 5 of 5088 pins over
+           fail slew/shift/TT: 78.044 ps (at most 60), lockup_16_158/CLK; 5 of 5088 pins over
+   SIGNOFF FAIL acq_top (not signed off): 27 passed; failed: routing, clocks; not applicable: frozen,
+     antenna, rebuilt, faults, record
+   setup_slack_ns=0.013612 hold_slack_ns=0.004917 cell_area_um2=5215.7 power_mw=243.73
+
+Its slack check passes in every mode and corner, and so do LVS, DRC, equivalence, electrical, IR drop,
+the bench (16 items), coverage (100% lines, 99.5% branches) and mutants (29 of 30, 17 of 20 control,
+the same four survivors). The ``routing`` failure is the spacing violation that every route after the
+detailed route kept (design review, CR-24). The ``clocks`` failure is at the exit latches of
+``u_part4``'s four chains, ``lockup_16_158`` to ``lockup_19_159`` at x = 231 to 235 um, whose branch
+buffer ``clk_exit4_buffer`` the tree stage set beside column 4's driver at x = 289 um (CR-25).
+
+Own checks in the clone at 842a3c4: ``make targets LEVEL=acq_top`` passes (utilization 49.41%,
+channels 3.186 um, keep-out empty, SLVT 4.85%, hold-fix cells 2.556%), ``make top-views`` wrote its
+views, ``make ir-sum`` passes (1.622% VDD, 1.359% VSS), ``make four-state`` passes, and ``make
+scan-shift-top`` passes (32 chains, 52,952 flops, 0 wrong; simulation 1,168 s).
+
+``make flat-timing`` on both levels' sign-off outputs (partition at 7852332, top at 842a3c4) meets setup
+(+13.6 ps at SS) and hold (+11.7 ps at SS, +3.7 ps at FF in both modes), holds ``scan_en`` inside the
+partitions' window (158.7 to 1,528.4 ps) and misses only the clock-tree targets:
+
+.. code-block:: text
+
+   FAIL func SS: skew_clk_dsp FAIL 412.0 ps over 48830 sinks, 191.2 to 603.2 ps, limit 100 ps
+   FAIL func SS: insertion_clk_dsp FAIL max 603.2 ps, mean 573.9 ps, at u_part4/u_stream.stage_data[10][181]_reg/CLK, limit 600 ps
+   FAIL func SS: skew_clk_div2 FAIL 115.1 ps over 2782 sinks, 532.3 to 647.4 ps, limit 100 ps
+   FAIL func SS: skew_pclk FAIL 118.2 ps over 1476 sinks, 487.6 to 605.8 ps, limit 100 ps
+
+Each figure is below R27's (653.6, 511.8, 118.4 and 159.7 ps) and R33's (673.5, 526.8, 147.6 and
+162.0 ps).

@@ -70,7 +70,9 @@ R33   b97fa9d   acq_part  whole signoff   +20.0     0.0        +4.0       0     
 R33   b97fa9d   acq_top   whole signoff   +15.0     0.0        +6.0       0       0           5,385.0      r20_relayout_after_mends.rst
 R34   01a2834   acq_part  whole signoff   +23.6     0.0        +3.7       0       0           5,206.3      r21_plateau_hold.rst
 R34   801385c   acq_top   detailed route  -53.6     -94.6      +5.7       0       28          5,273.6      r21_plateau_hold.rst
-R34   842a3c4   acq_top   final (GDS)     +13.6     0.0        +4.9       n/a     1           5,329.5      r21_plateau_hold.rst
+R34   842a3c4   acq_top   whole signoff   +13.6     0.0        +4.9       n/a     1           5,215.7      r21_plateau_hold.rst
+                          (FAIL: routing,
+                          clocks)
 R35   801385c   acq_top   global route    -20.7     n/a        n/a        n/a     n/a         n/a          r21_plateau_hold.rst
       (trial)             (R33 placed)
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
@@ -151,10 +153,9 @@ R34 lays both levels out again after the plateau hold of 01a2834, in a clean clo
 folder. Its partition row is signoff's (sign-off at 7852332). Its top ran from the floorplan at
 801385c, in the same clone; its row gives the flow's figures after the global route's hold sessions
 (setup at SS, hold the worst of both modes at FF), the detailed route's violations and the area of the
-global route stage. Its second row gives the flow's final timing after the ECO at ebc92fa and the
-stages after it to 842a3c4 (setup at SS, hold the worst of both modes at FF), the route violations
-that the last routed stage reports and the final cell area; sign-off was still running when this
-table was written.
+global route stage. Its second row is signoff's, read the same way, for the top built from the ECO on
+at ebc92fa to 842a3c4 and signed off at 842a3c4, with the one route violation that sign-off's routing
+check reports; the top gives ``SIGNOFF FAIL`` on its routing and clocks checks.
 R35 ran the top's tree stage and global route of 801385c on R33's placement, in a clone of its own. Its
 setup figure is the flow's at SS after the global route's hold sessions; its other figures were not
 read into this table, and its clock figures are in its record.

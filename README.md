@@ -21,19 +21,22 @@ AF-7). The partition holds each detection until the first word that starts 104 s
 centre, so the main run of a plateau replaces a lone position before it, and the detection latency is
 19 or 20 cycles. Both levels were laid out anew on this RTL from a clean clone as R34.
 
-**State: the partition is signed off on the current RTL; the top is not yet.** The top was last
-signed off on the RTL before 01a2834 (R33, `SIGNOFF PASS`, 29 checks), and R34's top is in the stages
-after its ECO.
+**State: the partition is signed off on the current RTL; the top is not.** R34's top, on the current
+RTL, gives `SIGNOFF FAIL` with 27 checks passing and two failing: one routing violation at the
+keep-out's edge and clock-pin slew at TT on five exit latches (see Open). Every other check passes,
+among them setup and hold in every mode and corner.
 
 - Partition: R34 is routed to GDS at 01a2834, and its whole sign-off run at 7852332 gives `SIGNOFF
   PASS`, 26 checks, with setup +23.63 ps at SS and hold +3.68 ps at FF (`runs/r21_plateau_hold.rst`,
   `runs/signoff.csv`). `make targets LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass
   on it.
 - Top: R34 ran from its floorplan to the detailed route at 801385c, on R34's partition views, and from
-  the ECO on at ebc92fa to 842a3c4 in the same clone (`runs/r21_plateau_hold.rst`). Its final stage
-  wrote the GDS with setup +13.6 ps at SS and hold +6.0 ps (func) and +4.9 ps (shift) at FF in the
-  flow's own timing; its sign-off, own checks and flat run were running when this was written. The
-  top's sign-off figures below are R33's unless a row names R34.
+  the ECO on at ebc92fa to 842a3c4 in the same clone (`runs/r21_plateau_hold.rst`). Its whole sign-off
+  run at 842a3c4 gives setup +13.61 ps at SS and hold +4.92 ps at FF, and fails `routing` and
+  `clocks`. `make targets`, `make top-views`, `make ir-sum`, `make four-state` and `make
+  scan-shift-top` (32 chains, 52,952 flops, 0 wrong) pass on it, and its flat run meets setup, hold
+  and the `scan_en` window and misses only the clock-tree targets, with every clock figure better
+  than R27's.
 
 ## Documents
 
@@ -98,9 +101,10 @@ CI are listed below.
 
 Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Timing is at SS, 0.63 V,
 100 C with 5% OCV and the specification's uncertainties, and hold also at FF. Figures that rest on the
-partition's abstract or on the SRAM's typical-only model are estimates. The partition's figures come
-from R34, on the current RTL. The top's layout figures come from R33, on the RTL before 01a2834 and the
-tree stage before 801385c, until R34's top is signed off.
+partition's abstract or on the SRAM's typical-only model are estimates. Both levels' figures come from
+R34, on the current RTL: the partition built at 01a2834 and signed off at 7852332, the top built at
+801385c up to its detailed route and at ebc92fa to 842a3c4 after it, and signed off and checked at
+842a3c4.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
@@ -108,26 +112,26 @@ tree stage before 801385c, until R34's top is signed off.
 | Detection latency | at most 20 `clk_dsp` cycles | 20 (partition bench 20), with centres up to 7 symbols after the header | top bench `+test=workload`, partition sign-off's bench, 7f07dfd | met |
 | Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, b44845a | met |
 | Partition cells | about 25,000 | 28,034 synthesized at `METRIC_POS` 4 | R34, 01a2834 | chosen nearest |
-| Top cells | about 17,000 (ceiling 34,000) | 31,356 synthesized | R34, 801385c | 84% over estimate |
+| Top cells | about 17,000 (ceiling 34,000) | 31,356 synthesized by the flow (sign-off's own synthesis: 31,340) | R34, 801385c | 84% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (record written) | R34, 01a2834 (sign-off at 7852332) | met |
-| Top sign-off | `SIGNOFF PASS` | not yet run on the current RTL; R33 gave `SIGNOFF PASS`, 29 checks, on the RTL before 01a2834 | R33, b97fa9d; R34 running | open |
-| Top layout of the current RTL | routed, ECO, final | GDS written; flow's final timing setup +13.6 ps at SS, hold +6.0 ps (func) and +4.9 ps (shift) at FF; one route violation against the keep-out's edge | R34, 801385c to the detailed route, ebc92fa to 842a3c4 after it | open until sign-off |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; `routing` fails on one M3 spacing violation at the keep-out's edge, `clocks` on clock-pin slew at TT, 78.0 ps against 60 at 5 of 5,088 pins | R34, 842a3c4 | missed |
+| Top layout of the current RTL | routed, ECO, final | GDS written; the last routed stage reports one violation (the one above) | R34, 801385c to the detailed route, ebc92fa to 842a3c4 after it | met but for that violation |
 | Partition setup and hold | no violation, both modes, SS and FF | +23.63 ps, +3.68 ps (signoff) | R34, 01a2834 | met |
-| Top setup and hold | no violation, both modes, SS and FF | setup +15.0 ps at SS (+91.5 TT, +116.9 FF), hold +6.0 ps at FF in func and in shift, +9.7 ps at SS (signoff) | R33, b97fa9d | met |
-| Hold in every mode and corner, flat | no violation | func SS +9.7 ps, FF +4.0 ps; shift SS +22.3 ps, FF +4.0 ps; capture bus +24.1 ps at FF (estimate); flat setup +15.0 ps at SS | R33, b97fa9d (`make flat-timing`) | met |
-| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | earliest 190.7 ps at `u_part2` (FF), latest 1,577.3 ps at `u_part4` (SS), in shift | R33, b97fa9d (`make flat-timing`) | met |
-| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; sign-off's routing check, LVS and DRC pass | R33, b97fa9d | met |
+| Top setup and hold | no violation, both modes, SS and FF | setup +13.61 ps at SS, hold +4.92 ps at FF (signoff) | R34, 842a3c4 | met |
+| Hold in every mode and corner, flat | no violation | func SS +11.7 ps, FF +3.7 ps; shift SS +11.7 ps, FF +3.7 ps; capture bus +24.5 ps at FF (estimate); flat setup +13.6 ps at SS | R34, 842a3c4 (`make flat-timing`) | met |
+| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | earliest 158.7 ps at `u_part5` (FF), latest 1,528.4 ps at `u_part3` (SS), in shift | R34, 842a3c4 (`make flat-timing`) | met |
+| Top routing | no overflow, no violation | global route 0 overflow; one M3 spacing violation between `net11032` and the keep-out's obstruction at (242.36, 25.01); LVS and DRC pass | R34, 842a3c4 | missed |
 | Utilization, partition | 58% | 56.61% routed | R34, 01a2834 | met |
-| Utilization, top | 52% | 49.88% routed | R33, b97fa9d (`make targets`) | met |
-| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R33, b97fa9d (`make targets`) | met |
-| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R33, b97fa9d (`make targets`) | met |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | `clk_dsp` 673.5 ps at the entry latch `lockup_30_157` (mean 585.9 ps), `clk_div2` 679.3 ps (flat, late arrival at SS) | R33, b97fa9d (`make flat-timing`) | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 526.8 (the divider register is clocked early by design), `clk_div2` 147.6, `pclk` 162.0 ps (flat, SS) | R33, b97fa9d (`make flat-timing`) | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.381%; top 5.403% (both modes; 3.520% of it scan, 1.466% domain crossings) | R34 (01a2834) and R33 (b97fa9d) | met |
-| SLVT share | at most 35% per level | partition 7.43%; top 4.74% | R34 (01a2834) and R33 (b97fa9d) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.510% VDD, 0.579% VSS (R34); top 1.113% VDD, 0.750% VSS; sum with R30's partition 1.629% VDD, 1.337% VSS (`make ir-sum`) | R34 (01a2834) and R33 (b97fa9d) | met |
-| Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | partition sign-off of R34 at 7852332; top `signoff --only lock,design,bench,mutants,coverage` at 801385c | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 17/20 (the four survivors listed under Open) | partition sign-off of R34 at 7852332; top `signoff --only lock,design,bench,mutants,coverage` at 801385c | met |
+| Utilization, top | 52% | 49.41% routed | R34, 842a3c4 (`make targets`) | met |
+| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R34, 842a3c4 (`make targets`) | met |
+| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R34, 842a3c4 (`make targets`) | met |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | `clk_dsp` 603.2 ps at a `u_part4` flop (mean 573.9 ps), `clk_div2` 647.4 ps (flat, late arrival at SS); R27 had 653.6 ps | R34, 842a3c4 (`make flat-timing`) | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 412.0 (the divider register is clocked early by design), `clk_div2` 115.1, `pclk` 118.2 ps (flat, SS); R27 had 511.8, 118.4 and 159.7 ps | R34, 842a3c4 (`make flat-timing`) | missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.381%; top 2.556% (both modes; 2.229% of it scan, none domain crossings) | R34 (01a2834 and 842a3c4) | met |
+| SLVT share | at most 35% per level | partition 7.43%; top 4.85% | R34 (01a2834 and 842a3c4) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.510% VDD, 0.579% VSS; top 1.111% VDD, 0.779% VSS; sum 1.622% VDD, 1.359% VSS (`make ir-sum`) | R34 (01a2834 and 842a3c4) | met |
+| Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | sign-off of R34 (partition at 7852332, top at 842a3c4) | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 17/20 (the four survivors listed under Open) | sign-off of R34 (partition at 7852332, top at 842a3c4) | met |
 
 ## RTL freeze
 
@@ -147,25 +151,31 @@ each mended with a bench test that fails on the RTL before the mend (`+test=simu
 tests of the plateau's replacement, same-word and saturation rules (`+test=replace`,
 `+test=sameword,saturate`); the specifications' statements of the mended rules, the hold and its
 latency, and of `BUSY` after `ENABLE` is cleared; the partition of R34, signed off (`SIGNOFF PASS`, 26
-checks) with `make targets` and `make scan-shift` passing; the top's ECO on the current RTL with the constraints read after the SPEF, and the
-move of a late `pclk` lockup latch to an earlier leaf (R34, design review CR-22 and CR-23).
+checks) with `make targets` and `make scan-shift` passing; on R34's top, every sign-off check but
+`routing` and `clocks` (among them setup and hold in every mode and corner, LVS, DRC, equivalence,
+electrical, IR drop, bench, coverage and mutants), `make targets`, `make top-views`, `make ir-sum`,
+`make four-state` and `make scan-shift-top`, and the flat run's setup, hold and `scan_en` checks; the
+top's ECO with the constraints read after the SPEF (design review, CR-22), and the move of a late
+`pclk` lockup latch to an earlier leaf (CR-23), which put every flat clock figure of R34 below R27's.
 
 Open:
 
-- the top on the current RTL (R34) is routed to GDS, and its sign-off, own checks and flat run had not
-  finished when this was written. The slew stage split the net of the one setup miss that the ECO
-  left (`rx7_valid` to `u_capture.rx_tap_q[7]_reg`, whose flop the placer put west of the keep-out),
-  and the final stage reads setup +13.6 ps at SS;
-- the top's route keeps one violation that the router reports: `net11032` runs from east of the
-  keep-out to twelve loads west of it, along the keep-out's top edge, and a via on M3 lies within
-  spacing of the keep-out's obstruction at (242.35, 25.0);
-- the clock-tree targets (pending row `clock_tree_levels`): R34 has no flat run yet. A flat `func` SS session on its routed
-  database before the ECO (not a result: that extraction left the `scan_en` nets named as instances
-  unannotated) read `clk_dsp` insertion 598.7 ps, skews of 407.4 ps on `clk_dsp`, 115.6 ps on
-  `clk_div2` and 164.8 ps on `pclk`, against R27's 653.6, 511.8, 118.4 and 159.7 ps. The latest `pclk`
-  sink was the lockup latch `lockup_6_46`, 46 ps past every other; the clock-sink stage moved it and
-  put `pclk` at 487.1 to 605.1 ps (118.0 ps) on its own late SS measure. `clk_dsp` skew is set by the
-  divider register, which the design specification clocks from an early point;
+- the top's sign-off (R34, `SIGNOFF FAIL`), on two checks:
+  - `routing`: one M3 metal spacing violation at (242.36, 25.01) um between `net11032` and the
+    keep-out's obstruction. The net runs from its buffer `load_slew11032` east of the keep-out to twelve
+    loads west of it, round the keep-out's top edge, where a via lands within spacing of the
+    obstruction. The detailed route, the ECO routes, the route repair and the slew stage all kept it
+    (design review, CR-24);
+  - `clocks`: clock-pin slew at TT 78.0 ps against 60 at `lockup_16_158/CLK`, 5 of 5,088 pins over:
+    the exit latches of `u_part4`'s four chains, which the placer put at x = 231 to 235 um, while the
+    tree stage sets their branch buffer `clk_exit4_buffer` beside column 4's driver at x = 289 um,
+    55 to 58 um away (CR-25);
+- the clock-tree targets (pending row `clock_tree_levels`): R34's flat run at SS reads `clk_dsp`
+  insertion 603.2 ps at a `u_part4` flop against 600, and skews of 412.0 ps on `clk_dsp` (set by the
+  divider register, which the design specification clocks from an early point), 115.1 ps on
+  `clk_div2` and 118.2 ps on `pclk`, against 100. Each is below R27's (653.6, 511.8, 118.4 and
+  159.7 ps). The latest `clk_div2` sinks are lockup latches at the east end, on the falling edge,
+  with no earlier leaf within 20 um;
 - the plateau hold reaches every lone position before the main run from THRESH 96 upward, but at 64 a
   lone position 28 to 31 symbols before the header, where the header adds almost nothing to the metric,
   is still reported instead of the main run in about one header in 200,000 at 4 to 8 LSB of noise, and
@@ -180,8 +190,8 @@ Open:
   instance pin and drops it (STA-1652), so those sessions time the tree with part of its parasitics.
   The slew stage renames such nets before the final extraction, so sign-off and the final extraction
   read them whole; the placement script that names them is unchanged;
-- the ECO stage's resume after a kept session has not been used by a run: R34's ECO ran its six
-  sessions through, once stopped in its first session and once started again on a changed stamp;
+- the ECO stage's resume after a kept session has not been used by a run: R34's ECO was stopped in
+  its first session, before any session was kept, and ran again in full on a changed stamp;
 - the top's four surviving mutants (one in the draw of 30, three in the control draw) change nothing at
   the top's ports by the reasoning below, and a side-by-side simulation of the top with all four
   against the original over every top run (about 283,000 `clk_dsp` cycles) found no difference at the
@@ -191,10 +201,10 @@ Open:
   partition's enable rises, long before the 64th word that a freeze needs. Of two runs that end in one
   word the later can only be a single position, so the rule that the longer wins never favours it, and
   the saturation of the run counter after a bridged gap has no effect that a test can see;
-- the slew stage writes the route guides of a net over a macro itself, for a route from the driver's
-  column straight across and then along the load's row. It has been run on one net of this floorplan
-  (R27, R28); the other nets with vertical runs of more than 100 um run on M3 or M5 beside or between
-  the partitions, and the stage takes only nets over the slew limit;
+- the slew stage's route over a macro (guides written by the stage, for a route from the driver's
+  column straight across on M7 and then along the load's row) is not needed by R34, whose three slew
+  nets were split at midpoints clear of the macros. It stays in `flow/eco_slew_top.tcl`, outside CI,
+  and last ran on one net in R28's `make signoff` at 68918bf (`runs/r18_make_signoff.rst`);
 - incremental global route, in a session that reads a routed database, neither reroutes a resized
   net nor honours a region adjustment or a changed layer range (tried in single sessions on R26's
   database), which is why the slew stage writes its own guides;
