@@ -354,9 +354,9 @@ The route repair rerouted ``net11032`` and ended with the same violation, now at
 net runs from ``load_slew11032`` east of the keep-out to twelve loads west of it, and its M4 run along
 the keep-out's top edge lands a via on M3 within spacing of the obstruction.
 
-The slew stage (842a3c4, which added BUFx3 and BUFx12f to the sizes it takes) found three pins over
-the slew limit, each a single load 72 to 139 um from its buffer, and split all three at their
-midpoints; none lay over a macro. The split of ``net8113`` at (236.2, 28.6) mended the ``rx7_valid``
+The slew stage (run at a4b014a; 842a3c4 added BUFx3 and BUFx12f to the sizes it takes, and a4b014a
+changed only its comment) found three pins over the slew limit, each a single load 72 to 139 um from
+its buffer, and split all three at their midpoints; none lay over a macro. The split of ``net8113`` at (236.2, 28.6) mended the ``rx7_valid``
 path:
 
 .. code-block:: text
@@ -376,7 +376,7 @@ The final stage wrote the GDS at 17:34. Its timing sessions, one mode and corner
 Sign-off, own checks and flat run
 ---------------------------------
 
-``signoff run signoff/acq_top.toml -j 10 --record --out build/signoff_top_r34`` at 842a3c4 (17:35 to 18:06):
+``signoff run signoff/acq_top.toml -j 10 --record --out build/signoff_top_r34`` at a4b014a (17:35 to 18:06):
 
 .. code-block:: text
 
@@ -396,12 +396,12 @@ detailed route kept (design review, CR-24). The ``clocks`` failure is at the exi
 ``u_part4``'s four chains, ``lockup_16_158`` to ``lockup_19_159`` at x = 231 to 235 um, whose branch
 buffer ``clk_exit4_buffer`` the tree stage set beside column 4's driver at x = 289 um (CR-25).
 
-Own checks in the clone at 842a3c4: ``make targets LEVEL=acq_top`` passes (utilization 49.41%,
+Own checks in the clone at a4b014a: ``make targets LEVEL=acq_top`` passes (utilization 49.41%,
 channels 3.186 um, keep-out empty, SLVT 4.85%, hold-fix cells 2.556%), ``make top-views`` wrote its
 views, ``make ir-sum`` passes (1.622% VDD, 1.359% VSS), ``make four-state`` passes, and ``make
 scan-shift-top`` passes (32 chains, 52,952 flops, 0 wrong; simulation 1,168 s).
 
-``make flat-timing`` on both levels' sign-off outputs (partition at 7852332, top at 842a3c4) meets setup
+``make flat-timing`` on both levels' sign-off outputs (partition at 7852332, top at a4b014a) meets setup
 (+13.6 ps at SS) and hold (+11.7 ps at SS, +3.7 ps at FF in both modes), holds ``scan_en`` inside the
 partitions' window (158.7 to 1,528.4 ps) and misses only the clock-tree targets:
 
@@ -414,3 +414,7 @@ partitions' window (158.7 to 1,528.4 ps) and misses only the clock-tree targets:
 
 Each figure is below R27's (653.6, 511.8, 118.4 and 159.7 ps) and R33's (673.5, 526.8, 147.6 and
 162.0 ps).
+
+After sign-off, ``make LEVEL=acq_part THREADS=4 final views`` and ``make LEVEL=acq_top THREADS=4
+final`` in the clone at a4b014a, whose flow, constraints and RTL are those of the commits that follow
+it here, ran no stage at either level: every stage's content stamp matched.

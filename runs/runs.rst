@@ -70,7 +70,7 @@ R33   b97fa9d   acq_part  whole signoff   +20.0     0.0        +4.0       0     
 R33   b97fa9d   acq_top   whole signoff   +15.0     0.0        +6.0       0       0           5,385.0      r20_relayout_after_mends.rst
 R34   01a2834   acq_part  whole signoff   +23.6     0.0        +3.7       0       0           5,206.3      r21_plateau_hold.rst
 R34   801385c   acq_top   detailed route  -53.6     -94.6      +5.7       0       28          5,273.6      r21_plateau_hold.rst
-R34   842a3c4   acq_top   whole signoff   +13.6     0.0        +4.9       n/a     1           5,215.7      r21_plateau_hold.rst
+R34   a4b014a   acq_top   whole signoff   +13.6     0.0        +4.9       n/a     1           5,215.7      r21_plateau_hold.rst
                           (FAIL: routing,
                           clocks)
 R35   801385c   acq_top   global route    -20.7     n/a        n/a        n/a     n/a         n/a          r21_plateau_hold.rst
@@ -154,7 +154,7 @@ folder. Its partition row is signoff's (sign-off at 7852332). Its top ran from t
 801385c, in the same clone; its row gives the flow's figures after the global route's hold sessions
 (setup at SS, hold the worst of both modes at FF), the detailed route's violations and the area of the
 global route stage. Its second row is signoff's, read the same way, for the top built from the ECO on
-at ebc92fa to 842a3c4 and signed off at 842a3c4, with the one route violation that sign-off's routing
+at ebc92fa to a4b014a and signed off at a4b014a, with the one route violation that sign-off's routing
 check reports; the top gives ``SIGNOFF FAIL`` on its routing and clocks checks.
 R35 ran the top's tree stage and global route of 801385c on R33's placement, in a clone of its own. Its
 setup figure is the flow's at SS after the global route's hold sessions; its other figures were not

@@ -10,7 +10,7 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
 The picture is the routed top of run R34 (its stages up to the detailed route at 801385c, from the ECO
-on at ebc92fa to 842a3c4), on the current RTL. `make final LEVEL=acq_top` writes it as
+on at ebc92fa to a4b014a), on the current RTL. `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The RTL changed after its freeze to mend five defects (commits e58b013, 6b0f942 and 01a2834, listed in
@@ -31,8 +31,8 @@ among them setup and hold in every mode and corner.
   `runs/signoff.csv`). `make targets LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass
   on it.
 - Top: R34 ran from its floorplan to the detailed route at 801385c, on R34's partition views, and from
-  the ECO on at ebc92fa to 842a3c4 in the same clone (`runs/r21_plateau_hold.rst`). Its whole sign-off
-  run at 842a3c4 gives setup +13.61 ps at SS and hold +4.92 ps at FF, and fails `routing` and
+  the ECO on at ebc92fa to a4b014a in the same clone (`runs/r21_plateau_hold.rst`). Its whole sign-off
+  run at a4b014a gives setup +13.61 ps at SS and hold +4.92 ps at FF, and fails `routing` and
   `clocks`. `make targets`, `make top-views`, `make ir-sum`, `make four-state` and `make
   scan-shift-top` (32 chains, 52,952 flops, 0 wrong) pass on it, and its flat run meets setup, hold
   and the `scan_en` window and misses only the clock-tree targets, with every clock figure better
@@ -103,8 +103,8 @@ Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Tim
 100 C with 5% OCV and the specification's uncertainties, and hold also at FF. Figures that rest on the
 partition's abstract or on the SRAM's typical-only model are estimates. Both levels' figures come from
 R34, on the current RTL: the partition built at 01a2834 and signed off at 7852332, the top built at
-801385c up to its detailed route and at ebc92fa to 842a3c4 after it, and signed off and checked at
-842a3c4.
+801385c up to its detailed route and at ebc92fa to a4b014a after it, and signed off and checked at
+a4b014a.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
@@ -114,24 +114,24 @@ R34, on the current RTL: the partition built at 01a2834 and signed off at 785233
 | Partition cells | about 25,000 | 28,034 synthesized at `METRIC_POS` 4 | R34, 01a2834 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,356 synthesized by the flow (sign-off's own synthesis: 31,340) | R34, 801385c | 84% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (record written) | R34, 01a2834 (sign-off at 7852332) | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; `routing` fails on one M3 spacing violation at the keep-out's edge, `clocks` on clock-pin slew at TT, 78.0 ps against 60 at 5 of 5,088 pins | R34, 842a3c4 | missed |
-| Top layout of the current RTL | routed, ECO, final | GDS written; the last routed stage reports one violation (the one above) | R34, 801385c to the detailed route, ebc92fa to 842a3c4 after it | met but for that violation |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; `routing` fails on one M3 spacing violation at the keep-out's edge, `clocks` on clock-pin slew at TT, 78.0 ps against 60 at 5 of 5,088 pins | R34, a4b014a | missed |
+| Top layout of the current RTL | routed, ECO, final | GDS written; the last routed stage reports one violation (the one above) | R34, 801385c to the detailed route, ebc92fa to a4b014a after it | met but for that violation |
 | Partition setup and hold | no violation, both modes, SS and FF | +23.63 ps, +3.68 ps (signoff) | R34, 01a2834 | met |
-| Top setup and hold | no violation, both modes, SS and FF | setup +13.61 ps at SS, hold +4.92 ps at FF (signoff) | R34, 842a3c4 | met |
-| Hold in every mode and corner, flat | no violation | func SS +11.7 ps, FF +3.7 ps; shift SS +11.7 ps, FF +3.7 ps; capture bus +24.5 ps at FF (estimate); flat setup +13.6 ps at SS | R34, 842a3c4 (`make flat-timing`) | met |
-| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | earliest 158.7 ps at `u_part5` (FF), latest 1,528.4 ps at `u_part3` (SS), in shift | R34, 842a3c4 (`make flat-timing`) | met |
-| Top routing | no overflow, no violation | global route 0 overflow; one M3 spacing violation between `net11032` and the keep-out's obstruction at (242.36, 25.01); LVS and DRC pass | R34, 842a3c4 | missed |
+| Top setup and hold | no violation, both modes, SS and FF | setup +13.61 ps at SS, hold +4.92 ps at FF (signoff) | R34, a4b014a | met |
+| Hold in every mode and corner, flat | no violation | func SS +11.7 ps, FF +3.7 ps; shift SS +11.7 ps, FF +3.7 ps; capture bus +24.5 ps at FF (estimate); flat setup +13.6 ps at SS | R34, a4b014a (`make flat-timing`) | met |
+| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | earliest 158.7 ps at `u_part5` (FF), latest 1,528.4 ps at `u_part3` (SS), in shift | R34, a4b014a (`make flat-timing`) | met |
+| Top routing | no overflow, no violation | global route 0 overflow; one M3 spacing violation between `net11032` and the keep-out's obstruction at (242.36, 25.01); LVS and DRC pass | R34, a4b014a | missed |
 | Utilization, partition | 58% | 56.61% routed | R34, 01a2834 | met |
-| Utilization, top | 52% | 49.41% routed | R34, 842a3c4 (`make targets`) | met |
-| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R34, 842a3c4 (`make targets`) | met |
-| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R34, 842a3c4 (`make targets`) | met |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | `clk_dsp` 603.2 ps at a `u_part4` flop (mean 573.9 ps), `clk_div2` 647.4 ps (flat, late arrival at SS); R27 had 653.6 ps | R34, 842a3c4 (`make flat-timing`) | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 412.0 (the divider register is clocked early by design), `clk_div2` 115.1, `pclk` 118.2 ps (flat, SS); R27 had 511.8, 118.4 and 159.7 ps | R34, 842a3c4 (`make flat-timing`) | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.381%; top 2.556% (both modes; 2.229% of it scan, none domain crossings) | R34 (01a2834 and 842a3c4) | met |
-| SLVT share | at most 35% per level | partition 7.43%; top 4.85% | R34 (01a2834 and 842a3c4) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.510% VDD, 0.579% VSS; top 1.111% VDD, 0.779% VSS; sum 1.622% VDD, 1.359% VSS (`make ir-sum`) | R34 (01a2834 and 842a3c4) | met |
-| Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | sign-off of R34 (partition at 7852332, top at 842a3c4) | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 17/20 (the four survivors listed under Open) | sign-off of R34 (partition at 7852332, top at 842a3c4) | met |
+| Utilization, top | 52% | 49.41% routed | R34, a4b014a (`make targets`) | met |
+| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R34, a4b014a (`make targets`) | met |
+| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R34, a4b014a (`make targets`) | met |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | `clk_dsp` 603.2 ps at a `u_part4` flop (mean 573.9 ps), `clk_div2` 647.4 ps (flat, late arrival at SS); R27 had 653.6 ps | R34, a4b014a (`make flat-timing`) | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 412.0 (the divider register is clocked early by design), `clk_div2` 115.1, `pclk` 118.2 ps (flat, SS); R27 had 511.8, 118.4 and 159.7 ps | R34, a4b014a (`make flat-timing`) | missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.381%; top 2.556% (both modes; 2.229% of it scan, none domain crossings) | R34 (01a2834 and a4b014a) | met |
+| SLVT share | at most 35% per level | partition 7.43%; top 4.85% | R34 (01a2834 and a4b014a) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.510% VDD, 0.579% VSS; top 1.111% VDD, 0.779% VSS; sum 1.622% VDD, 1.359% VSS (`make ir-sum`) | R34 (01a2834 and a4b014a) | met |
+| Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | sign-off of R34 (partition at 7852332, top at a4b014a) | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 17/20 (the four survivors listed under Open) | sign-off of R34 (partition at 7852332, top at a4b014a) | met |
 
 ## RTL freeze
 
@@ -139,9 +139,9 @@ RTL was frozen at commit c8e4b72. At freeze the partition synthesized to 27,566 
 top to 31,616 cells (4,112 um²). The partition's die is 52.974 x 185.220 um with a core of 50.814 x
 183.060 um. The top's die was 459.918 x 249.210 um at freeze and is 459.918 x 253.800 um since the band
 under the SRAMs was widened (R15). After freeze an RTL change needs a reason from a report, a review or
-a failing test. The changes since are e58b013 and 6b0f942, for the four defects of the design review,
-section 4, each with a bench test that fails before them. The partition now synthesizes to 28,076 cells
-and the top to 31,340.
+a failing test. The changes since are e58b013, 6b0f942 and 01a2834, for the five defects of the design
+review, section 4, each with a bench test that fails before them. The partition now synthesizes to 28,034 cells
+and the top to 31,356 in the flow (R34).
 
 ## Closed and open
 
@@ -156,7 +156,8 @@ checks) with `make targets` and `make scan-shift` passing; on R34's top, every s
 electrical, IR drop, bench, coverage and mutants), `make targets`, `make top-views`, `make ir-sum`,
 `make four-state` and `make scan-shift-top`, and the flat run's setup, hold and `scan_en` checks; the
 top's ECO with the constraints read after the SPEF (design review, CR-22), and the move of a late
-`pclk` lockup latch to an earlier leaf (CR-23), which put every flat clock figure of R34 below R27's.
+`pclk` lockup latch to an earlier leaf (CR-23); with the tree stage of 801385c, every flat clock
+figure of R34 lies below R27's.
 
 Open:
 
