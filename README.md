@@ -161,7 +161,7 @@ figure of R34 lies below R27's.
 
 Open:
 
-- the top's sign-off (R34, `SIGNOFF FAIL`), on two checks:
+- the top's sign-off (R34, `SIGNOFF FAIL`), on two checks (pending rows `routing` and `clocks`):
   - `routing`: one M3 metal spacing violation at (242.36, 25.01) um between `net11032` and the
     keep-out's obstruction. The net runs from its buffer `load_slew11032` east of the keep-out to twelve
     loads west of it, round the keep-out's top edge, where a via lands within spacing of the
