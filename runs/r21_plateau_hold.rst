@@ -418,3 +418,7 @@ Each figure is below R27's (653.6, 511.8, 118.4 and 159.7 ps) and R33's (673.5, 
 After sign-off, ``make LEVEL=acq_part THREADS=4 final views`` and ``make LEVEL=acq_top THREADS=4
 final`` in the clone at a4b014a, whose flow, constraints and RTL are those of the commits that follow
 it here, ran no stage at either level: every stage's content stamp matched.
+
+The two misses then went into ``signoff/pending`` as ``acq_top:routing:rules/Metal_Spacing/M3`` and
+``acq_top:clocks:slew/*/TT``. ``signoff run signoff/acq_top.toml --only routing,clocks -j 8`` in the
+clone with those rows (10 minutes) printed both checks as ``OPEN`` with the same figures.

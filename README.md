@@ -24,7 +24,9 @@ centre, so the main run of a plateau replaces a lone position before it, and the
 **State: the partition is signed off on the current RTL; the top is not.** R34's top, on the current
 RTL, gives `SIGNOFF FAIL` with 27 checks passing and two failing: one routing violation at the
 keep-out's edge and clock-pin slew at TT on five exit latches (see Open). Every other check passes,
-among them setup and hold in every mode and corner.
+among them setup and hold in every mode and corner. Both misses now stand in `signoff/pending`, so a
+run reads them as open (`SIGNOFF OPEN`, not signed off): `signoff run --only routing,clocks` on R34's
+top with those rows printed both as `OPEN`.
 
 - Partition: R34 is routed to GDS at 01a2834, and its whole sign-off run at 7852332 gives `SIGNOFF
   PASS`, 26 checks, with setup +23.63 ps at SS and hold +3.68 ps at FF (`runs/r21_plateau_hold.rst`,
