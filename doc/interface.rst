@@ -180,10 +180,12 @@ needs, so the top has the whole search range once it has written that word.
 Of two runs that end in the same cycle, the longer gives the detection and, of two of equal length, the
 earlier. While a detection is held, a later run that is decided no later than the cycle in which the held
 one is reported and is longer replaces it. Any other run decided while one is held is discarded. Every run
-that ends at most 44 symbols after the held centre is decided while the detection is held, so the longest
-run of a plateau gives its one detection. A position that passes alone at the edge of a plateau, separated
-from the main run by two or more positions below the threshold, is replaced by the main run when the main
-run ends at most 44 symbols after the lone position. A lone position after the main run is discarded.
+that ends at most 44 symbols after the held centre, or 52 on a continuous stream, is decided while the
+detection is held, so the longest run of a plateau gives its one detection. A position that passes alone at
+the edge of a plateau, separated from the main run by two or more positions below the threshold, is
+replaced by the main run when the main run ends at most 44 symbols after the lone position, or 52 on a
+continuous stream. A lone position after the main run is discarded when it passes at most 44 symbols after
+the main run's centre, or 52 on a continuous stream.
 
 When ``cfg_enable`` falls, a run in progress and a waiting detection are both dropped. A detection whose
 word leaves in the cycle that follows the edge that first samples ``cfg_enable`` low is still reported, and
@@ -198,10 +200,11 @@ between 64 (``T`` = 0.25) and 192 (``T`` = 0.75) give one detection per header a
 upward a position that passes alone before the main run and the end of that run lie within the 44
 symbols of section 4.3, whatever the number of failing positions between them. At 64 the main run ends up
 to about 21 symbols after ``c``, and a position 28 to 31 symbols before ``c``, where the header adds
-almost nothing to the metric, can still pass on the data there. That position is then reported instead
-of the main run, in about one header in 200,000 at 4 to 8 LSB of noise. A position that passes more than
-44 symbols after ``c`` gives a second detection, in about one header in 38,000 at 64, which the top
-ignores while the window is frozen. Above
+almost nothing to the metric, can still pass on the data there. That position can then be reported
+instead of the main run when the stream has gaps, in at most about one header in 200,000 at 4 to 8 LSB of
+noise; on a continuous stream the main run replaces it. A position that passes alone more than 44 symbols
+after ``c`` (on a continuous stream, more than 52) can give a second detection, in at most about one header
+in 38,000 at 64, which the top ignores while the window is frozen. Above
 about 240 a header that starts between two positions can be missed, because its best position reaches only
 (31/32)^2 of the peak. Below about 16 the run grows past 32 positions and is discarded. Threshold 0 never
 detects, since every position passes and every run is discarded. Threshold 255 detects only a header with

@@ -236,6 +236,13 @@ second detection, which the top ignores while the window is frozen. Holding a de
 still open would reach further, but every detection would then wait past the 20-cycle latency whenever
 such a run follows it, and ``det_pos`` could pass 126, the most that NEWEST carries; it was not tried.
 
+The counts above take 44 symbols as the reach of the hold, which is what holds when ``rx_valid`` can
+have gaps. On a continuous stream the word that decides a run ending up to 52 symbols after the held
+centre enters no later than the word that reports it (interface specification, section 4.3). The
+``lead_beyond_hold`` cases, whose spans are at most 50 symbols, are then replaced by the main run, and
+the ``trail_beyond_hold`` cases include lone positions 45 to 52 symbols after the centre, which are then
+discarded. Both columns are upper bounds; they were not counted again with the reach of 52.
+
 The detailed route took 1 h 43 min on 8 threads and ended with 28 violations, all within about 1 um
 of (245, 25), at the east edge of the keep-out where the east corridor meets the band (R33: 0):
 

@@ -179,12 +179,14 @@ Open:
   `clk_div2` and 118.2 ps on `pclk`, against 100. Each is below R27's (653.6, 511.8, 118.4 and
   159.7 ps). The latest `clk_div2` sinks are lockup latches at the east end, on the falling edge,
   with no earlier leaf within 20 um;
-- the plateau hold reaches every lone position before the main run from THRESH 96 upward, but at 64 a
-  lone position 28 to 31 symbols before the header, where the header adds almost nothing to the metric,
-  is still reported instead of the main run in about one header in 200,000 at 4 to 8 LSB of noise, and
-  a lone position more than 44 symbols after the centre gives a second detection in about one header in
-  38,000 (`tests/cases/edge_reach.py`, `runs/r21_plateau_hold.rst`; interface specification, section
-  4.4). No bench run holds such a header;
+- the plateau hold reaches every lone position before the main run from THRESH 96 upward, but at 64,
+  on a stream with gaps, a lone position 28 to 31 symbols before the header, where the header adds almost
+  nothing to the metric, can still be reported instead of the main run, in at most about one header in
+  200,000 at 4 to 8 LSB of noise; on a continuous stream the hold reaches 52 symbols and the main run
+  replaces it. A lone position more than 44 symbols after the centre (52 on a continuous stream) can give
+  a second detection, in at most about one header in 38,000. Both rates were counted with a reach of 44
+  symbols, so they are upper bounds (`tests/cases/edge_reach.py`, `runs/r21_plateau_hold.rst`; interface
+  specification, sections 4.3 and 4.4). No bench run holds such a header;
 - the top's tree stage, global route and hold sessions read the constraints before their parasitic
   estimates, so their port budgets take a reference register chosen on timing without wires; the
   routed stages read them after the SPEF (design review, CR-22);
