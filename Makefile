@@ -30,6 +30,7 @@ ifeq ($(LEVEL),acq_part)
   SYNTH_BLACKBOXES :=
   EXTRA_LEFS       :=
   EXTRA_LIBS_SS    :=
+  EXTRA_LIBS_TT    :=
   EXTRA_LIBS_FF    :=
   CTS_SCRIPT       := flow/cts.tcl
   CTS_CORNERS      := ss ff
@@ -47,6 +48,7 @@ else ifeq ($(LEVEL),acq_top)
   SYNTH_BLACKBOXES := acq_part fakeram7_64x256
   EXTRA_LEFS       := $(PLATFORM)/lef/fakeram7_64x256.lef build/acq_part/acq_part.lef
   EXTRA_LIBS_SS    := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib build/acq_part/acq_part_ss.lib
+  EXTRA_LIBS_TT    := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib build/acq_part/acq_part_tt.lib
   EXTRA_LIBS_FF    := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib build/acq_part/acq_part_ff.lib
   CTS_SCRIPT       := flow/clock_tree_top.tcl
   CTS_CORNERS      := ss
@@ -85,7 +87,7 @@ define run_openroad
 	@$(OPENROAD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: all synth floorplan pdn place cts grt route eco clock-sinks eco-hold route-repair eco-slew final count ci-flow check-floorplan check-floorplan-faults early clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco clock-sinks clock-slew eco-hold route-repair eco-slew final count ci-flow check-floorplan check-floorplan-faults early clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -296,6 +298,27 @@ $(BUILD)/5_3_clock_sinks.odb: $(STAMPS)/clock_sinks | $(LIBS)
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/clock_sinks_top.tcl \
 	  > $(LOGS)/5_3_clock_sinks.log 2>&1 || { tail -40 $(LOGS)/5_3_clock_sinks.log; exit 1; }
 
+# A register clock pin over the slew limit at TT gets a repeater midway to it
+# on its leaf net, which then drives the loads near that pin, and the nets
+# changed are routed again (flow/clock_slew_top.tcl). With no such pin the
+# database is written unchanged. It runs ahead of the last hold session,
+# which repairs what the repeaters change at FF.
+clock-slew: $(BUILD)/5_3_clock_slew.odb
+
+$(STAMPS)/clock_slew: $(BUILD)/5_3_clock_sinks.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- \
+	  $(ROUTE_SESSION) flow/clock_slew_top.tcl flow/routed_db.tcl flow/eco_route.tcl flow/eco_place.tcl flow/grt_$(TAG).tcl \
+	  $(CLOCK_PROTECT) $(SDC_FUNC) \
+	  $(EXTRA_LIBS_TT) $(BUILD)/5_3_clock_sinks.odb
+
+$(BUILD)/5_3_clock_slew.odb: $(STAMPS)/clock_slew | $(LIBS)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/5_3_clock_slew_drc.rpt
+	@echo "openroad flow/clock_slew_top.tcl ($(LEVEL), $(ROUTE_THREADS) threads)"
+	@CLOCK_SLEW_INPUT=$(BUILD)/5_3_clock_sinks.odb CORNERS=tt EXTRA_LIBS_TT="$(EXTRA_LIBS_TT)" THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/clock_slew_top.tcl \
+	  > $(LOGS)/5_3_clock_slew.log 2>&1 || { tail -40 $(LOGS)/5_3_clock_slew.log; exit 1; }
+
 # The SS sessions after the first FF session time SS alone and can undo FF
 # hold: in R20 they left two reset paths into SRAM 4's write enable at
 # -20.7 ps at FF. A last functional FF session repairs hold on the ECO's
@@ -303,15 +326,15 @@ $(BUILD)/5_3_clock_sinks.odb: $(STAMPS)/clock_sinks | $(LIBS)
 # since the ECO script names its database 5_3_eco.odb.
 eco-hold: $(BUILD)/5_4_eco_hold.odb
 
-$(STAMPS)/eco_hold: $(BUILD)/5_3_clock_sinks.odb FORCE
+$(STAMPS)/eco_hold: $(BUILD)/5_3_clock_slew.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- \
 	  $(ROUTE_SESSION) $(ECO_SCRIPT) flow/routed_db.tcl flow/cts_$(TAG).tcl flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) \
-	  $(BUILD)/5_3_clock_sinks.odb
+	  $(BUILD)/5_3_clock_slew.odb
 
 $(BUILD)/5_4_eco_hold.odb: $(STAMPS)/eco_hold | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS) $(BUILD)/eco_hold
 	@rm -f $(REPORTS)/5_4_eco_hold_*_drc.rpt
-	@$(call eco_session,$(BUILD)/5_3_clock_sinks.odb,func,ff,5_4_eco_hold_ff,$(BUILD)/eco_hold)
+	@$(call eco_session,$(BUILD)/5_3_clock_slew.odb,func,ff,5_4_eco_hold_ff,$(BUILD)/eco_hold)
 	@mv $(BUILD)/eco_hold/5_3_eco.odb $(BUILD)/5_4_eco_hold.odb
 
 # An ECO route that stops with DRT-1231 and starts again can leave
@@ -319,7 +342,8 @@ $(BUILD)/5_4_eco_hold.odb: $(STAMPS)/eco_hold | $(LIBS)
 # routed session's report names are rerouted once from their guides; with
 # no violation left, the database is written unchanged.
 REPAIR_REPORTS  = $(REPORTS)/5_2_route_drc.rpt $(sort $(wildcard $(REPORTS)/5_3_eco_*_drc.rpt)) \
-                  $(wildcard $(REPORTS)/5_3_clock_sinks_drc.rpt $(REPORTS)/5_4_eco_hold_*_drc.rpt)
+                  $(wildcard $(REPORTS)/5_3_clock_sinks_drc.rpt) $(wildcard $(REPORTS)/5_3_clock_slew_drc.rpt) \
+                  $(wildcard $(REPORTS)/5_4_eco_hold_*_drc.rpt)
 route-repair: $(BUILD)/5_5_route_repair.odb
 
 $(STAMPS)/route_repair: $(BUILD)/5_4_eco_hold.odb FORCE
@@ -343,7 +367,7 @@ FINAL_INPUT := $(BUILD)/5_6_eco_slew.odb
 eco-slew: $(BUILD)/5_6_eco_slew.odb
 
 $(STAMPS)/eco_slew: $(BUILD)/5_5_route_repair.odb FORCE
-	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) flow/eco_slew_top.tcl flow/routed_db.tcl flow/eco_route.tcl \
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) flow/eco_slew_top.tcl flow/routed_db.tcl flow/eco_route.tcl flow/eco_place.tcl \
 	  flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) $(BUILD)/5_5_route_repair.odb
 
 $(BUILD)/5_6_eco_slew.odb: $(STAMPS)/eco_slew | $(LIBS)

@@ -6,6 +6,7 @@ source $flow_dir/stage_reports.tcl
 source $flow_dir/grt_top.tcl
 source $flow_dir/routed_db.tcl
 source $flow_dir/eco_route.tcl
+source $flow_dir/eco_place.tcl
 suppress_message STA 1111
 
 set corner [lindex $corners 0]
@@ -324,22 +325,7 @@ if {![llength $new_cells]} {
 }
 
 # The new and resized cells are legalized around the others, which stay.
-set moved {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend moved $inst
-  }
-}
-foreach inst $new_cells {
-  $inst setPlacementStatus PLACED
-}
-detailed_placement
-foreach inst $moved {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalize_new_cells $new_cells
 
 set rerouted 0
 foreach net [lsort -unique $reroute] {
