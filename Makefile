@@ -337,46 +337,48 @@ $(BUILD)/5_4_eco_hold.odb: $(STAMPS)/eco_hold | $(LIBS)
 	@$(call eco_session,$(BUILD)/5_3_clock_slew.odb,func,ff,5_4_eco_hold_ff,$(BUILD)/eco_hold)
 	@mv $(BUILD)/eco_hold/5_3_eco.odb $(BUILD)/5_4_eco_hold.odb
 
-# An ECO route that stops with DRT-1231 and starts again can leave
-# violations that its later rounds never clear. The nets that the last
-# routed session's report names are rerouted once from their guides; with
-# no violation left, the database is written unchanged.
-REPAIR_REPORTS  = $(REPORTS)/5_2_route_drc.rpt $(sort $(wildcard $(REPORTS)/5_3_eco_*_drc.rpt)) \
-                  $(wildcard $(REPORTS)/5_3_clock_sinks_drc.rpt) $(wildcard $(REPORTS)/5_3_clock_slew_drc.rpt) \
-                  $(wildcard $(REPORTS)/5_4_eco_hold_*_drc.rpt)
-route-repair: $(BUILD)/5_5_route_repair.odb
-
-$(STAMPS)/route_repair: $(BUILD)/5_4_eco_hold.odb FORCE
-	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(SESSION) flow/route_repair_top.tcl flow/routed_db.tcl \
-	  $(REPAIR_REPORTS) $(BUILD)/5_4_eco_hold.odb
-
-$(BUILD)/5_5_route_repair.odb: $(STAMPS)/route_repair | $(LIBS)
-	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(REPORTS)/5_5_route_repair_drc.rpt
-	@echo "openroad flow/route_repair_top.tcl ($(LEVEL), $(ROUTE_THREADS) threads)"
-	@REPAIR_INPUT=$(BUILD)/5_4_eco_hold.odb REPAIR_REPORTS="$(REPAIR_REPORTS)" CORNERS=ss \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route_repair_top.tcl \
-	  > $(LOGS)/5_5_route_repair.log 2>&1 || { tail -40 $(LOGS)/5_5_route_repair.log; exit 1; }
-
 # repair_design on a routed database sizes the buffers that it makes for no
 # wire (EST-0027), and R26's last ECO sessions left a 187 um net behind a
 # BUFx2. Nets still over the slew limit are split at their midpoint or get
 # a stronger driver, and are routed again; a net whose midpoint lies over a
 # macro gets the stronger driver and is routed over the macro on M7.
-FINAL_INPUT := $(BUILD)/5_6_eco_slew.odb
-eco-slew: $(BUILD)/5_6_eco_slew.odb
+eco-slew: $(BUILD)/5_5_eco_slew.odb
 
-$(STAMPS)/eco_slew: $(BUILD)/5_5_route_repair.odb FORCE
+$(STAMPS)/eco_slew: $(BUILD)/5_4_eco_hold.odb FORCE
 	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(ROUTE_SESSION) flow/eco_slew_top.tcl flow/routed_db.tcl flow/eco_route.tcl flow/eco_place.tcl \
-	  flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) $(BUILD)/5_5_route_repair.odb
+	  flow/grt_$(TAG).tcl $(CLOCK_PROTECT) $(SDC_FUNC) $(BUILD)/5_4_eco_hold.odb
 
-$(BUILD)/5_6_eco_slew.odb: $(STAMPS)/eco_slew | $(LIBS)
+$(BUILD)/5_5_eco_slew.odb: $(STAMPS)/eco_slew | $(LIBS)
 	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(REPORTS)/5_6_eco_slew_drc.rpt
+	@rm -f $(REPORTS)/5_5_eco_slew_drc.rpt
 	@echo "openroad flow/eco_slew_top.tcl ($(LEVEL), $(ROUTE_THREADS) threads)"
-	@SLEW_INPUT=$(BUILD)/5_5_route_repair.odb CORNERS=ss THREADS=$(ROUTE_THREADS) \
+	@SLEW_INPUT=$(BUILD)/5_4_eco_hold.odb CORNERS=ss THREADS=$(ROUTE_THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_slew_top.tcl \
-	  > $(LOGS)/5_6_eco_slew.log 2>&1 || { tail -40 $(LOGS)/5_6_eco_slew.log; exit 1; }
+	  > $(LOGS)/5_5_eco_slew.log 2>&1 || { tail -40 $(LOGS)/5_5_eco_slew.log; exit 1; }
+
+# An ECO route that stops with DRT-1231 and starts again can leave
+# violations that its later rounds never clear, and any route along the
+# keep-out's north edge can put a via within spacing of it, so the route
+# repair runs after every other routed stage. The nets that the last routed
+# stage's report names are rerouted once from their guides; with no
+# violation left, the database is written unchanged.
+REPAIR_REPORTS  = $(REPORTS)/5_2_route_drc.rpt $(sort $(wildcard $(REPORTS)/5_3_eco_*_drc.rpt)) \
+                  $(wildcard $(REPORTS)/5_3_clock_sinks_drc.rpt) $(wildcard $(REPORTS)/5_3_clock_slew_drc.rpt) \
+                  $(wildcard $(REPORTS)/5_4_eco_hold_*_drc.rpt) $(wildcard $(REPORTS)/5_5_eco_slew_drc.rpt)
+FINAL_INPUT := $(BUILD)/5_6_route_repair.odb
+route-repair: $(BUILD)/5_6_route_repair.odb
+
+$(STAMPS)/route_repair: $(BUILD)/5_5_eco_slew.odb FORCE
+	@$(STAMP) $@ $(ROUTE_SETTINGS) route_threads=$(ROUTE_THREADS) -- $(SESSION) flow/route_repair_top.tcl flow/routed_db.tcl \
+	  $(REPAIR_REPORTS) $(BUILD)/5_5_eco_slew.odb
+
+$(BUILD)/5_6_route_repair.odb: $(STAMPS)/route_repair | $(LIBS)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/5_6_route_repair_drc.rpt
+	@echo "openroad flow/route_repair_top.tcl ($(LEVEL), $(ROUTE_THREADS) threads)"
+	@REPAIR_INPUT=$(BUILD)/5_5_eco_slew.odb REPAIR_REPORTS="$(REPAIR_REPORTS)" CORNERS=ss \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route_repair_top.tcl \
+	  > $(LOGS)/5_6_route_repair.log 2>&1 || { tail -40 $(LOGS)/5_6_route_repair.log; exit 1; }
 else
 FINAL_INPUT := $(BUILD)/5_2_route.odb
 endif

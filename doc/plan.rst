@@ -302,7 +302,11 @@ which reaches a ``pclk`` or ``clk_div2`` leaf 40 to 57 ps after the rising edge,
 late leaf can become the latest sink of its domain. After the ECO, each ``pclk`` or ``clk_div2`` sink
 whose active edge falls and whose late arrival at SS lies more than 5 ps past the latest rising-edge
 sink of its domain moves to the latest leaf of the same tree within 20 um that clocks it no later than
-that sink, and both nets are routed again (``flow/clock_sinks_top.tcl``). The tree builder makes only
+that sink, and both nets are routed again (``flow/clock_sinks_top.tcl``). Then each leaf net with a
+register clock pin over 50 ps of slew at TT gets a repeater like its driver midway to those pins, which
+drives them and the loads within 10 um of them (``flow/clock_slew_top.tcl``): the tree stage sets each
+column's exit branch buffer beside the column driver, and the placer can put that column's exit latches
+across an SRAM from it. The tree builder makes only
 the leaf trees, under the capture branches, the top branch, ``clk_div2``, ``pclk`` and the ``pclk`` clock
 gates. Delay pads (BUFx4) are then added one at a time at the head of a branch until it reaches its
 target. The partition's flops are taken to lie behind its pin by the insertion that its slow-corner view
@@ -702,9 +706,11 @@ only where a path needs it, at most 35% of the cells of each level.
 
 The top's route is followed by a post-route ECO, one mode and corner a session, which discards a
 session that makes its own figures worse and none better; a move of late falling-edge clock sinks to an
-earlier leaf of their tree (section 5); a last FF hold session; a route repair of
-what the last routed session left; and a slew stage for the nets still over the limit, which routes a
-long net across a partition on M7. At the top, hold is repaired in one session per corner.
+earlier leaf of their tree (section 5); a repeater on each leaf net with a clock pin over 50 ps of
+slew at TT (section 5); a last FF hold session; a slew stage for the nets still over the limit, which
+routes a long net across a partition on M7; and, after every other routed stage, a route repair of what
+the last one left, which closes the side of an obstruction that a violation faces up to the next track
+for its route. At the top, hold is repaired in one session per corner.
 
 The partition is built to GDS and passes a whole sign-off run (R8, and again up to R25). The top is built
 to GDS and passes a whole sign-off run (R27 on the RTL before the mends,

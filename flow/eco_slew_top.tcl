@@ -13,7 +13,7 @@ set corner [lindex $corners 0]
 if {$corners ne "ss"} {
   error "eco_slew: runs at SS alone, not $corners"
 }
-set stage 5_6_eco_slew
+set stage 5_5_eco_slew
 
 read_db $::env(SLEW_INPUT)
 
@@ -221,7 +221,7 @@ if {![llength $pins_before]} {
   puts $handle [format "%-22s %10d" slew_pins_before 0]
   puts $handle [format "%-22s %10.1f" setup_wns_before_ps $setup_before]
   close $handle
-  write_db $build_dir/5_6_eco_slew.odb
+  write_db $build_dir/5_5_eco_slew.odb
   exit
 }
 
@@ -320,7 +320,7 @@ if {![llength $new_cells]} {
   puts $handle [format "%-22s %10d" slew_pins_before [llength $pins_before]]
   puts $handle [format "%-22s %10.1f" setup_wns_before_ps $setup_before]
   close $handle
-  write_db $build_dir/5_6_eco_slew.odb
+  write_db $build_dir/5_5_eco_slew.odb
   exit
 }
 
@@ -347,7 +347,7 @@ foreach {net driver load} $over_macros {
   set guides [guide_over_macros $net $driver $load]
   puts "eco_slew: [$net getName] has $guides guides over the macros"
 }
-set violations [detail_route_and_write $stage $build_dir/5_6_eco_slew.odb]
+set violations [detail_route_and_write $stage $build_dir/5_5_eco_slew.odb]
 
 # ----------------------------------------------------------------------------
 # Extracted timing after repair

@@ -213,7 +213,7 @@ set violations_before [llength $listed]
 set violations $violations_before
 if {$destroyed} {
   detailed_route \
-    -output_drc      $report_dir/5_5_route_repair_drc.rpt \
+    -output_drc      $report_dir/5_6_route_repair_drc.rpt \
     -droute_end_iter 10 \
     -verbose         1
   set violations [drt::detailed_route_num_drvs]
@@ -228,11 +228,11 @@ if {$unrouted} {
   error "route_repair: $unrouted signal nets have no wire after the detailed route"
 }
 
-set handle [open $report_dir/5_5_route_repair_summary.txt w]
+set handle [open $report_dir/5_6_route_repair_summary.txt w]
 puts $handle [format "%-22s %8s" report [file tail $report]]
 puts $handle [format "%-22s %8d" violations_before $violations_before]
 puts $handle [format "%-22s %8d" nets_rerouted $destroyed]
 puts $handle [format "%-22s %8d" sides_closed [llength $closed]]
 puts $handle [format "%-22s %8d" violations_after $violations]
 close $handle
-write_db $build_dir/5_5_route_repair.odb
+write_db $build_dir/5_6_route_repair.odb
