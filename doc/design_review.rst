@@ -467,20 +467,31 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
    * - CR-24
      - R34's route keeps one M3 spacing violation at (242.36, 25.01) between ``net11032`` and the
        keep-out's obstruction. The net runs from ``load_slew11032`` east of the keep-out to twelve loads
-       west of it, round the keep-out's top edge; the detailed route, the ECO routes, the route repair
-       and the slew stage all kept it, and sign-off's routing check fails on it.
+       west of it, round the keep-out's top edge, and the router puts a via on the first M2 track above
+       that edge, whose M3 enclosure ends 15 nm from the obstruction. The floorplan reaches the
+       obstruction out to the next M3 track at the west and east edges, but its north edge lies between
+       tracks. The detailed route, the ECO routes, the route repair and the slew stage all kept the
+       violation, and sign-off's routing check fails on it.
      - high
-     - None yet. A net that must pass round the keep-out needs its route held off the keep-out's edge,
-       or its driver and loads on one side of it.
-     - open
+     - The route repair reaches the side of an obstruction that a violation faces out to the next
+       track, on every layer of the obstruction, for its own route (f0b6e14); a strip over the 15 nm
+       gap on M3 alone left the via in place as a short. The floorplan's north edge itself is not
+       moved, since that would change every stage of the layout.
+     - closed by R36: its sign-off's routing check passes with 0 violations
    * - CR-25
      - The tree stage sets each column's exit branch buffer beside the column driver. In R34 the placer
        put ``u_part4``'s four exit latches at x = 231 to 235 um, 55 to 58 um from ``clk_exit4_buffer``
-       at x = 289 um, and their clock-pin slew at TT reaches 78.0 ps against sign-off's 60 ps.
+       at x = 289 um, and the router took that net down over SRAM 4 and back: their clock-pin slew at
+       TT reaches 78.0 ps against sign-off's 60 ps. The fifth pin over the limit,
+       ``u_reset.u_pclk_sync.sync_q[0]_reg`` (70.6 ps), lies 94 um from ``max_length8440``, the buffer
+       that drives its ``pclk`` leaf net.
      - high
-     - None yet. The exit buffer belongs beside its latches; that is a change to the tree stage and a
-       run of the top from it.
-     - open
+     - A stage after the clock-sink moves (``make clock-slew``, ``flow/clock_slew_top.tcl``, f0b6e14)
+       gives each leaf net with a register clock pin over 50 ps at TT a repeater midway to those pins.
+       The tree stage still sets the exit buffers beside the column driver; placing each beside its
+       latches is a change to the tree stage and a run of the top from it.
+     - closed by R36: its sign-off's clock-pin slew at TT is 44.5 ps at most (0 of 5,088 pins over
+       60 ps), with the ``clk_dsp`` port skew 38.8 ps at SS against 50
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

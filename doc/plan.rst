@@ -688,10 +688,10 @@ fails on each of three planted faults. Utilization and the partition's hold-fix 
 R5). The four-state simulation passes at both levels (``make four-state``), and the scan shift
 simulation passes through the four chains of the routed partition and the 32 chains of the routed top
 (``make scan-shift``, ``make scan-shift-top``). Coverage is 100% of lines and branches in the
-partition and 100% of lines and 99.6% of branches at the top. On R33, flat timing meets setup and hold in
+partition and 100% of lines and 99.5% of branches at the top. On R36, flat timing meets setup and hold in
 both modes and holds ``scan_en`` inside the partitions' window (``make flat-timing``), and the top's
 utilization, channel, keep-out, SLVT and hold-fix targets pass (``make targets``); the skew and
-insertion targets across levels are missed (``clk_dsp`` insertion 673.5 ps, skew over 100 ps in each
+insertion targets across levels are missed (``clk_dsp`` insertion 614.2 ps, skew over 100 ps in each
 domain), as listed in the README and the sign-off pending rows.
 
 11 Flow
@@ -712,9 +712,10 @@ routes a long net across a partition on M7; and, after every other routed stage,
 the last one left, which closes the side of an obstruction that a violation faces up to the next track
 for its route. At the top, hold is repaired in one session per corner.
 
-The partition is built to GDS and passes a whole sign-off run (R8, and again up to R25). The top is built
+The partition is built to GDS and passes a whole sign-off run (R8, and again up to R34). The top is built
 to GDS and passes a whole sign-off run (R27 on the RTL before the mends,
-``runs/r17_top_over_macro_route.rst``; R33 on the current RTL, ``runs/r20_relayout_after_mends.rst``). ``make signoff``
+``runs/r17_top_over_macro_route.rst``; R33 on the RTL before 01a2834, ``runs/r20_relayout_after_mends.rst``;
+R36 on the current RTL, ``runs/r21_plateau_hold.rst``). ``make signoff``
 rebuilds both levels from a clean checkout, signs both off and runs the own checks; in R28 it gave the
 same netlists and stage reports as those runs and ``SIGNOFF PASS`` at both levels
 (``runs/r18_make_signoff.rst``).

@@ -429,3 +429,128 @@ it here, ran no stage at either level: every stage's content stamp matched.
 The two misses then went into ``signoff/pending`` as ``acq_top:routing:rules/Metal_Spacing/M3`` and
 ``acq_top:clocks:slew/*/TT``. ``signoff run signoff/acq_top.toml --only routing,clocks -j 8`` in the
 clone with those rows (10 minutes) printed both checks as ``OPEN`` with the same figures.
+
+R36: clock-pin slew and the keep-out route, by ECO on R34's route
+==================================================================
+
+R36 mends R34's two sign-off misses on R34's own route, from the stage after the clock-sink moves on:
+no stage up to ``5_3_clock_sinks`` ran again. It adds two things to the flow (f0b6e14):
+
+- ``make clock-slew`` (``flow/clock_slew_top.tcl``), after ``make clock-sinks``, times the routed top at
+  TT alone and gives each leaf net with a register clock pin over 50 ps a repeater like its driver,
+  midway between the driver and those pins, which drives them and the loads within 10 um of them; a
+  midpoint over a macro moves to the macro's edge on the side of the pins (design review, CR-25).
+- The route repair reaches the side of an obstruction that a violation faces out to the next track, on
+  every layer of the obstruction, for its own route (CR-24).
+
+R34's sign-off had counted five pins over the slew limit, not only the four exit latches:
+
+.. code-block:: text
+
+   78.044 lockup_16_158/CLK        78.002 lockup_17_159/CLK       77.923 lockup_18_159/CLK
+   77.682 lockup_19_159/CLK        70.624 u_reset.u_pclk_sync.sync_q[0]_reg/CLK
+   44.494 lockup_16_156/CLK        (next, under the limit)
+
+The router took ``clk_exit4`` from ``clk_exit4_buffer`` at x = 290 um down over SRAM 4 to y = 30 um and
+back up to the latches at x = 231 to 235 um, on M2 to M7. ``u_reset.u_pclk_sync.sync_q[0]_reg`` hangs
+on ``net8440``, which ``max_length8440`` at (303.0, 9.0) drives to three loads 64 to 94 um east of it.
+Before the repeaters, a trial of the same stage that moved each such pin to a nearby leaf of its tree
+found only leaves 23 to 30 ps later within 20 um (``clk_top`` leaves for the latches, ``clkbuf_stray_7``
+for the synchroniser), which would have taken the synchroniser's scan-in hold of +16 ps at FF below 0;
+it was not kept.
+
+First pass, at f0b6e14 in R34's clone
+-------------------------------------
+
+The clone was brought to f0b6e14 and ``make LEVEL=acq_top THREADS=4 final`` run at 19:58. Only the new
+stage and the stages after it ran. ``make clock-slew`` (8 threads):
+
+.. code-block:: text
+
+   Before: 5104 register clock pins, worst 78.0 ps at lockup_16_158/CLK, 5 over 50 ps, 5 over 60 ps
+   clk_exit4: clk_slew_011056 (BUFx12_ASAP7_75t_L) at (253.2, 61.6) um drives 4 of its 4 loads,
+     from (233.1, 62.8) um; driver clk_exit4_buffer at (290.1, 60.3) um; legalized at (252.3, 61.7)
+   net8440: clk_slew_111057 (BUFx12f_ASAP7_75t_SL) at (348.9, 9.4) um drives 2 of its 3 loads,
+     from (394.9, 9.9) um; driver max_length8440 at (303.0, 9.0) um; legalized at (349.9, 9.3)
+   After: worst 44.5 ps at lockup_16_156/CLK, 0 over 50 ps; the exit latches 14.9 to 15.2 ps,
+     the synchroniser 26.5 ps; TT setup +30.0 ps, hold +9.5 ps; routing violations 1 (net11032)
+
+The last FF hold session found nothing missing (hold +0.9 ps) and wrote the database unchanged. The
+route repair closed the keep-out's north side up to the next track, 25.029 um, on M1 to M7 and rerouted
+``net11032`` to 0 violations (a strip over the 15 nm gap on M3 alone, tried first outside make, had
+left the via in place as a short). The slew stage then split the same three nets as in R34, and the
+first half of the ``rx7_valid`` net, ``net11060`` from ``place8113`` to the split at (236.2, 28.6),
+got a via at (244.08, 25.0), again 15 nm from the keep-out's north edge. Sign-off of that database (``--out build/signoff_top_r35``, stopped after 33 minutes once the
+checks below had run) passed every ``clocks`` item, clock-pin slew at TT included, and failed that
+check only on the pending row that no longer matched; ``slack`` passed its 36 items, with hold
++0.87 ps at FF on ``ref_words[698]_reg`` to ``u_reset.u_pclk_sync.sync_q[0]_reg/SI``, whose clock the
+repeater delays; ``routing`` failed on ``net11060`` alone.
+
+Second pass: the route repair last, at b274625
+----------------------------------------------
+
+b274625 moves the route repair after the slew stage, so that it reroutes what any routed stage leaves
+(``5_5_eco_slew``, then ``5_6_route_repair``, which feeds the final stage). The build folder of R34's
+clone, with the stages above, was copied to a new clone of b274625, and ``make LEVEL=acq_top THREADS=4
+final`` ran there at 21:26: the slew stage, the route repair and the final stage ran, and every earlier
+stamp matched. The slew stage split the same three nets (setup -45.9 to +13.3 ps) and left only
+``net11032``'s violation, at (228.24, 25.0); the route repair closed the north side as above and
+rerouted ``net11032`` to 0 violations (54, 5, 4, 4, 4, 1, 1, 0 in its rounds). The final stage wrote the
+GDS at 22:35:
+
+.. code-block:: text
+
+   func   SS  setup +13.3 ps  hold +11.7 ps      func   FF  setup +120.9 ps  hold +0.9 ps
+   shift  SS  setup +731.7 ps hold +11.7 ps      shift  FF  setup +821.6 ps  hold +0.9 ps
+   cells 38,254 (taps 3,901), cell area 5,330.0 um2, SLVT 4.85%
+   0 antenna, unrouted, slew, capacitance or fanout violations
+
+``signoff run signoff/acq_top.toml -j 10 --record --out build/signoff_top_r36`` in that clone, brought
+to 9f3d009 (which takes the two rows of the top's misses out of ``signoff/pending``), 22:35 to 23:13:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed         rules: 0 violations
+   PASS  clocks       16 of 16 items passed
+           slew/func/TT and slew/shift/TT: 44.494 ps (at most 60), lockup_16_158/CLK ... 0 of 5088 pins over
+           port_skew/func/SS/clk_dsp: 0.038808 ns (at most 0.05), lockup_16_158/CLK at 0.5807, mean 0.5419
+   PASS  slack        36 of 36 items passed
+           hold/func/FF and hold/shift/FF: 0.000867 ns, ref_words[698]_reg/QN to
+             u_reset.u_pclk_sync.sync_q[0]_reg/SI
+   PASS  mutants      29 of 30 caught, 17 of 20 control caught (the same four survivors)
+   PASS  coverage     100% of 658 lines, 99.548% of 221 branches
+   SIGNOFF PASS acq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.013268 hold_slack_ns=0.000867 cell_area_um2=5216.21 power_mw=243.732
+
+The repeater on the exit latches' net clocks them later than before: they now set the ``clk_dsp`` port
+skew at every corner (38.8 ps at SS, 30.7 ps at TT, 27.7 ps at FF, against 50; R34 16.4 ps at SS). The
+repeater on ``net8440`` clocks the ``pclk`` reset synchroniser later too, and its scan-in hold from
+``ref_words[698]_reg`` at FF fell from +16.3 ps (R34) to +0.87 ps, the level's worst; the last FF hold
+session repairs only when a path misses (then to a margin of 6 ps), so it wrote the database unchanged. The partition's sign-off at f0b6e14 in
+R34's clone (``--out build/signoff_part_r35``, 25 minutes at 4 jobs) gives ``SIGNOFF PASS acq_part``,
+26 checks, with the same figures as at 7852332 (setup +23.63 ps, hold +3.68 ps); its record in
+``runs/signoff.csv`` is unchanged.
+
+``make scan-shift-top`` beside the sign-off passes: 32 chains, 52,952 flops, 0 wrong (simulation
+1,563 s).
+
+Own checks in that clone at b274625: ``make targets LEVEL=acq_top`` passes (utilization 49.42%,
+channels 3.186 um, keep-out empty, SLVT 4.85%, hold-fix cells 2.556%), ``make top-views`` wrote its
+views, ``make ir-sum`` passes (1.622% VDD, 1.359% VSS), and ``make four-state`` passes.
+
+``make flat-timing`` on both levels' sign-off outputs (partition at f0b6e14, top at 9f3d009) meets setup
+(+13.3 ps at SS) and hold (+11.7 ps at SS, +0.9 ps at FF in both modes), holds ``scan_en`` inside the
+partitions' window (158.7 to 1,527.4 ps) and misses only the clock-tree targets:
+
+.. code-block:: text
+
+   FAIL func SS: skew_clk_dsp FAIL 423.0 ps over 48830 sinks, 191.2 to 614.2 ps, limit 100 ps
+   FAIL func SS: insertion_clk_dsp FAIL max 614.2 ps, mean 573.9 ps, at lockup_16_158/CLK, limit 600 ps
+   FAIL func SS: skew_clk_div2 FAIL 115.1 ps over 2782 sinks, 532.3 to 647.5 ps, limit 100 ps
+   FAIL func SS: skew_pclk FAIL 118.2 ps over 1476 sinks, 487.8 to 606.0 ps, limit 100 ps
+
+The latest ``clk_dsp`` sink is now ``u_part4``'s exit latch behind the repeater, 11 ps past R34's
+latest (603.2 ps). Each figure is still below R27's (653.6, 511.8, 118.4 and 159.7 ps).
+
+After sign-off, ``make LEVEL=acq_part THREADS=4 final views`` and ``make LEVEL=acq_top THREADS=4
+final`` in that clone at 9f3d009 ran no stage at either level: every stage's content stamp matched.

@@ -75,6 +75,10 @@ R34   a4b014a   acq_top   whole signoff   +13.6     0.0        +4.9       n/a   
                           clocks)
 R35   801385c   acq_top   global route    -20.7     n/a        n/a        n/a     n/a         n/a          r21_plateau_hold.rst
       (trial)             (R33 placed)
+R36   f0b6e14   acq_top   final (route    +13.6     0.0        +0.9       n/a     1           5,330.0      r21_plateau_hold.rst
+                          repair before
+                          slew stage)
+R36   9f3d009   acq_top   whole signoff   +13.3     0.0        +0.9       n/a     0           5,216.2      r21_plateau_hold.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -159,3 +163,10 @@ check reports; the top gives ``SIGNOFF FAIL`` on its routing and clocks checks.
 R35 ran the top's tree stage and global route of 801385c on R33's placement, in a clone of its own. Its
 setup figure is the flow's at SS after the global route's hold sessions; its other figures were not
 read into this table, and its clock figures are in its record.
+R36 runs R34's top again from the stage after the clock-sink moves, on R34's database, with the
+clock-slew stage and the route repair's closing of an obstruction's side. Its first row gives the final
+stage's figures at f0b6e14 in R34's clone (hold the worst of both modes at FF, area with taps), where
+the route repair still ran before the slew stage, and the slew stage's one new route violation; its
+sign-off there was stopped once the routing, clocks and slack checks had run. Its second row is
+signoff's for the database of b274625, where the route repair runs last, built in a new clone from a
+copy of that build folder and signed off at 9f3d009: the top gives ``SIGNOFF PASS``.

@@ -9,8 +9,9 @@ fine timing offset, on a valid and ready result port and in APB3 registers.
 
 ![Routed top level: eight partitions above the SRAM strip, keep-out at the middle of the south edge](runs/acq_top_layout.png)
 
-The picture is the routed top of run R34 (its stages up to the detailed route at 801385c, from the ECO
-on at ebc92fa to a4b014a), on the current RTL. `make final LEVEL=acq_top` writes it as
+The picture is the routed top of run R36 (R34's stages up to the detailed route at 801385c and from the
+ECO to the clock-sink moves at ebc92fa, then the clock-slew stage and the stages after it at f0b6e14 and
+b274625), on the current RTL. `make final LEVEL=acq_top` writes it as
 `build/acq_top/reports/layout.png`, from which it was copied.
 
 The RTL changed after its freeze to mend five defects (commits e58b013, 6b0f942 and 01a2834, listed in
@@ -19,26 +20,23 @@ The RTL changed after its freeze to mend five defects (commits e58b013, 6b0f942 
 passed every threshold, and a plateau split at its edge gave a centre outside the fine search (AF-4,
 AF-7). The partition holds each detection until the first word that starts 104 symbols after its
 centre, so the main run of a plateau replaces a lone position before it, and the detection latency is
-19 or 20 cycles. Both levels were laid out anew on this RTL from a clean clone as R34.
+19 or 20 cycles. Both levels were laid out anew on this RTL from a clean clone as R34, and the top's
+two sign-off misses of R34 were mended by ECO on its route as R36.
 
-**State: the partition is signed off on the current RTL; the top is not.** R34's top, on the current
-RTL, gives `SIGNOFF FAIL` with 27 checks passing and two failing: one routing violation at the
-keep-out's edge and clock-pin slew at TT on five exit latches (see Open). Every other check passes,
-among them setup and hold in every mode and corner. Both misses now stand in `signoff/pending`, so a
-run reads them as open (`SIGNOFF OPEN`, not signed off): `signoff run --only routing,clocks` on R34's
-top with those rows printed both as `OPEN`.
+**State: both levels are signed off on the current RTL** (`SIGNOFF PASS`, signoff 1.6d). The flat
+run still misses the clock-tree targets across levels (pending row `clock_tree_levels`; see Open).
 
-- Partition: R34 is routed to GDS at 01a2834, and its whole sign-off run at 7852332 gives `SIGNOFF
-  PASS`, 26 checks, with setup +23.63 ps at SS and hold +3.68 ps at FF (`runs/r21_plateau_hold.rst`,
-  `runs/signoff.csv`). `make targets LEVEL=acq_part` and `make scan-shift` (4 chains, 0 wrong) pass
-  on it.
+- Partition: R34 is routed to GDS at 01a2834. Its whole sign-off run gives `SIGNOFF PASS`, 26 checks,
+  with setup +23.63 ps at SS and hold +3.68 ps at FF, at 7852332 and again at f0b6e14
+  (`runs/r21_plateau_hold.rst`, `runs/signoff.csv`). `make targets LEVEL=acq_part` and `make
+  scan-shift` (4 chains, 0 wrong) pass on it.
 - Top: R34 ran from its floorplan to the detailed route at 801385c, on R34's partition views, and from
-  the ECO on at ebc92fa to a4b014a in the same clone (`runs/r21_plateau_hold.rst`). Its whole sign-off
-  run at a4b014a gives setup +13.61 ps at SS and hold +4.92 ps at FF, and fails `routing` and
-  `clocks`. `make targets`, `make top-views`, `make ir-sum`, `make four-state` and `make
-  scan-shift-top` (32 chains, 52,952 flops, 0 wrong) pass on it, and its flat run meets setup, hold
-  and the `scan_en` window and misses only the clock-tree targets, with every clock figure better
-  than R27's.
+  the ECO to the clock-sink moves at ebc92fa; R36 ran the clock-slew stage and the stages after it at
+  f0b6e14 and b274625 on that database (`runs/r21_plateau_hold.rst`). Its whole sign-off run at
+  9f3d009 gives `SIGNOFF PASS acq_top`, 29 checks, with setup +13.27 ps at SS and hold +0.87 ps at FF.
+  `make targets`, `make top-views`, `make ir-sum`, `make four-state` and `make scan-shift-top` (32
+  chains, 52,952 flops, 0 wrong) pass on it, and its flat run meets setup, hold and the `scan_en`
+  window and misses only the clock-tree targets, each figure below R27's.
 
 ## Documents
 
@@ -81,8 +79,11 @@ The flow is run by make, with stamps computed from the content of each stage's i
 count is part of every stage's stamp, so runs that are to share stages use the same `THREADS`. After
 its detailed route the top runs six ECO sessions, one mode and corner each, then `make clock-sinks`,
 which moves a `pclk` or `clk_div2` lockup latch that opens well after the rest of its domain to an
-earlier leaf of the same tree (`flow/clock_sinks_top.tcl`; design specification, section 5), a last FF
-hold session, a route repair and a slew stage. The ECO stage keeps each session's database in
+earlier leaf of the same tree (`flow/clock_sinks_top.tcl`; design specification, section 5), `make
+clock-slew`, which gives a leaf net with a register clock pin over 50 ps of slew at TT a repeater
+midway to it (`flow/clock_slew_top.tcl`), a last FF hold session, a slew stage and, last, a route
+repair of what the routed stages left, which closes the side of an obstruction that a violation faces
+up to the next track for its route (`flow/route_repair_top.tcl`). The ECO stage keeps each session's database in
 `build/acq_top/eco_sessions/` and, when stopped, resumes after the last one written on the same stamp.
 `make signoff` rebuilds both levels to GDS and runs `signoff` and the own checks, each check run even
 when another fails (`make -k`); it takes 7 to 8 hours in series. While the flat run misses its clock
@@ -103,10 +104,11 @@ CI are listed below.
 
 Each figure names the run (see `runs/runs.rst`) and the commit that gave it. Timing is at SS, 0.63 V,
 100 C with 5% OCV and the specification's uncertainties, and hold also at FF. Figures that rest on the
-partition's abstract or on the SRAM's typical-only model are estimates. Both levels' figures come from
-R34, on the current RTL: the partition built at 01a2834 and signed off at 7852332, the top built at
-801385c up to its detailed route and at ebc92fa to a4b014a after it, and signed off and checked at
-a4b014a.
+partition's abstract or on the SRAM's typical-only model are estimates. The figures come from the
+current RTL: the partition of R34, built at 01a2834 and signed off at 7852332 and f0b6e14; the top of
+R36, which is R34's top (built at 801385c up to its detailed route and at ebc92fa from the ECO to the
+clock-sink moves) with the stages from the clock-slew stage on at f0b6e14 and b274625, signed off at
+9f3d009 and checked at b274625.
 
 | Target | Limit | Result | Run, commit | State |
 |---|---|---|---|---|
@@ -115,25 +117,25 @@ a4b014a.
 | Fine search | under 1,100 `clk_div2` cycles | 1,072 | top bench `+test=workload`, b44845a | met |
 | Partition cells | about 25,000 | 28,034 synthesized at `METRIC_POS` 4 | R34, 01a2834 | chosen nearest |
 | Top cells | about 17,000 (ceiling 34,000) | 31,356 synthesized by the flow (sign-off's own synthesis: 31,340) | R34, 801385c | 84% over estimate |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (record written) | R34, 01a2834 (sign-off at 7852332) | met |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; `routing` fails on one M3 spacing violation at the keep-out's edge, `clocks` on clock-pin slew at TT, 78.0 ps against 60 at 5 of 5,088 pins | R34, a4b014a | missed |
-| Top layout of the current RTL | routed, ECO, final | GDS written; the last routed stage reports one violation (the one above) | R34, 801385c to the detailed route, ebc92fa to a4b014a after it | met but for that violation |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (record written) | R34, 01a2834 (sign-off at 7852332 and f0b6e14) | met |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (record written); clock-pin slew at TT 44.5 ps at most, 0 of 5,088 pins over 60 ps | R36, 9f3d009 | met |
+| Top layout of the current RTL | routed, ECO, final | GDS written; the route repair, last, leaves 0 violations | R36 (R34's route; 801385c, ebc92fa, f0b6e14, b274625) | met |
 | Partition setup and hold | no violation, both modes, SS and FF | +23.63 ps, +3.68 ps (signoff) | R34, 01a2834 | met |
-| Top setup and hold | no violation, both modes, SS and FF | setup +13.61 ps at SS, hold +4.92 ps at FF (signoff) | R34, a4b014a | met |
-| Hold in every mode and corner, flat | no violation | func SS +11.7 ps, FF +3.7 ps; shift SS +11.7 ps, FF +3.7 ps; capture bus +24.5 ps at FF (estimate); flat setup +13.6 ps at SS | R34, a4b014a (`make flat-timing`) | met |
-| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | earliest 158.7 ps at `u_part5` (FF), latest 1,528.4 ps at `u_part3` (SS), in shift | R34, a4b014a (`make flat-timing`) | met |
-| Top routing | no overflow, no violation | global route 0 overflow; one M3 spacing violation between `net11032` and the keep-out's obstruction at (242.36, 25.01); LVS and DRC pass | R34, a4b014a | missed |
+| Top setup and hold | no violation, both modes, SS and FF | setup +13.27 ps at SS, hold +0.87 ps at FF (signoff) | R36, 9f3d009 | met |
+| Hold in every mode and corner, flat | no violation | func SS +11.7 ps, FF +0.9 ps; shift SS +11.7 ps, FF +0.9 ps; capture bus +24.5 ps at FF (estimate); flat setup +13.3 ps at SS | R36, b274625 (`make flat-timing`) | met |
+| `scan_en` at the partitions' pins, flat | 0 to 2,000 ps after the partition's mean clock arrival | earliest 158.7 ps at `u_part5` (FF), latest 1,527.4 ps at `u_part3` (SS), in shift | R36, b274625 (`make flat-timing`) | met |
+| Top routing | no overflow, no violation | global route 0 overflow; 0 violations; LVS and DRC pass | R36, 9f3d009 (signoff) | met |
 | Utilization, partition | 58% | 56.61% routed | R34, 01a2834 | met |
-| Utilization, top | 52% | 49.41% routed | R34, a4b014a (`make targets`) | met |
-| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R34, a4b014a (`make targets`) | met |
-| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R34, a4b014a (`make targets`) | met |
-| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | `clk_dsp` 603.2 ps at a `u_part4` flop (mean 573.9 ps), `clk_div2` 647.4 ps (flat, late arrival at SS); R27 had 653.6 ps | R34, a4b014a (`make flat-timing`) | `clk_dsp` missed |
-| Skew | 100 ps per domain | `clk_dsp` 412.0 (the divider register is clocked early by design), `clk_div2` 115.1, `pclk` 118.2 ps (flat, SS); R27 had 511.8, 118.4 and 159.7 ps | R34, a4b014a (`make flat-timing`) | missed |
-| Hold-fix cells | under 8% partition, 10% top | partition 0.381%; top 2.556% (both modes; 2.229% of it scan, none domain crossings) | R34 (01a2834 and a4b014a) | met |
-| SLVT share | at most 35% per level | partition 7.43%; top 4.85% | R34 (01a2834 and a4b014a) | met |
-| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.510% VDD, 0.579% VSS; top 1.111% VDD, 0.779% VSS; sum 1.622% VDD, 1.359% VSS (`make ir-sum`) | R34 (01a2834 and a4b014a) | met |
-| Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | sign-off of R34 (partition at 7852332, top at a4b014a) | met |
-| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 17/20 (the four survivors listed under Open) | sign-off of R34 (partition at 7852332, top at a4b014a) | met |
+| Utilization, top | 52% | 49.42% routed | R36, b274625 (`make targets`) | met |
+| Channels | at most 12 um | 3.186 um (floorplan, unchanged) | R36, b274625 (`make targets`) | met |
+| Keep-out free of cells and M1 to M7 | none inside | no cell, macro, signal, special or pin shape | R36, b274625 (`make targets`) | met |
+| Insertion delay | 600 ps `clk_dsp`, 720 ps `clk_div2` | `clk_dsp` 614.2 ps at the exit latch `lockup_16_158`, behind the clock-slew repeater (mean 573.9 ps; R34 603.2 ps), `clk_div2` 647.5 ps (flat, late arrival at SS); R27 had 653.6 ps | R36, b274625 (`make flat-timing`) | `clk_dsp` missed |
+| Skew | 100 ps per domain | `clk_dsp` 423.0 (the divider register is clocked early by design), `clk_div2` 115.1, `pclk` 118.2 ps (flat, SS); R27 had 511.8, 118.4 and 159.7 ps | R36, b274625 (`make flat-timing`) | missed |
+| Hold-fix cells | under 8% partition, 10% top | partition 0.381%; top 2.556% (both modes; 2.229% of it scan, none domain crossings) | R34 (01a2834), R36 (b274625) | met |
+| SLVT share | at most 35% per level | partition 7.43%; top 4.85% | R34 (01a2834), R36 (b274625) | met |
+| Static IR drop | 2% per rail (0.8% + 1.2%) | partition 0.510% VDD, 0.579% VSS; top 1.111% VDD, 0.779% VSS; sum 1.622% VDD, 1.359% VSS (`make ir-sum`) | R34 (01a2834), R36 (b274625) | met |
+| Coverage | 90% lines and branches | partition 100/100%, top 100/99.5% | sign-off (partition R34 at f0b6e14, top R36 at 9f3d009) | met |
+| Mutants | 85% of 30, 70% of 20 control | partition 30/30, 20/20; top 29/30, 17/20 (the four survivors listed under Open) | sign-off (partition R34 at f0b6e14, top R36 at 9f3d009) | met |
 
 ## RTL freeze
 
@@ -153,32 +155,39 @@ each mended with a bench test that fails on the RTL before the mend (`+test=simu
 tests of the plateau's replacement, same-word and saturation rules (`+test=replace`,
 `+test=sameword,saturate`); the specifications' statements of the mended rules, the hold and its
 latency, and of `BUSY` after `ENABLE` is cleared; the partition of R34, signed off (`SIGNOFF PASS`, 26
-checks) with `make targets` and `make scan-shift` passing; on R34's top, every sign-off check but
-`routing` and `clocks` (among them setup and hold in every mode and corner, LVS, DRC, equivalence,
-electrical, IR drop, bench, coverage and mutants), `make targets`, `make top-views`, `make ir-sum`,
-`make four-state` and `make scan-shift-top`, and the flat run's setup, hold and `scan_en` checks; the
-top's ECO with the constraints read after the SPEF (design review, CR-22), and the move of a late
-`pclk` lockup latch to an earlier leaf (CR-23); with the tree stage of 801385c, every flat clock
-figure of R34 lies below R27's.
+checks) with `make targets` and `make scan-shift` passing; the top of R36, signed off (`SIGNOFF PASS`,
+29 checks: among them setup and hold in every mode and corner, routing, clock-pin slew and port skew,
+LVS, DRC, equivalence, electrical, IR drop, bench, coverage and mutants), with `make targets`, `make
+top-views`, `make ir-sum`, `make four-state` and `make scan-shift-top` passing, and the flat run's
+setup, hold and `scan_en` checks; the top's ECO with the constraints read after the SPEF (design
+review, CR-22), the move of a late `pclk` lockup latch to an earlier leaf (CR-23), the keep-out route
+violation (CR-24: the route repair, now last, closes the side that a violation faces) and the
+clock-pin slew of R34 (CR-25: a repeater on each leaf net with a pin over 50 ps at TT); with the tree
+stage of 801385c, every flat clock figure of R36 lies below R27's.
 
 Open:
 
-- the top's sign-off (R34, `SIGNOFF FAIL`), on two checks (pending rows `routing` and `clocks`):
-  - `routing`: one M3 metal spacing violation at (242.36, 25.01) um between `net11032` and the
-    keep-out's obstruction. The net runs from its buffer `load_slew11032` east of the keep-out to twelve
-    loads west of it, round the keep-out's top edge, where a via lands within spacing of the
-    obstruction. The detailed route, the ECO routes, the route repair and the slew stage all kept it
-    (design review, CR-24);
-  - `clocks`: clock-pin slew at TT 78.0 ps against 60 at `lockup_16_158/CLK`, 5 of 5,088 pins over:
-    the exit latches of `u_part4`'s four chains, which the placer put at x = 231 to 235 um, while the
-    tree stage sets their branch buffer `clk_exit4_buffer` beside column 4's driver at x = 289 um,
-    55 to 58 um away (CR-25);
-- the clock-tree targets (pending row `clock_tree_levels`): R34's flat run at SS reads `clk_dsp`
-  insertion 603.2 ps at a `u_part4` flop against 600, and skews of 412.0 ps on `clk_dsp` (set by the
-  divider register, which the design specification clocks from an early point), 115.1 ps on
-  `clk_div2` and 118.2 ps on `pclk`, against 100. Each is below R27's (653.6, 511.8, 118.4 and
-  159.7 ps). The latest `clk_div2` sinks are lockup latches at the east end, on the falling edge,
-  with no earlier leaf within 20 um;
+- the clock-tree targets (pending row `clock_tree_levels`): R36's flat run at SS reads `clk_dsp`
+  insertion 614.2 ps against 600, at `u_part4`'s exit latch `lockup_16_158`, which the clock-slew
+  stage's repeater clocks 11 ps later than R34's latest `clk_dsp` sink (603.2 ps, a `u_part4` flop),
+  and skews of 423.0 ps on `clk_dsp` (set by the divider register, which the design specification
+  clocks from an early point), 115.1 ps on `clk_div2` and 118.2 ps on `pclk`, against 100. Each is
+  below R27's (653.6, 511.8, 118.4 and 159.7 ps). The latest `clk_div2` sinks are lockup latches at
+  the east end, on the falling edge, with no earlier leaf within 20 um;
+- the tree stage still sets each column's exit branch buffer beside the column driver, so a column
+  whose exit latches the placer puts across an SRAM from that driver needs the clock-slew stage's
+  repeater on the routed top (design review, CR-25). In R36 `u_part4`'s exit latches, behind it, set
+  the `clk_dsp` port skew (38.8 ps at SS against 50) and the flat `clk_dsp` insertion. Placing the
+  exit buffer beside its latches is a change to the tree stage and a run of the top from it;
+- the top's worst hold is +0.87 ps at FF (sign-off, both modes), from `ref_words[698]_reg` to the scan
+  input of `u_reset.u_pclk_sync.sync_q[0]_reg`, whose clock the clock-slew stage's repeater on
+  `net8440` delays (+16.3 ps in R34). The last FF hold session repairs only when a path misses;
+- the keep-out's north edge lies between routing tracks (the floorplan reaches the obstructions out
+  to the next M3 track only at the west and east edges), and any route along it can put a via 15 nm
+  from it. The route repair closes that side up to the next track for its own route, and the nets
+  then moved off it took R36's route repair about 2 hours of CPU on 8 threads (18 to 44 minutes)
+  (design review, CR-24); the floorplan is unchanged, since moving the edge changes every stage of
+  the layout;
 - the plateau hold reaches every lone position before the main run from THRESH 96 upward, but at 64,
   on a stream with gaps, a lone position 28 to 31 symbols before the header, where the header adds almost
   nothing to the metric, can still be reported instead of the main run, in at most about one header in
@@ -207,7 +216,7 @@ Open:
   word the later can only be a single position, so the rule that the longer wins never favours it, and
   the saturation of the run counter after a bridged gap has no effect that a test can see;
 - the slew stage's route over a macro (guides written by the stage, for a route from the driver's
-  column straight across on M7 and then along the load's row) is not needed by R34, whose three slew
+  column straight across on M7 and then along the load's row) is not needed by R34 or R36, whose three slew
   nets were split at midpoints clear of the macros. It stays in `flow/eco_slew_top.tcl`, outside CI,
   and last ran on one net in R28's `make signoff` at 68918bf (`runs/r18_make_signoff.rst`);
 - incremental global route, in a session that reads a routed database, neither reroutes a resized
