@@ -69,8 +69,8 @@ planted fault. The edge-run benches replay `tests/cases/edge_runs_stream.hex` an
 Three streams run side by side: the top's function run (10 jobs, the longest, for its
 mutants), the partition's (3 jobs), and the flow steps and own checks in order; each prints its time.
 CI's own run of `bash .ci/run` at a2e19a8, at the committed job counts, passed in 1,301 s. At 5, 2 and
-2 jobs, on a machine shared with the top's ECO, the three streams passed from a clean clone of 298e8b7
-with an empty HOME in 1,782 s (top function 1,782 s, partition function 922 s, flow chain 937 s).
+2 jobs the three streams passed from a clean clone of 9f3d009 with an empty HOME in 1,296 s (top
+function 1,295 s, partition function 602 s, flow chain 523 s).
 `make rc-correlation` is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
