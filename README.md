@@ -226,6 +226,11 @@ Open:
 - the `pclk` tree's gated branches are not balanced with its free branch;
 - `flow/clock_tree_top.tcl` finds a sink's logic column with the same loop for the capture sinks and
   for the entry latches; its older comments still name runs;
+- `flow/clock_slew_top.tcl` has its own pin location, macro box and centroid code, which the slew
+  stage (`iterm_location`, `macro_at`) and the tree stage (`centroid`) already have, and the route
+  repair spells out its four sides of an obstruction one by one. Folding them into shared procedures
+  changes the content stamps of the tree, slew and route repair stages, so R36 would no longer match
+  the flow as committed; they are left for the next run of the top from its tree stage;
 - flat timing in shift mode: `checks/flat_timing.tcl` reads copies of the SEQ libraries with the
   condition on the clock gate's falling arc removed, because with the gate's test enable held at 1
   OpenSTA disables its only rising CLK to GCLK arc and leaves the 1,024 reference registers untimed.
