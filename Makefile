@@ -298,11 +298,13 @@ $(BUILD)/5_3_clock_sinks.odb: $(STAMPS)/clock_sinks | $(LIBS)
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/clock_sinks_top.tcl \
 	  > $(LOGS)/5_3_clock_sinks.log 2>&1 || { tail -40 $(LOGS)/5_3_clock_sinks.log; exit 1; }
 
-# A register clock pin over the slew limit at TT gets a repeater midway to it
-# on its leaf net, which then drives the loads near that pin, and the nets
-# changed are routed again (flow/clock_slew_top.tcl). With no such pin the
-# database is written unchanged. It runs ahead of the last hold session,
-# which repairs what the repeaters change at FF.
+# A register clock pin over the stage's slew target at TT (50 ps, inside the
+# limit of 60) gets a repeater midway to it on its leaf net, which then
+# drives the loads near that pin; a macro's clock pin over the target gets a
+# stronger driver instead. The nets changed are routed again
+# (flow/clock_slew_top.tcl). With no such pin the database is written
+# unchanged. It runs ahead of the last hold session, which repairs what the
+# repeaters and drivers change at FF.
 clock-slew: $(BUILD)/5_3_clock_slew.odb
 
 $(STAMPS)/clock_slew: $(BUILD)/5_3_clock_sinks.odb FORCE

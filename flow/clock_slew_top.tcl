@@ -1,21 +1,28 @@
 # ============================================================================
-# clock_slew_top.tcl  Register clock pins over the slew limit on the routed top
+# clock_slew_top.tcl  Clock pins over the slew target on the routed top
 # ============================================================================
 # The specification limits the slew at every register clock pin to 60 ps at
 # TT. On a routed top a leaf net can reach far beyond what the tree stage
-# estimated: in R34, u_part4's four exit latches lay west of SRAM 4, 55 to
-# 58 um from their branch buffer beside column 4's driver east of it, and
-# the router took that net down over SRAM 4 and back (78 ps at the latches);
-# a pclk reset synchroniser register lay 94 um from the buffer that drives
-# its leaf net (71 ps).
+# estimated: a latch or flop placed across an SRAM from its branch buffer,
+# or a leaf that the tree builder stretched to a far register.
 #
-# Here each clock net with a register clock pin over target_ps at TT gets a
-# repeater, a cell like its driver, midway between the driver and the pins
-# over the target, which it then drives together with every other load of
-# the net within group_um of them. A midpoint over a macro moves to the
-# macro's edge on the side of those pins. The new cells are legalized around
-# the others, the nets changed are routed again, and the slew of every
-# register clock pin is reported before and after.
+# This stage times the routed top at TT and holds every clock pin to
+# target_ps, 10 ps inside the limit:
+# - each leaf net with a register clock pin over the target gets a repeater,
+#   a cell like its driver, midway between the driver and the pins over the
+#   target, which it then drives together with every other load of the net
+#   within group_um of them. A midpoint over a macro moves to the macro's
+#   edge on the side of those pins.
+# - a macro's clock pin (a partition's or an SRAM's) over the target gets no
+#   repeater, since the tree stage set the macro's arrival against the top's
+#   registers through its driver's delay, and a repeater would add a
+#   buffer's delay to it. Its driver takes the smallest stronger size of
+#   driver_sizes that brings the pin under the target on the extracted wire
+#   of its net, or the strongest size.
+# The new and resized cells are legalized around the others, the nets
+# changed are routed again, and the slew of every clock pin is reported
+# before and after. A pin still over the target afterwards is listed in the
+# report, and a macro's clock pin over the limit stops the stage.
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/stage_reports.tcl
 source $flow_dir/grt_top.tcl
@@ -32,6 +39,7 @@ set stage 5_3_clock_slew
 set limit_ps  60.0
 set target_ps 50.0
 set group_um  10.0
+set driver_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
 
 read_db $::env(CLOCK_SLEW_INPUT)
 apply_dont_use
@@ -123,7 +131,7 @@ proc write_slews {handle title slews} {
       set worst [list [get_full_name $pin] $ps]
     }
   }
-  puts $handle [format "%s: %d register clock pins, worst %.1f ps at %s, %d over %.0f ps, %d over %.0f ps" \
+  puts $handle [format "%s: %d clock pins, worst %.1f ps at %s, %d over %.0f ps, %d over %.0f ps" \
     $title [llength $slews] [lindex $worst 1] [lindex $worst 0] $over_target $::target_ps $over_limit $::limit_ps]
   return $over_limit
 }
@@ -139,8 +147,10 @@ read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set slews_before [clock_pin_slews]
 
-# Nets with a pin over the target, each with those pins
+# Nets with a register clock pin over the target, each with those pins, and
+# the macro clock pins over the target
 set over {}
+set block_pins {}
 foreach entry $slews_before {
   lassign $entry pin edge ps
   if {$ps <= $target_ps} {
@@ -148,30 +158,84 @@ foreach entry $slews_before {
   }
   set iterm [sta::sta_to_db_pin $pin]
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    error "clock_slew: [get_full_name $pin] of a block is at $ps ps, which this stage does not repair"
+    lappend block_pins $iterm
+    continue
   }
   dict lappend over [[$iterm getNet] getName] $iterm
 }
 
 set handle [open $report_dir/${stage}.txt w]
-puts $handle "Register clock pins over $target_ps ps of slew at TT on the extraction of"
-puts $handle "[file tail $::env(CLOCK_SLEW_INPUT)]; each net with one gets a repeater midway to them"
+puts $handle "Clock pins over $target_ps ps of slew at TT on the extraction of"
+puts $handle "[file tail $::env(CLOCK_SLEW_INPUT)]; each net with a register clock pin over it gets a"
+puts $handle "repeater midway to those pins, and each macro clock pin over it a stronger driver"
 puts $handle ""
 write_slews $handle "Before" $slews_before
 puts $handle ""
-if {![dict size $over]} {
+if {![dict size $over] && ![llength $block_pins]} {
   puts $handle "No net repaired."
   close $handle
   write_db $build_dir/5_3_clock_slew.odb
   exit
 }
 
+global_route -start_incremental
+set new_cells {}
+set reroute {}
+
+# ----------------------------------------------------------------------------
+# Drivers of macro clock pins
+# ----------------------------------------------------------------------------
+# Each size is timed on the net's extracted wire from the SPEF above; the
+# route after the legalization decides the figure that is reported.
+set resized {}
+foreach iterm $block_pins {
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins $pin_name]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+    error "clock_slew: [$net getName] to $pin_name is not driven by a cell alone"
+  }
+  set inst [$driver getInst]
+  if {$inst in $resized} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUFx\w+?)_(ASAP7_75t_\w+)$} $master -> size vt] || $size ni $driver_sizes} {
+    error "clock_slew: [$net getName] to $pin_name is driven by $master, which this stage does not resize"
+  }
+  set before_ps [pin_slew_ps $pin]
+  set stronger [lrange $driver_sizes [expr {[lsearch $driver_sizes $size] + 1}] end]
+  if {![llength $stronger]} {
+    puts $handle [format "%s: %.1f ps, driver %s is already %s; not repaired" \
+      $pin_name $before_ps [$inst getName] $master]
+    continue
+  }
+  $inst setDoNotTouch 0
+  foreach next $stronger {
+    replace_cell [$inst getName] ${next}_$vt
+    sta::worst_slack_cmd max
+    set estimate_ps [pin_slew_ps $pin]
+    if {$estimate_ps <= $target_ps} {
+      break
+    }
+  }
+  $inst setDoNotTouch 1
+  puts $handle [format "%s: %.1f ps; driver %s on %s from %s to %s_%s, %.1f ps on the extracted wire" \
+    $pin_name $before_ps [$inst getName] [$net getName] $master $next $vt $estimate_ps]
+  lappend resized $inst
+  lappend new_cells $inst
+  foreach driver_iterm [$inst getITerms] {
+    if {[$driver_iterm getNet] ne "NULL" && [[$driver_iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend reroute [$driver_iterm getNet]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repeaters
 # ----------------------------------------------------------------------------
-global_route -start_incremental
 set repeaters {}
-set reroute {}
 set count 0
 dict for {name pins} $over {
   set net [$block findNet $name]
@@ -268,9 +332,9 @@ dict for {name pins} $over {
 
 # The repeaters are legalized around the other cells, which stay, and get
 # their supplies before they become dont-touch with the rest of the tree.
-legalize_new_cells $repeaters
+legalize_new_cells [concat $new_cells $repeaters]
 global_connect
-foreach inst $repeaters {
+foreach inst [concat $new_cells $repeaters] {
   lassign [location_um [$inst findITerm Y]] x y
   puts $handle [format "%s legalized at (%.1f, %.1f) um" [$inst getName] $x $y]
   $inst setDoNotTouch 1
@@ -298,6 +362,31 @@ dict for {name pins} $over {
     puts $handle [format "%s/%s now %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [pin_slew_ps $pin]]
   }
 }
-puts $handle [format "repeaters %d, nets rerouted %d, routing violations %d" $count [llength $reroute] $violations]
+foreach iterm $block_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts $handle [format "%s/%s now %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [pin_slew_ps $pin]]
+}
+puts $handle [format "repeaters %d, drivers resized %d, nets rerouted %d, routing violations %d" \
+  $count [llength $resized] [llength [lsort -unique $reroute]] $violations]
+
+# Every pin still over the target is listed; a macro's pin over the limit
+# stops the stage.
+set block_over_limit {}
+foreach entry $slews_after {
+  lassign $entry pin edge ps
+  if {$ps <= $target_ps} {
+    continue
+  }
+  set is_block [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+  puts $handle [format "still over the target: %s %.1f ps%s" [get_full_name $pin] $ps \
+    [expr {$is_block ? " (macro)" : ""}]]
+  if {$is_block && $ps > $limit_ps} {
+    lappend block_over_limit [format "%s at %.1f ps" [get_full_name $pin] $ps]
+  }
+}
 close $handle
+if {[llength $block_over_limit]} {
+  file delete $build_dir/5_3_clock_slew.odb
+  error "clock_slew: macro clock pins over the $limit_ps ps limit after the repair: [join $block_over_limit {, }]"
+}
 report_slack_figures $stage func
