@@ -492,6 +492,18 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        latches is a change to the tree stage and a run of the top from it.
      - closed by R36: its sign-off's clock-pin slew at TT is 44.5 ps at most (0 of 5,088 pins over
        60 ps), with the ``clk_dsp`` port skew 38.8 ps at SS against 50
+   * - CR-26
+     - The clock-slew stage stopped on any partition or SRAM clock pin over its 50 ps target. Clean
+       builds of 777b391 on two other machines read ``u_part4/clk_dsp`` at 50.12 ps at TT there (the
+       limit is 60 ps), so ``make signoff`` stopped before the top's sign-off. On this machine the clean
+       build R37 rebuilt R34's top up to the clock-sink database with the same figures, and that
+       database reads 43.13 ps at the same pin; the cause of the other builds' figure is not known here.
+     - high
+     - The stage gives such a pin the smallest stronger size of its driver that brings it under the
+       target on the net's extracted wire, or the strongest, legalizes and reroutes, lists every pin
+       still over the target, and stops only on a macro pin over 60 ps (00f48c7). A repeater there would
+       delay the whole partition or SRAM.
+     - open: the branch has not yet run in the flow, and R37's top is not yet signed off
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

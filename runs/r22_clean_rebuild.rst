@@ -1,0 +1,70 @@
+.. ============================================================================
+.. r22_clean_rebuild.rst  R37: both levels from a clean checkout
+.. ============================================================================
+
+==========================================
+R37: both levels from a clean checkout
+==========================================
+
+Clean builds of 777b391 on two other machines stopped in the top's clock-slew stage:
+
+.. code-block:: text
+
+   Error: clock_slew_top.tcl, 154 clock_slew: u_part4/clk_dsp of a block is at 50.12326664832756 ps,
+     which this stage does not repair
+
+R37 is a clean build of the same commit on this machine, in a new clone with an empty build folder,
+with the Makefile's defaults (``THREADS`` 4, the detailed route and the ECO stages on 8):
+``make LEVEL=acq_part THREADS=4 final views``, then ``make LEVEL=acq_top THREADS=4 clock-sinks``
+(14:35 to 19:47). The clone was then brought to 00f48c7, whose clock-slew stage gives a partition's or
+SRAM's clock pin over 50 ps a stronger driver, and ``make LEVEL=acq_top THREADS=4 final`` went on from
+the clock-slew stage.
+
+Partition
+=========
+
+The partition took 45 minutes. Its final stage reads 33,088 cells with taps, 56.61% utilization and
+7.43% SLVT, as R34. ``signoff run signoff/acq_part.toml -j 4 --out build/signoff_part_r37`` at 777b391
+(22 minutes):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   setup_slack_ns=0.023632 hold_slack_ns=0.00368 synth_cells=28034 cell_area_um2=5206.3
+   SIGNOFF PASS acq_part: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels,
+     goals, faults
+
+The lock check was not applicable in the clone, which has no lock beside it; CI compares the lock.
+
+Top, up to the clock-sink database
+==================================
+
+Every figure that R34's record gives for these stages came out the same:
+
+.. code-block:: text
+
+   synthesis                31,356 cells (31,340 without the 16 macros)
+   global route, hold       SS setup -53.6 ps, TNS -94.6 ps, 2 violators; SS hold +23.1 ps;
+     sessions               FF hold +6.0 ps; shift FF hold +5.7 ps, shift SS hold +23.1 ps
+   global route clock       clk_dsp sinks 184.3 to 579.2 ps at SS
+   detailed route           28 violations
+   ECO sessions 1 to 6      kept, kept, kept, unchanged, kept, discarded; setup at SS after
+                            session 2 -72.0 ps and after session 5 -45.9 ps; hold at FF +5.8 ps
+                            (session 1) and +4.9 ps (session 3)
+   clock-sink moves         lockup_6_46 to clknet_leaf_31_pclk_int_regs, pclk 487.1 to 605.1 ps,
+                            1 routing violation
+
+A timing session at TT outside make, on the extraction of that clock-sink database, reads the
+clock-pin slew as R36's clock-slew stage did: the four exit latches of ``u_part4`` at 77.7 to 78.0 ps and
+``u_reset.u_pclk_sync.sync_q[0]_reg`` at 70.6 ps over the target, then ``lockup_16_156`` at 44.5 ps. The
+partitions' clock pins read 21.8 to 43.1 ps (``u_part4/clk_dsp`` 43.13 ps) and the SRAMs' 20.9 to
+24.0 ps. So on this machine the clean build's clock-slew stage at 777b391 has nothing to stop on. What
+made the other machines' builds read 50.12 ps is not known here: their settings and tool versions were
+not available.
+
+From the clock-slew stage on
+============================
+
+The clock-slew stage at 00f48c7 was running on that database when this record was written; its
+result, the stages after it and the top's sign-off are open. The stage's branch for a partition's or
+SRAM's clock pin has no pin to act on in this database, so it has not run in the flow.

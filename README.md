@@ -25,6 +25,16 @@ two sign-off misses of R34 were mended by ECO on its route as R36.
 
 **State: both levels are signed off on the current RTL** (`SIGNOFF PASS`, signoff 1.6d). The flat
 run still misses the clock-tree targets across levels (pending row `clock_tree_levels`; see Open).
+**Open: the top as a clean checkout builds it is not yet signed off.** Clean builds of 777b391 on
+two other machines stopped in the clock-slew stage, which read `u_part4/clk_dsp` at 50.12 ps at TT
+(its target is 50 ps, the limit 60) and stopped on any partition or SRAM clock pin over the target, so
+`make signoff` never reached the top's sign-off. Since 00f48c7 the stage gives such a pin a stronger
+driver instead (design review, CR-26). R37, a clean build on this machine at THREADS=4, rebuilt R34's
+partition (its sign-off at 777b391 gives `SIGNOFF PASS`, and its record check passes 16 of 16 items) and R34's
+top up to the clock-sink database with the same figures at every stage; on that database
+`u_part4/clk_dsp` reads 43.13 ps, as in R36. Why the other machines' builds read 50.12 ps is not known
+here. R37's top was still running from the clock-slew stage on when this was written, so its sign-off
+is open (`runs/r22_clean_rebuild.rst`).
 
 - Partition: R34 is routed to GDS at 01a2834. Its whole sign-off run gives `SIGNOFF PASS`, 26 checks,
   with setup +23.63 ps at SS and hold +3.68 ps at FF, at 7852332 and again at f0b6e14
@@ -81,7 +91,8 @@ its detailed route the top runs six ECO sessions, one mode and corner each, then
 which moves a `pclk` or `clk_div2` lockup latch that opens well after the rest of its domain to an
 earlier leaf of the same tree (`flow/clock_sinks_top.tcl`; design specification, section 5), `make
 clock-slew`, which gives a leaf net with a register clock pin over 50 ps of slew at TT a repeater
-midway to it (`flow/clock_slew_top.tcl`), a last FF hold session, a slew stage and, last, a route
+midway to it and a partition's or SRAM's clock pin over 50 ps a stronger driver
+(`flow/clock_slew_top.tcl`), a last FF hold session, a slew stage and, last, a route
 repair of what the routed stages left, which closes the side of an obstruction that a violation faces
 up to the next track for its route (`flow/route_repair_top.tcl`). The ECO stage keeps each session's database in
 `build/acq_top/eco_sessions/` and, when stopped, resumes after the last one written on the same stamp.
@@ -119,6 +130,8 @@ clock-sink moves) with the stages from the clock-slew stage on at f0b6e14 and b2
 | Top cells | about 17,000 (ceiling 34,000) | 31,356 synthesized by the flow (sign-off's own synthesis: 31,340) | R34, 801385c | 84% over estimate |
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (record written) | R34, 01a2834 (sign-off at 7852332 and f0b6e14) | met |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (record written); clock-pin slew at TT 44.5 ps at most, 0 of 5,088 pins over 60 ps | R36, 9f3d009 | met |
+| Partition sign-off, clean build | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks; its record check, against `runs/signoff.csv`, passes 16 of 16 items (setup +23.63 ps, hold +3.68 ps) | R37, 777b391 | met |
+| Top sign-off, clean build | `SIGNOFF PASS` | not run: R37's top had reached the clock-slew stage; up to the clock-sink database every stage's figures equal R34's | R37, 777b391 and 00f48c7 | open |
 | Top layout of the current RTL | routed, ECO, final | GDS written; the route repair, last, leaves 0 violations | R36 (R34's route; 801385c, ebc92fa, f0b6e14, b274625) | met |
 | Partition setup and hold | no violation, both modes, SS and FF | +23.63 ps, +3.68 ps (signoff) | R34, 01a2834 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup +13.27 ps at SS, hold +0.87 ps at FF (signoff) | R36, 9f3d009 | met |
@@ -167,6 +180,11 @@ stage of 801385c, every flat clock figure of R36 lies below R27's.
 
 Open:
 
+- the sign-off of the top as a clean checkout builds it: R37, the clean build of this machine, had
+  reached the clock-slew stage at 00f48c7 when this was written (`runs/r22_clean_rebuild.rst`). The
+  clock-slew stage's branch for a partition's or SRAM's clock pin has not yet run in the flow: R37's
+  database has no such pin over 50 ps. The 50.12 ps that the other machines' builds read is not
+  explained here (design review, CR-26);
 - the clock-tree targets (pending row `clock_tree_levels`): R36's flat run at SS reads `clk_dsp`
   insertion 614.2 ps against 600, at `u_part4`'s exit latch `lockup_16_158`, which the clock-slew
   stage's repeater clocks 11 ps later than R34's latest `clk_dsp` sink (603.2 ps, a `u_part4` flop),
