@@ -65,6 +65,36 @@ not available.
 From the clock-slew stage on
 ============================
 
-The clock-slew stage at 00f48c7 was running on that database when this record was written; its
-result, the stages after it and the top's sign-off are open. The stage's branch for a partition's or
-SRAM's clock pin has no pin to act on in this database, so it has not run in the flow.
+``make`` ran the clock-slew stage at 00f48c7 on that database (19:48 to 20:11). The result is R36's
+first pass to the figure: two repeaters, no macro driver resized, and one route violation:
+
+.. code-block:: text
+
+   Before: 5104 clock pins, worst 78.0 ps at lockup_16_158/CLK, 5 over 50 ps, 5 over 60 ps
+   After, on the extraction of the rerouted database: 5104 clock pins, worst 44.5 ps at
+     lockup_16_156/CLK, 0 over 50 ps, 0 over 60 ps
+   repeaters 2, drivers resized 0, nets rerouted 4, routing violations 1
+
+The last FF hold session and the slew stage followed; the route repair was running when this record
+was written. The final stage and the top's sign-off are open.
+
+The stage's branch for a macro clock pin has no pin to act on in this database, so it has not run in
+the flow. To exercise it, a copy of the stage with its target set to 40 ps, outside make and not
+committed, was run on the same clock-sink database (6 threads, its own build folder):
+
+.. code-block:: text
+
+   Before: 5104 clock pins, worst 78.0 ps at lockup_16_158/CLK, 8 over 40 ps, 5 over 60 ps
+   u_part3/clk_dsp: 42.7 ps; driver clk_part3_buffer from BUFx12_ASAP7_75t_L to BUFx16f_ASAP7_75t_L,
+     39.9 ps on the extracted wire
+   u_part4/clk_dsp: 43.1 ps; driver clk_part4_buffer from BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L,
+     39.4 ps on the extracted wire
+   After: 5104 clock pins, worst 45.3 ps at lockup_21_158/CLK, 2 over 40 ps, 0 over 60 ps
+   u_part3/clk_dsp now 39.9 ps, u_part4/clk_dsp now 39.8 ps
+   repeaters 3, drivers resized 2, nets rerouted 10, routing violations 1
+   still over the target: lockup_21_158/CLK 45.3 ps, lockup_19_157/CLK 41.0 ps
+
+Both drivers were swapped in place, legalized and rerouted, and the routed figures came within 0.4 ps
+of the estimates. The two pins still over that trial's target were listed, not repaired: they lie on
+the ``clk_entry`` leaf, whose third repeater in the trial left them further from their driver. The
+trial's timing of the partitions after the swap was not read.

@@ -33,8 +33,8 @@ driver instead (design review, CR-26). R37, a clean build on this machine at THR
 partition (its sign-off at 777b391 gives `SIGNOFF PASS`, and its record check passes 16 of 16 items) and R34's
 top up to the clock-sink database with the same figures at every stage; on that database
 `u_part4/clk_dsp` reads 43.13 ps, as in R36. Why the other machines' builds read 50.12 ps is not known
-here. R37's top was still running from the clock-slew stage on when this was written, so its sign-off
-is open (`runs/r22_clean_rebuild.rst`).
+here. R37's top had passed the clock-slew stage, with R36's figures, and was still running when this was
+written, so its sign-off is open (`runs/r22_clean_rebuild.rst`).
 
 - Partition: R34 is routed to GDS at 01a2834. Its whole sign-off run gives `SIGNOFF PASS`, 26 checks,
   with setup +23.63 ps at SS and hold +3.68 ps at FF, at 7852332 and again at f0b6e14
@@ -131,7 +131,7 @@ clock-sink moves) with the stages from the clock-slew stage on at f0b6e14 and b2
 | Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks (record written) | R34, 01a2834 (sign-off at 7852332 and f0b6e14) | met |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (record written); clock-pin slew at TT 44.5 ps at most, 0 of 5,088 pins over 60 ps | R36, 9f3d009 | met |
 | Partition sign-off, clean build | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks; its record check, against `runs/signoff.csv`, passes 16 of 16 items (setup +23.63 ps, hold +3.68 ps) | R37, 777b391 | met |
-| Top sign-off, clean build | `SIGNOFF PASS` | not run: R37's top had reached the clock-slew stage; up to the clock-sink database every stage's figures equal R34's | R37, 777b391 and 00f48c7 | open |
+| Top sign-off, clean build | `SIGNOFF PASS` | not run: R37's top was in its route repair; up to the clock-slew stage every stage's figures equal R34's and R36's | R37, 777b391 and 00f48c7 | open |
 | Top layout of the current RTL | routed, ECO, final | GDS written; the route repair, last, leaves 0 violations | R36 (R34's route; 801385c, ebc92fa, f0b6e14, b274625) | met |
 | Partition setup and hold | no violation, both modes, SS and FF | +23.63 ps, +3.68 ps (signoff) | R34, 01a2834 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup +13.27 ps at SS, hold +0.87 ps at FF (signoff) | R36, 9f3d009 | met |
@@ -181,10 +181,12 @@ stage of 801385c, every flat clock figure of R36 lies below R27's.
 Open:
 
 - the sign-off of the top as a clean checkout builds it: R37, the clean build of this machine, had
-  reached the clock-slew stage at 00f48c7 when this was written (`runs/r22_clean_rebuild.rst`). The
-  clock-slew stage's branch for a partition's or SRAM's clock pin has not yet run in the flow: R37's
-  database has no such pin over 50 ps. The 50.12 ps that the other machines' builds read is not
-  explained here (design review, CR-26);
+  passed the clock-slew stage at 00f48c7, with R36's figures, and was in its route repair when this
+  was written (`runs/r22_clean_rebuild.rst`). The clock-slew stage's branch for a partition's or SRAM's
+  clock pin has not run in the flow, since R37's database has no such pin over 50 ps; a trial copy of
+  the stage with a 40 ps target, outside make, gave `u_part3` and `u_part4` stronger drivers and read
+  39.9 and 39.8 ps after its route. The 50.12 ps that the other machines' builds read is not explained
+  here (design review, CR-26);
 - the clock-tree targets (pending row `clock_tree_levels`): R36's flat run at SS reads `clk_dsp`
   insertion 614.2 ps against 600, at `u_part4`'s exit latch `lockup_16_158`, which the clock-slew
   stage's repeater clocks 11 ps later than R34's latest `clk_dsp` sink (603.2 ps, a `u_part4` flop),
