@@ -26,15 +26,14 @@ two sign-off misses of R34 were mended by ECO on its route as R36.
 **State: both levels are signed off on the current RTL** (`SIGNOFF PASS`, signoff 1.6d). The flat
 run still misses the clock-tree targets across levels (pending row `clock_tree_levels`; see Open).
 **Open: the top as a clean checkout builds it is not yet signed off.** Clean builds of 777b391 on
-two other machines stopped in the clock-slew stage, which read `u_part4/clk_dsp` at 50.12 ps at TT
-(its target is 50 ps, the limit 60) and stopped on any partition or SRAM clock pin over the target, so
-`make signoff` never reached the top's sign-off. Since 00f48c7 the stage gives such a pin a stronger
-driver instead (design review, CR-26). R37, a clean build on this machine at THREADS=4, rebuilt R34's
-partition (its sign-off at 777b391 gives `SIGNOFF PASS`, and its record check passes 16 of 16 items) and R34's
-top up to the clock-sink database with the same figures at every stage; on that database
-`u_part4/clk_dsp` reads 43.13 ps, as in R36. Why the other machines' builds read 50.12 ps is not known
-here. R37's top had passed the clock-slew stage, with R36's figures, and was still running when this was
-written, so its sign-off is open (`runs/r22_clean_rebuild.rst`).
+two other machines read `u_part4/clk_dsp` at 50.12 ps at TT in the clock-slew stage (target 50 ps,
+limit 60) and did not reach the top's sign-off; the stage now gives such a partition or SRAM clock pin
+a stronger driver (design review, CR-26). R37, a clean build on this machine at the default
+`THREADS=4`, rebuilds R34's partition (its sign-off at 777b391 gives `SIGNOFF PASS`, and its record
+check passes 16 of 16 items) and R34's top up to the clock-sink database with the same figures at
+every stage; on that database `u_part4/clk_dsp` reads 43.13 ps, as in R36, and the clock-slew stage at
+00f48c7 gives R36's figures. Why the other machines' builds read 50.12 ps is not known here. R37's
+later stages and the top's sign-off are not yet run to the end (`runs/r22_clean_rebuild.rst`).
 
 - Partition: R34 is routed to GDS at 01a2834. Its whole sign-off run gives `SIGNOFF PASS`, 26 checks,
   with setup +23.63 ps at SS and hold +3.68 ps at FF, at 7852332 and again at f0b6e14
@@ -246,6 +245,10 @@ Open:
 - the `pclk` tree's gated branches are not balanced with its free branch;
 - `flow/clock_tree_top.tcl` finds a sink's logic column with the same loop for the capture sinks and
   for the entry latches; its older comments still name runs;
+- the clock-slew stage's swap of a macro pin's driver repeats the slew stage's size list (with
+  BUFx24 added) and its swap and reroute of a resized driver (`flow/eco_slew_top.tcl`). Folding them
+  into one procedure changes the slew stage's stamp, which R37 ran, so it is left for the next change
+  to the slew stage;
 - `flow/clock_slew_top.tcl` has its own pin location, macro box and centroid code, which the slew
   stage (`iterm_location`, `macro_at`) and the tree stage (`centroid`) already have, and the route
   repair spells out its four sides of an obstruction one by one. Folding them into shared procedures
