@@ -551,7 +551,9 @@ constraints or flow, so both levels are laid out anew and signed off again.
        has ``P`` = ``R`` = 0 and passed as 0 >= 0, so a detection and a result followed at every
        threshold.
      - medium
-     - A position with ``R`` = 0 passes only threshold 0 (interface specification, section 4.2).
+     - A position with ``R`` = 0 passes only threshold 0 (interface specification, section 4.2). The
+       position at the stretch's leading edge, whose later half still holds one or two data symbols,
+       can pass at any threshold (section 4.4).
      - ``acq_part_tb +test=zeros``
    * - AF-4
      - A clean header whose position at h - 10 passes alone beside the main run at h - 6 to h + 8. The

@@ -208,11 +208,13 @@ in 38,000 at 64, which the top ignores while the window is frozen. Above
 about 240 a header that starts between two positions can be missed, because its best position reaches only
 (31/32)^2 of the peak. Below about 16 the run grows past 32 positions and is discarded. Threshold 0 never
 detects, since every position passes and every run is discarded. Threshold 255 detects only a header with
-almost no noise.
+almost no noise, or a position whose later half holds much less energy than its earlier half.
 
 A stretch that repeats every 32 symbols with ``R`` above 0, a constant non-zero one included, passes like a
-header at every threshold, because ``P`` equals ``R`` there. A stretch whose samples truncate to 0 passes
-no threshold above 0 and gives no detection.
+header at every threshold, because ``P`` equals ``R`` there. A position whose later half holds much less
+energy than its earlier half, as at the leading edge of a stretch whose samples truncate to 0, can pass at
+any threshold, 255 included, and give a detection; the positions whose later half lies in such a stretch
+pass no threshold above 0.
 
 5 Top ports
 ===========

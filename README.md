@@ -16,12 +16,12 @@ b274625), on the current RTL. `make final LEVEL=acq_top` writes it as
 
 The RTL changed after its freeze to mend five defects (commits e58b013, 6b0f942 and 01a2834, listed in
 `doc/design_review.rst`, section 4): COARSE wrapped for the last of eight windows frozen together, the
-`rst_dsp_n` assertion reached the result port up to nine `clk_dsp` edges late, a stretch of zero samples
-passed every threshold, and a plateau split at its edge gave a centre outside the fine search (AF-4,
-AF-7). The partition holds each detection until the first word that starts 104 symbols after its
-centre, so the main run of a plateau replaces a lone position before it, and the detection latency is
-19 or 20 cycles. Both levels were laid out anew on this RTL from a clean clone as R34, and the top's
-two sign-off misses of R34 were mended by ECO on its route as R36.
+`rst_dsp_n` assertion reached the result port up to nine `clk_dsp` edges late, the positions whose
+later half lies in a stretch of zero samples passed every threshold, and a plateau split at its edge gave
+a centre outside the fine search (AF-4, AF-7). The partition holds each detection until the first word
+that starts 104 symbols after its centre, so the main run of a plateau replaces a lone position before
+it, and the detection latency is 19 or 20 cycles. Both levels were laid out anew on this RTL from a
+clean clone as R34, and the top's two sign-off misses of R34 were mended by ECO on its route as R36.
 
 **State: both levels are signed off on the current RTL** (`SIGNOFF PASS`, signoff 1.6d). The flat
 run still misses the clock-tree targets across levels (pending row `clock_tree_levels`; see Open).
