@@ -75,8 +75,30 @@ first pass to the figure: two repeaters, no macro driver resized, and one route 
      lockup_16_156/CLK, 0 over 50 ps, 0 over 60 ps
    repeaters 2, drivers resized 0, nets rerouted 4, routing violations 1
 
-The last FF hold session and the slew stage followed; the route repair was running when this record
-was written. The final stage and the top's sign-off are open.
+The last FF hold session found nothing to repair (hold +0.9 ps at FF). The slew stage split its three
+nets, as in R36 (setup at SS -45.9 ps before, +13.3 ps after). The route repair closed the one
+violation, and the final stage (22:26) reads R36's figures: 38,254 cells, 4.85% SLVT, setup +13.3 ps at
+SS and hold +0.9 ps at FF in both modes, and no antenna, slew, capacitance or fanout violation. Its
+layout picture is the committed one byte for byte.
+
+``signoff run signoff/acq_top.toml -j 8 --out build/signoff_top_r37`` in the clone at 30fd024 (whose
+flow files are those of 00f48c7), 46 minutes:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   setup_slack_ns=0.013268 hold_slack_ns=0.000867 synth_cells=31340 cell_area_um2=5216.2
+     wire_length_um=5.6145e+05 power_mw=243.73 timed_endpoints=34170
+   SIGNOFF PASS acq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The own checks on R37 give R36's figures: ``make targets LEVEL=acq_top`` passes (49.42%, 3.186 um,
+keep-out empty, 4.85% SLVT, hold-fix cells 2.556%); ``checks/ir_sum.py`` on the two sign-off reports
+passes (1.622% VDD, 1.359% VSS); ``make flat-timing`` on the two sign-off runs meets setup (+13.3 ps
+at SS), hold (+11.7 ps at SS, +0.9 ps at FF, both modes), the capture bus (+24.5 ps at FF) and the
+``scan_en`` window (158.7 to 1,527.4 ps), and misses the four clock-tree figures of the pending row
+``clock_tree_levels`` as R36 does (``clk_dsp`` skew 423.0 ps and insertion 614.2 ps, ``clk_div2``
+skew 115.1 ps, ``pclk`` skew 118.2 ps); ``make scan-shift-top`` passes (32 chains, 52,952 flops, 0
+wrong). ``make four-state`` and ``make top-views`` were not run on R37.
 
 The stage's branch for a macro clock pin has no pin to act on in this database, so it has not run in
 the flow. To exercise it, a copy of the stage with its target set to 40 ps, outside make and not

@@ -82,6 +82,7 @@ R36   9f3d009   acq_top   whole signoff   +13.3     0.0        +0.9       n/a   
 R37   777b391   acq_part  whole signoff   +23.6     0.0        +3.7       0       0           5,206.3      r22_clean_rebuild.rst
 R37   777b391   acq_top   clock-sink      -45.9     -45.9      +4.9       n/a     1           n/a          r22_clean_rebuild.rst
                           moves
+R37   00f48c7   acq_top   whole signoff   +13.3     0.0        +0.9       n/a     0           5,216.2      r22_clean_rebuild.rst
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -174,6 +175,7 @@ sign-off there was stopped once the routing, clocks and slack checks had run. It
 signoff's for the database of b274625, where the route repair runs last, built in a new clone from a
 copy of that build folder and signed off at 9f3d009: the top gives ``SIGNOFF PASS``.
 R37 builds both levels from a clean clone of 777b391 at the Makefile's thread counts. Its partition row
-is signoff's and equals R34's. Its top row gives the ECO's figures at SS after its fifth session (the
+is signoff's and equals R34's. Its first top row gives the ECO's figures at SS after its fifth session (the
 sixth was discarded), the worst FF hold of the ECO's sessions and the clock-sink stage's one route
-violation; the top then went on from the clock-slew stage at 00f48c7.
+violation; the top then went on from the clock-slew stage at 00f48c7, and its last row is signoff's
+for the final database that a clean checkout builds: ``SIGNOFF PASS``, with R36's figures.
