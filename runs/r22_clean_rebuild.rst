@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r22_clean_rebuild.rst  R37: both levels from a clean checkout
+.. r22_clean_rebuild.rst  R37 and R38: both levels from a clean checkout
 .. ============================================================================
 
-==========================================
-R37: both levels from a clean checkout
-==========================================
+==============================================
+R37 and R38: both levels from a clean checkout
+==============================================
 
 Clean builds of 777b391 on two other machines stopped in the top's clock-slew stage:
 
@@ -118,5 +118,41 @@ committed, was run on the same clock-sink database (6 threads, its own build fol
 
 Both drivers were swapped in place, legalized and rerouted, and the routed figures came within 0.4 ps
 of the estimates. The two pins still over that trial's target were listed, not repaired: they lie on
-the ``clk_entry`` leaf, whose third repeater in the trial left them further from their driver. The
-trial's timing of the partitions after the swap was not read.
+the ``clk_entry`` leaf, whose third repeater in the trial left them further from their driver.
+
+R38: the trial carried to sign-off
+==================================
+
+R38 carries that trial's database through the rest of the flow as committed, to see the top sign off
+with two partitions' clock drivers swapped. A new clone at fc78308 (flow files as at 00f48c7) took a copy
+of R37's build folder, with the trial's clock-slew database in place of R37's; ``make LEVEL=acq_top
+THREADS=4 final`` then ran from the last FF hold session on, since the clock-slew stage's own inputs
+were unchanged. R38 is a trial: its clock-slew stage ran outside make at a target that is not the
+flow's.
+
+.. code-block:: text
+
+   last FF hold session   nothing misses at FF (hold +0.8 ps), database unchanged
+   slew stage             3 nets split; setup at SS -45.2 ps before, +12.0 ps after; 1 route violation
+   route repair           1 violation closed, 0 left
+   final                  38,255 cells, 4.85% SLVT; setup +12.0 ps at SS, hold +0.8 ps at FF,
+                          both modes
+
+``signoff run signoff/acq_top.toml -j 10 --out build/signoff_top_t40`` failed two checks: ``levels``
+(no run of the partition's own had judged its GDS in that folder) and ``record`` on ``power_mw``
+(80.148 against 243.73: without that run, the partitions' power was not counted). The build folder
+held no partition sign-off run, since the clone took only the two levels' layout folders. With R37's
+partition sign-off run copied in, ``signoff run signoff/acq_top.toml -j 12 --out
+build/signoff_top_t40b`` (31 minutes):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   setup_slack_ns=0.012023 hold_slack_ns=0.00084 cell_area_um2=5216.7 power_mw=243.75
+   clock_slew_ps=45.19 port_skew_ns=0.3357 (R37: 44.494 and 0.3358)
+   SIGNOFF PASS acq_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+So a top whose ``u_part3`` and ``u_part4`` clock drivers the stage has swapped for stronger sizes signs
+off, with setup 1.2 ps and hold 0.03 ps below R37's. That was judged at a 40 ps target on this
+machine's database; the builds that read 50.12 ps were not available, so their route through the
+branch has not been run.

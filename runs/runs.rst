@@ -83,6 +83,9 @@ R37   777b391   acq_part  whole signoff   +23.6     0.0        +3.7       0     
 R37   777b391   acq_top   clock-sink      -45.9     -45.9      +4.9       n/a     1           n/a          r22_clean_rebuild.rst
                           moves
 R37   00f48c7   acq_top   whole signoff   +13.3     0.0        +0.9       n/a     0           5,216.2      r22_clean_rebuild.rst
+R38   fc78308   acq_top   whole signoff   +12.0     0.0        +0.8       n/a     0           5,216.7      r22_clean_rebuild.rst
+      (trial)             (40 ps clock-
+                          slew target)
 ====  ========  ========  ==============  ========  =========  =========  ======  ==========  ===========  ===========================
 
 Hold in R2 is the SS figure with ideal clocks, read from the placement report. R3 did not report hold.
@@ -179,3 +182,6 @@ is signoff's and equals R34's. Its first top row gives the ECO's figures at SS a
 sixth was discarded), the worst FF hold of the ECO's sessions and the clock-sink stage's one route
 violation; the top then went on from the clock-slew stage at 00f48c7, and its last row is signoff's
 for the final database that a clean checkout builds: ``SIGNOFF PASS``, with R36's figures.
+R38 is a trial on R37's build: its clock-slew stage ran outside make at a 40 ps target, which gave
+two partitions' clock drivers stronger sizes, and the stages after it ran in make; its row is
+signoff's, with R37's partition sign-off run beside it.

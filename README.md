@@ -32,8 +32,9 @@ stronger driver (design review, CR-26). R37, a clean build on this machine at th
 rebuilds R34's partition and R36's top with the same figures at every stage and the same layout
 picture, and both sign off (`SIGNOFF PASS`; their record checks pass 16 of 16 and 19 of 19 items
 against `runs/signoff.csv`). On R37's clock-sink database `u_part4/clk_dsp` reads 43.13 ps, so the
-stage's branch for a macro pin does not act there. Why the other machines' builds read 50.12 ps is not
-known here (`runs/r22_clean_rebuild.rst`).
+stage's branch for a macro pin does not act there; in R38, a trial that made it act at a 40 ps target
+on R37's database, the top still signs off. Why the other machines' builds read 50.12 ps is not known
+here (`runs/r22_clean_rebuild.rst`).
 
 - Partition: R34 is routed to GDS at 01a2834. Its whole sign-off run gives `SIGNOFF PASS`, 26 checks,
   with setup +23.63 ps at SS and hold +3.68 ps at FF, at 7852332 and again at f0b6e14
@@ -133,6 +134,7 @@ clock-sink moves) with the stages from the clock-slew stage on at f0b6e14 and b2
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks (record written); clock-pin slew at TT 44.5 ps at most, 0 of 5,088 pins over 60 ps | R36, 9f3d009 | met |
 | Partition sign-off, clean build | `SIGNOFF PASS` | `SIGNOFF PASS`, 26 checks; its record check, against `runs/signoff.csv`, passes 16 of 16 items (setup +23.63 ps, hold +3.68 ps) | R37, 777b391 | met |
 | Top sign-off, clean build | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; its record check, against `runs/signoff.csv`, passes 19 of 19 items (setup +13.27 ps, hold +0.87 ps); every stage's figures equal R34's and R36's | R37, 777b391 and 00f48c7 (sign-off at 30fd024) | met |
+| Top sign-off with two partition clock drivers swapped (trial) | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks; record check 19 of 19 items (setup +12.02 ps, hold +0.84 ps); clock-slew stage at a 40 ps target outside make, later stages in make | R38, fc78308 | met (trial) |
 | Top layout of the current RTL | routed, ECO, final | GDS written; the route repair, last, leaves 0 violations | R36 (R34's route; 801385c, ebc92fa, f0b6e14, b274625) | met |
 | Partition setup and hold | no violation, both modes, SS and FF | +23.63 ps, +3.68 ps (signoff) | R34, 01a2834 | met |
 | Top setup and hold | no violation, both modes, SS and FF | setup +13.27 ps at SS, hold +0.87 ps at FF (signoff) | R36, 9f3d009 | met |
@@ -181,11 +183,12 @@ stage of 801385c, every flat clock figure of R36 lies below R27's.
 
 Open:
 
-- the clock-slew stage's branch for a partition's or SRAM's clock pin over 50 ps has not run in the
-  flow, since R37's database has no such pin; a trial copy of the stage with a 40 ps target, outside
-  make, gave `u_part3` and `u_part4` stronger drivers and read 39.9 and 39.8 ps after its route
-  (`runs/r22_clean_rebuild.rst`). The 50.12 ps that the other machines' builds read is not explained
-  here (design review, CR-26);
+- the clock-slew stage's branch for a partition's or SRAM's clock pin over 50 ps has run only in
+  trials, since R37's database has no such pin: a copy of the stage with a 40 ps target, outside make,
+  gave `u_part3` and `u_part4` stronger drivers (39.9 and 39.8 ps after its route), and R38 carried
+  that database through the later stages in make to `SIGNOFF PASS` (setup +12.02 ps, hold +0.84 ps;
+  `runs/r22_clean_rebuild.rst`). The 50.12 ps that the other machines' builds read is not explained
+  here, and those builds have not been run again with the mend (design review, CR-26);
 - the clock-tree targets (pending row `clock_tree_levels`): R36's flat run at SS reads `clk_dsp`
   insertion 614.2 ps against 600, at `u_part4`'s exit latch `lockup_16_158`, which the clock-slew
   stage's repeater clocks 11 ps later than R34's latest `clk_dsp` sink (603.2 ps, a `u_part4` flop),
