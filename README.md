@@ -80,9 +80,8 @@ Three streams run side by side: the top's function run (10 jobs, the longest, fo
 mutants), the partition's (3 jobs), and the flow steps and own checks in order; each prints its time.
 CI's own run of `bash .ci/run` at a2e19a8, at the committed job counts, passed in 1,301 s. At 5, 2 and
 2 jobs the three streams passed from a clean clone of 9f3d009 with an empty HOME in 1,296 s (top
-function 1,295 s, partition function 602 s, flow chain 523 s). A clean clone of 4f0f448 passed the same
-way in 1,845 s, beside a flow run on 8 threads (top function 1,844 s, partition function 1,017 s,
-flow chain 1,012 s).
+function 1,295 s, partition function 602 s, flow chain 523 s). A clean clone of b5e6204 passed the same
+way in 1,321 s (top function 1,321 s, partition function 598 s, flow chain 551 s).
 `make rc-correlation` is outside CI.
 
 The flow is run by make, with stamps computed from the content of each stage's inputs:
