@@ -503,8 +503,9 @@ Figures on SRAM paths rest on the SRAM's typical-only view and are estimates.
        target on the net's extracted wire, or the strongest, legalizes and reroutes, lists every pin
        still over the target, and stops only on a macro pin over 60 ps (00f48c7). A repeater there would
        delay the whole partition or SRAM.
-     - R37's top, built from a clean clone, signs off; the branch has run only in a trial at a 40 ps
-       target, whose top (R38) also signs off. The other machines' builds have not been run again
+     - open: R37's top, built from a clean clone, signs off, and so does R38's, a trial in which the
+       branch swapped two partition drivers at a 40 ps target; the other machines' 50.12 ps is not
+       explained, and their builds have not been run again
 
 Two further points came up. Capture flops are assigned to a column branch by where they are placed, so
 some columns clock none and others clock flops of several subcarriers. The partition view's clock-tree

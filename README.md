@@ -32,9 +32,8 @@ stronger driver (design review, CR-26). R37, a clean build on this machine at th
 rebuilds R34's partition and R36's top with the same figures at every stage and the same layout
 picture, and both sign off (`SIGNOFF PASS`; their record checks pass 16 of 16 and 19 of 19 items
 against `runs/signoff.csv`). On R37's clock-sink database `u_part4/clk_dsp` reads 43.13 ps, so the
-stage's branch for a macro pin does not act there; in R38, a trial that made it act at a 40 ps target
-on R37's database, the top still signs off. Why the other machines' builds read 50.12 ps is not known
-here (`runs/r22_clean_rebuild.rst`).
+stage's branch for a macro pin does not act there; its trial R38 and the unexplained 50.12 ps are
+under Open (`runs/r22_clean_rebuild.rst`).
 
 - Partition: R34 is routed to GDS at 01a2834. Its whole sign-off run gives `SIGNOFF PASS`, 26 checks,
   with setup +23.63 ps at SS and hold +3.68 ps at FF, at 7852332 and again at f0b6e14
